@@ -1,0 +1,383 @@
+========================================
+Cubemap reprojection engine: specification
+========================================
+
+The engine reads an equi-angular cubemap (EAC) from memory and writes either an equirectangular (ERP) frame or an EAC frame rotated to a per-frame orientation. It walks the output in 64x64 encoder tiles and computes two horizontally adjacent output pixels per clock at 1.5 GHz. For every output pixel it forms a ray, rotates it, finds the input face and the face position at 1/64 pixel, reads a 2x2 quad from an on-chip tile cache and filters it bilinearly. The block is one flat hard macro on ASAP7, named ``reproject``. Ports and registers are tabled in the interface document (*Cubemap reprojection engine: interface*). This document fixes the arithmetic, the memory organisation, the clocks, resets and floorplan, and the figures that verification checks.
+
+Output pixels are bit-exact against the reference model in ``model/``. Every width, table and rounding rule that the model and the RTL share is given here once.
+
+Conventions
+===========
+
+- ``>>`` is an arithmetic shift right (floor for negative values) and ``&`` a bitwise AND on two's complement values.
+- "Round half up" of ``v / 2^k`` is ``(v + 2^(k-1)) >> k``.
+- Q-format values are signed two's complement unless marked unsigned. Unity in Q1.16 is 65536.
+- A table entry is computed in IEEE double precision and rounded with ``floor(value + 0.5)``.
+- Phases are fractions of a full turn in 24 bits, so that 2^24 is 360 degrees. Phase arithmetic wraps modulo 2^24.
+
+Pixels and frames
+=================
+
+A pixel is one 32-bit word holding 10-bit YCbCr 4:4:4.
+
+========  =====================
+Bits      Field
+========  =====================
+9:0       Y
+19:10     Cb
+29:20     Cr
+31:30     ignored on input, written as zero
+========  =====================
+
+Cube faces are numbered as below. Each face has a normal N and two in-face axes U (face column, x) and V (face row, y). A direction d lies on the face whose normal has the largest dot product with it, at face coordinates ``s = d.U / d.N`` and ``t = d.V / d.N``, both in [-1, 1]. The same numbering and axes are used for input faces and for the faces of an EAC output frame.
+
+====  ======  ============  ============  ============
+Face  Name    N             U             V
+====  ======  ============  ============  ============
+0     +X      (+1, 0, 0)    (0, 0, -1)    (0, -1, 0)
+1     -X      (-1, 0, 0)    (0, 0, +1)    (0, -1, 0)
+2     +Y      (0, +1, 0)    (+1, 0, 0)    (0, 0, +1)
+3     -Y      (0, -1, 0)    (+1, 0, 0)    (0, 0, -1)
+4     +Z      (0, 0, +1)    (+1, 0, 0)    (0, -1, 0)
+5     -Z      (0, 0, -1)    (-1, 0, 0)    (0, -1, 0)
+====  ======  ============  ============  ============
+
+Input cubemap
+-------------
+
+The input holds six face planes of ``F_in`` x ``F_in`` pixels (``IN_FACE_SIZE``). ``F_in`` is even and lies in 56 to 4096. Each plane is padded by two pixels of the neighbouring faces on every side, so it stores face columns and rows -2 to ``F_in`` + 1. Face pixel (x, y) of face f is at byte address::
+
+    IN_BASE + f * IN_PLANE_STRIDE + (y + 2) * IN_STRIDE + (x + 2) * 4
+
+``IN_BASE``, ``IN_STRIDE`` and ``IN_PLANE_STRIDE`` are multiples of 32 bytes, and ``IN_STRIDE`` is at least ``(F_in + 4) * 4``. The engine reads nothing outside the planes.
+
+Output frames
+-------------
+
+An ERP frame is ``64 * OUT_TILES_X`` pixels wide and ``64 * OUT_TILES_Y`` high. An EAC output frame holds six faces of ``F_out = 64 * OUT_FACE_TILES`` pixels in three columns and two rows, so face ``3 * row + column`` covers frame columns ``column * F_out`` onwards; software sets ``OUT_TILES_X = 3 * OUT_FACE_TILES`` and ``OUT_TILES_Y = 2 * OUT_FACE_TILES``. A frame is rendered over a window of encoder tiles, columns ``WIN_X0`` to ``WIN_X0 + WIN_COLS - 1`` and rows ``WIN_Y0`` to ``WIN_Y0 + WIN_ROWS - 1``, and only the window is written. Frame pixel (X, Y) is written at::
+
+    OUT_BASE + Y * OUT_STRIDE + X * 4
+
+``OUT_BASE`` and ``OUT_STRIDE`` hold bits 39 to 6 only, so that no 64-byte block row crosses a 4 KB boundary. The gradient word of encoder tile (tx, ty) is written at ``GRAD_BASE + 4 * (ty * OUT_TILES_X + tx)``.
+
+Walk order
+==========
+
+Encoder tiles of the window are visited in rows from top to bottom and, inside a row, from left to right. An encoder tile holds 4 x 4 blocks of 16 x 16 pixels. The k-th tile of a window row (k counted from 0) visits its block columns from left to right, each column top-down when k + column is even and bottom-up when it is odd. Each block therefore starts next to the block before it. Inside a block the rows go from top to bottom, and each row is eight pixel pairs from left to right. Lane 0 takes the even pixel of a pair and lane 1 the odd one. A build with one lane emits sixteen single pixels per block row.
+
+Probe slots are inserted into this stream as described under *Prefetch*. They produce no output.
+
+Ray generator
+=============
+
+Each lane receives a coordinate pair (c_x, c_y), 13 bits each. For ERP output they are the frame column and row (X, Y). For EAC output they are the column and row inside output face f_out, and f_out comes with them.
+
+Phase
+-----
+
+::
+
+    p_x = (c_x * STEP_X + START_X) mod 2^24
+    p_y = (c_y * STEP_Y + START_Y) mod 2^24
+
+``STEP_X``, ``START_X``, ``STEP_Y`` and ``START_Y`` are 24-bit registers that software computes. For ERP output of width W and height H:
+
+- ``STEP_X = round(2^24 / W)``, ``START_X = round(2^24 / (2W)) - 2^23`` (longitude from -180 degrees at the left edge),
+- ``STEP_Y = 2^24 - round(2^24 / (2H))``, ``START_Y = 2^22 - round(2^24 / (4H))`` (latitude from +90 degrees at the top).
+
+For EAC output of face size F_out, in both axes:
+
+- ``STEP = round(2^24 / (4 F_out))``, ``START = (round(2^24 / (8 F_out)) - 2^21) mod 2^24``.
+
+Sine and tangent tables
+-----------------------
+
+::
+
+    SIN[i] = round(sin(pi/2 * i/256) * 2^16)      i = 0 .. 256
+    TAN[i] = round(tan(pi/4 * i/256) * 2^16)      i = 0 .. 256
+
+The sine of phase p (Q1.16, range -65536 to 65536):
+
+1. q = p[23:22], r = p[21:0]. If q is 1 or 3, r = 2^22 - 1 - r (the 22-bit complement).
+2. i = r[21:14], f = r[13:0].
+3. m = SIN[i] + (((SIN[i+1] - SIN[i]) * f + 2^13) >> 14).
+4. The sine is m for q = 0 or 1 and -m for q = 2 or 3.
+
+The cosine of p is the sine of ``(p + 2^22) mod 2^24``.
+
+The tangent of phase p, which EAC output keeps within plus or minus 1/8 turn:
+
+1. Take p as a signed 24-bit value ps, and a = min(abs(ps), 2^21 - 1).
+2. i = a[20:13], f = a[12:0].
+3. m = TAN[i] + (((TAN[i+1] - TAN[i]) * f + 2^12) >> 13).
+4. The tangent is m for ps >= 0 and -m otherwise.
+
+Direction
+---------
+
+ERP output, with lambda = p_x (longitude) and phi = p_y (latitude), all Q1.16::
+
+    d_x = (cos(phi) * sin(lambda) + 2^15) >> 16
+    d_y = sin(phi)
+    d_z = (cos(phi) * cos(lambda) + 2^15) >> 16
+
+EAC output, with t_a = tan(p_x) and t_b = tan(p_y), on output face f_out with axes N, U and V from the face table::
+
+    d = 65536 * N + t_a * U + t_b * V
+
+The EAC direction is not normalised. The projector needs only ratios.
+
+Orientation
+-----------
+
+``ROT_rc`` (r, c = 0 to 2) are 18-bit signed Q1.16 coefficients of the orientation matrix R, written by software for each frame. The rotated direction is::
+
+    e_r = (R_r0 * d_x + R_r1 * d_y + R_r2 * d_z + 2^15) >> 16       r = 0, 1, 2
+
+Each e_r fits 20 bits signed for any register values.
+
+Face projector
+==============
+
+Major axis
+----------
+
+The axis is x if ``|e_x| >= |e_y|`` and ``|e_x| >= |e_z|``, else y if ``|e_y| >= |e_z|``, else z. The input face is ``2 * axis + (e_axis < 0)``, with x, y, z numbered 0, 1, 2. With the face's axes from the face table::
+
+    M = e . N      (M >= 0)
+    s = e . U
+    t = e . V
+
+Reciprocal
+----------
+
+::
+
+    RCP[i] = round(2^27 / (256 + i))     i = 0 .. 256
+
+1. If M = 0, M = 1.
+2. n = floor(log2(M)), 0 to 19.
+3. m = M << (19 - n), so that 2^19 <= m < 2^20.
+4. i = m[18:11], f = m[10:0].
+5. r = RCP[i] - (((RCP[i] - RCP[i+1]) * f + 2^10) >> 11).
+
+r approximates 2^(19+n) / M.
+
+Minor scaling
+-------------
+
+::
+
+    t_s = (s * r + 2^(n+2)) >> (n + 3)
+    t_t = (t * r + 2^(n+2)) >> (n + 3)
+
+Each is then clamped to -65536 to 65536.
+
+Arctangent
+----------
+
+::
+
+    ATN[i] = round(4/pi * atan(i/256) * 2^16)     i = 0 .. 256
+
+For v = t_s or t_t:
+
+1. a = |v|, i = a >> 8, f = a & 255.
+2. If i = 256, m = 65536. Otherwise m = ATN[i] + (((ATN[i+1] - ATN[i]) * f + 2^7) >> 8).
+3. The result is m for v >= 0 and -m otherwise.
+
+This gives the EAC face coordinates a_s and a_t in Q1.16, from -65536 to 65536.
+
+Pixel scaling
+-------------
+
+The face position in 1/64 pixel, with pixel centres at integers::
+
+    x_q = (((a_s + 65536) * F_in + 2^10) >> 11) - 32
+    y_q = (((a_t + 65536) * F_in + 2^10) >> 11) - 32
+
+Both lie in -32 to ``64 * F_in - 32``.
+
+Footprint and level select
+==========================
+
+A pair is filtered from the full-resolution face or from its half-resolution copy. The footprint is the angular step between output pixels at the ray over the angular size of an input pixel, ``(pi/2) / F_in``. Software writes two unsigned Q8.16 factors: ``FP_LON``, the horizontal footprint of an ERP row at the equator (``round(2^16 * 4 F_in / W)``, zero for EAC output), and ``FP_LAT``, the vertical one (``round(2^16 * 2 F_in / H)`` for ERP, ``round(2^16 * F_in / F_out)`` for EAC). The pair takes half resolution when::
+
+    FP_LAT >= 2^17   or   (ERP output and cos(phi) * FP_LON >= 2^33)
+
+where cos(phi) is lane 0's latitude cosine from the ray generator. The threshold is a footprint of 2.0. Both lanes of a pair lie in one row and share the level. A one-lane build gives the same level, since the rule uses no neighbouring ray.
+
+Sample position
+---------------
+
+At full resolution the quad's top-left pixel and weights are::
+
+    x_0 = x_q >> 6      f_x = x_q & 63
+    y_0 = y_q >> 6      f_y = y_q & 63
+
+At half resolution, where half-resolution pixel j is the average of full pixels 2j and 2j + 1 in each axis::
+
+    x_h = (x_q - 16) >> 1      x_0 = x_h >> 6      f_x = x_h & 63
+
+and rows alike. The quad is pixels (x_0, y_0), (x_0 + 1, y_0), (x_0, y_0 + 1) and (x_0 + 1, y_0 + 1) of the chosen level.
+
+Bilinear filter
+===============
+
+For each of Y, Cb and Cr, with p00 at (x_0, y_0), p10 at (x_0 + 1, y_0), p01 at (x_0, y_0 + 1) and p11 at (x_0 + 1, y_0 + 1)::
+
+    h_0 = (64 - f_x) * p00 + f_x * p10
+    h_1 = (64 - f_x) * p01 + f_x * p11
+    v   = ((64 - f_y) * h_0 + f_y * h_1 + 2^11) >> 12
+
+This is round half up of the exact bilinear value. Bits 31:30 of the output pixel are zero.
+
+Half-resolution copy
+--------------------
+
+Each component of half-resolution pixel (j, k) is ``(a + b + c + d + 2) >> 2`` over the full-resolution pixels (2j, 2k), (2j + 1, 2k), (2j, 2k + 1) and (2j + 1, 2k + 1).
+
+Gradient sum
+============
+
+For each 16 x 16 block the gradient is the sum of ``|Y(c + 1, r) - Y(c, r)|`` over rows r = 0 to 15 and columns c = 0 to 14, plus the sum of ``|Y(c, r + 1) - Y(c, r)|`` over r = 0 to 14 and c = 0 to 15, on the output luma. The gradient word of an encoder tile is the sum over its sixteen blocks, an unsigned 32-bit value. It is written after the tile's last block row.
+
+Tile cache
+==========
+
+Input tiles
+-----------
+
+Input tile (f, i, j) of face f covers face columns ``28i - 2`` to ``28i + 29`` and rows ``28j - 2`` to ``28j + 29``, 32 x 32 pixels. Neighbouring tiles overlap by four pixels. A full-resolution quad with top-left pixel (x_0, y_0) uses::
+
+    i = floor((x_0 + 2) / 28)      c_x = x_0 + 2 - 28 i      (0 to 27)
+    j = floor((y_0 + 2) / 28)      c_y = y_0 + 2 - 28 j
+
+A half-resolution quad uses the same tile numbering, since the half-resolution copy of tile (f, i, j) covers half-resolution pixels ``14i - 1`` to ``14i + 14``::
+
+    i = floor((x_0 + 1) / 14)      c_x = x_0 + 1 - 14 i      (0 to 13)
+
+and rows alike. The quad occupies local columns c_x and c_x + 1 and local rows c_y and c_y + 1.
+
+Banks and addresses
+-------------------
+
+The tile buffer has eight slots. Each holds one tile at full resolution in banks 0 to 15 and its half-resolution copy in banks 16 to 19. A bank is a 256 x 64 single-port SRAM whose word holds two horizontally adjacent pixels, the even local column in bits 31:0 and the odd one in bits 63:32.
+
+============  =====================================  ======================================
+Level         Bank of local pixel (c_x, c_y)          Address
+============  =====================================  ======================================
+full          ``4 (c_y mod 4) + ((c_x >> 1) mod 4)``  ``{slot[2:0], c_x[4:3], c_y[4:2]}``
+half          ``16 + 2 (c_y mod 2) + ((c_x >> 1) mod 2)``  ``{slot[2:0], c_x[3:2], c_y[3:1]}``
+============  =====================================  ======================================
+
+A quad touches two or four words, each in a different bank. Two lanes reading one word share the read. Two lanes that need different words of one bank conflict, and lane 1 then reads one cycle after lane 0.
+
+Tile fetch
+----------
+
+A tile is fetched as one burst per stored row: rows ``max(28j - 2, -2)`` to ``min(28j + 29, F_in + 1)``, and in each row the bytes of columns ``28i - 2`` to ``min(28i + 29, F_in + 1)``, widened to whole 32-byte beats. A row is four beats for even i and five for odd i, fewer where the plane ends. A burst that would cross a 4 KB boundary is split there. Rows and columns beyond the plane are never read, and the words that they would fill are never sampled.
+
+Reads use ID 0, INCR bursts of 32-byte beats (``ARSIZE`` = 5), ``ARCACHE`` = 0 and ``ARPROT`` = 0. At most 64 bursts are outstanding. Read data enter a four-beat skid buffer, whose occupancy drives ``RREADY``, and are realigned to pixel pairs and written into the banks through a small write buffer per bank. The half-resolution copy is made at fill from pairs of full rows.
+
+- A row of a slot is valid only after every word of it, and of the half-resolution row that it completes, has been written into the SRAMs. Writes left over from the slot's previous tile never count.
+- Fill writes yield to lane reads. When a bank's write buffer is full, the write takes the bank and the pipeline receives one bubble.
+- Each outstanding burst is recorded with its slot. At every retag of a slot and at every frame start, all outstanding bursts of the affected slots are marked stale. Beats of a stale burst are drained with no SRAM write and no change to row state, however late they arrive.
+- A read response other than OKAY does not stop the fill. The beat is written as received, and the read-error status bit is set.
+
+Tags and replacement
+--------------------
+
+Eight tags hold (face, i, j) and a valid bit per slot. A pixel pair hits when every tile that its lanes need is resident and the rows that it reads are valid. A demand miss fetches with priority and stalls the pipeline until the rows are valid. A slot is evicted only when no pair between the tag stage and the bank read uses it, and no demand miss waits for a slot that a prefetch holds. The victim is the least recently used slot that no queued prefetch or pair in flight names.
+
+Pipeline and latency
+====================
+
+A pair leaves the coordinate register in cycle 0 and its pixels are in the output pixel register in cycle 34 when it hits in the tile cache without a conflict. The latency is the same for ERP and EAC output, because the shorter EAC path is padded to the ERP path. The requirement allows 38 cycles, so four remain in reserve for paths that placed timing may show.
+
+=========  ===================  ==========================================================================
+Cycles     Unit                 Stages
+=========  ===================  ==========================================================================
+0          ``tile_walker``      coordinate register
+1 to 11    ``ray_generator``    phase multiply 2, fold and table 2, interpolation 2, direction 2, orientation 3
+12 to 23   ``face_projector``   major axis 2, reciprocal 3, minor scaling 2, arctangent 3, pixel scaling 2
+24 to 27   ``tile_tags``, ``bank_arbiter``  level and sample position, tile index and tag compare, bank and address, arbitration
+28 to 29   ``tile_buffer``      SRAM read, bank multiplexer register
+30 to 33   ``bilinear_filter``  weights and horizontal products, horizontal sum, vertical products, vertical sum with rounding
+34         ``output_packer``    output pixel register
+=========  ===================  ==========================================================================
+
+The footprint runs beside the ray generator and the face projector, from the latitude cosine in cycle 6 to the level in cycle 23.
+
+Stalls
+------
+
+A stall freezes cycles 0 to 27 together. It is computed in the arbiter and leaves a register (``stall``), which drives the enables of one clock gate per stage and lane, so it loads about sixty gate enables rather than every pipeline flip-flop. Cycles 28 to 34 never stall. Their registers are gated by the valid bit of the stage. A stall has three causes:
+
+- a demand miss, until the rows that the pair reads are valid,
+- a lane conflict, for one cycle, in which lane 1 reads and a bubble goes down,
+- output back-pressure: the arbiter issues a pair only when the output packer has room for every pair between the tag stage and the output register.
+
+A fill write that takes a bank whose write buffer is full also sends one bubble down.
+
+Registers that fan out to every pipeline stage of both lanes are cloned by region: the stall register, the orientation coefficients and the level select. The clone record in the run records lists each with its slack before and after.
+
+Clock gates
+-----------
+
+Every register group sits behind a clock gate, so that every branch of the clock tree has the same depth. Gates of stalled stages are enabled by the inverted stall, gates of cycles 28 to 34 by the stage's valid bit, and control registers that must run every cycle sit behind a gate whose enable is tied high. Every gate's test enable is ``scan_en``. A gate in front of registers with a synchronous reset is also enabled while its reset is asserted.
+
+Prefetch
+========
+
+Probe slots carry rays through the same pipeline as pixel pairs, ahead of the blocks that use them. Each lane of a probe slot carries one corner of the 16 x 16 block grid, at output pixel (16 b_x, 16 b_y), clamped to the frame for ERP and to the face for EAC output. Neighbouring blocks share corners, and each corner is probed once. At the tag stage a probe reads no bank. The tiles that a block's corners name, at full resolution, are queued for prefetch per face. Where the corners lie on two faces, each face's box is extended to the shared edge. The probe distance and the queue sizes are set from the performance model under *Throughput*.
+
+Clocks, resets and modes
+========================
+
+=====  =======  ===========  ==========================
+Mode   Clock    Port         Period
+=====  =======  ===========  ==========================
+func   clk      ``clk``      666.6 ps (1.5 GHz)
+func   pclk     ``pclk``     10 ns, asynchronous to clk
+shift  both     same ports   5 ns (200 MHz)
+=====  =======  ===========  ==========================
+
+Everything on the AXI ports and ``irq`` is timed on ``clk``. Everything on the APB port is timed on ``pclk``.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
+
+- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations are cleared, and the tile cache is emptied. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
+- ``presetn`` resets the APB domain alone. ``apb_pready`` is low while it is asserted. The shadow registers keep their contents. An open command is cancelled if the core has not yet seen it and completes if it has. A frame in flight finishes with its committed configuration. Its minimum length is 4 ``pclk`` cycles with ``pclk`` running.
+
+The synchronizers that carry the handshake between the domains have no reset, so that after either reset they show the other side's true state within three cycles of their own clock. The minimum lengths cover those three cycles and the reset synchronizer.
+
+Configuration crossing
+----------------------
+
+Frame registers are written over APB into a shadow set in the ``pclk`` domain. A write to ``CTRL``, ``IRQ_ENABLE`` or ``IRQ_STATUS`` opens a command, carried to the core by a four-phase request and acknowledge handshake. The command's data are held stable in the ``pclk`` domain while it is open. The core executes the command as soon as it sees the request, then acknowledges:
+
+- ``CTRL.COMMIT`` copies the shadow set into the core's pending set,
+- ``CTRL.START`` requests a frame start,
+- ``IRQ_ENABLE`` and ``IRQ_STATUS`` set the interrupt enables and clear interrupt status bits.
+
+A command stays open until the request and the synchronized acknowledge are both low again. An APB write to a frame or command register waits (``apb_pready`` low) while a command is open, so the shadow set never changes under a copy. A frame starts when the core is idle and a start is requested. A committed pending set is then promoted to the active set, and the frame runs with it to the end.
+
+Status crossing
+---------------
+
+Status bits (busy, command open, errors) cross to the ``pclk`` domain through two-stage synchronizers. Counters are snapshot in the core at the end of each frame and carried by a second request and acknowledge handshake, so that APB reads a consistent set.
+
+Interrupt
+---------
+
+``irq`` is a ``clk`` register. It is high while any interrupt status bit is set together with its enable. Status bits are set by a frame end, a read error response and a write error response, and cleared by writing ones to ``IRQ_STATUS``.
+
+Scan
+----
+
+Scan chains never mix the two clocks. There are sixteen chains, chain 15 holding the ``pclk`` domain. They are stitched by location after the first global placement, and no chain ends on the first stage of a synchronizer. Scan flip-flops have no asynchronous reset on ASAP7, which is why the core uses synchronous resets.
