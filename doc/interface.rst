@@ -142,6 +142,6 @@ An APB read while a command is open             Completes at once.
 ``rst_n`` during an open command                The core executes the command after its reset ends, then acknowledges.
 A read response SLVERR or DECERR                The beat is written as received, the read error bit is set, the frame continues.
 A write response SLVERR or DECERR               The write error bit is set, the frame continues.
-Output back-pressure (``axw_wready`` or ``axw_awready`` low)   The pipeline stalls at the tag stage; no pixel is lost.
+Output back-pressure                            The pipeline stalls at the tag stage; no pixel is lost.
 Order of output writes                          Block rows are written in walk order. The order of a tile's gradient word against later block rows is free.
 ==============================================  ==================================================================================

@@ -1,6 +1,6 @@
-========================================
+==========================================
 Cubemap reprojection engine: specification
-========================================
+==========================================
 
 The engine reads an equi-angular cubemap (EAC) from memory and writes either an equirectangular (ERP) frame or an EAC frame rotated to a per-frame orientation. It walks the output in 64x64 encoder tiles and computes two horizontally adjacent output pixels per clock at 1.5 GHz. For every output pixel it forms a ray, rotates it, finds the input face and the face position at 1/64 pixel, reads a 2x2 quad from an on-chip tile cache and filters it bilinearly. The block is one flat hard macro on ASAP7, named ``reproject``. Ports and registers are tabled in the interface document (*Cubemap reprojection engine: interface*). This document fixes the arithmetic, the memory organisation, the clocks, resets and floorplan, and the figures that verification checks.
 
@@ -183,7 +183,7 @@ Arctangent
 
 For v = t_s or t_t:
 
-1. a = |v|, i = a >> 8, f = a & 255.
+1. ``a = abs(v)``, ``i = a >> 8``, ``f = a & 255``.
 2. If i = 256, m = 65536. Otherwise m = ATN[i] + (((ATN[i+1] - ATN[i]) * f + 2^7) >> 8).
 3. The result is m for v >= 0 and -m otherwise.
 
@@ -265,12 +265,12 @@ Banks and addresses
 
 The tile buffer has eight slots. Each holds one tile at full resolution in banks 0 to 15 and its half-resolution copy in banks 16 to 19. A bank is a 256 x 64 single-port SRAM whose word holds two horizontally adjacent pixels, the even local column in bits 31:0 and the odd one in bits 63:32.
 
-============  =====================================  ======================================
-Level         Bank of local pixel (c_x, c_y)          Address
-============  =====================================  ======================================
-full          ``4 (c_y mod 4) + ((c_x >> 1) mod 4)``  ``{slot[2:0], c_x[4:3], c_y[4:2]}``
-half          ``16 + 2 (c_y mod 2) + ((c_x >> 1) mod 2)``  ``{slot[2:0], c_x[3:2], c_y[3:1]}``
-============  =====================================  ======================================
+======  ===============================================  ======================================
+Level   Bank of local pixel (c_x, c_y)                   Address
+======  ===============================================  ======================================
+full    ``4 (c_y mod 4) + ((c_x >> 1) mod 4)``           ``{slot[2:0], c_x[4:3], c_y[4:2]}``
+half    ``16 + 2 (c_y mod 2) + ((c_x >> 1) mod 2)``      ``{slot[2:0], c_x[3:2], c_y[3:1]}``
+======  ===============================================  ======================================
 
 A quad touches two or four words, each in a different bank. Two lanes reading one word share the read. Two lanes that need different words of one bank conflict, and lane 1 then reads one cycle after lane 0.
 
@@ -296,17 +296,17 @@ Pipeline and latency
 
 A pair leaves the coordinate register in cycle 0 and its pixels are in the output pixel register in cycle 34 when it hits in the tile cache without a conflict. The latency is the same for ERP and EAC output, because the shorter EAC path is padded to the ERP path. The requirement allows 38 cycles, so four remain in reserve for paths that placed timing may show.
 
-=========  ===================  ==========================================================================
-Cycles     Unit                 Stages
-=========  ===================  ==========================================================================
-0          ``tile_walker``      coordinate register
-1 to 11    ``ray_generator``    phase multiply 2, fold and table 2, interpolation 2, direction 2, orientation 3
-12 to 23   ``face_projector``   major axis 2, reciprocal 3, minor scaling 2, arctangent 3, pixel scaling 2
-24 to 27   ``tile_tags``, ``bank_arbiter``  level and sample position, tile index and tag compare, bank and address, arbitration
-28 to 29   ``tile_buffer``      SRAM read, bank multiplexer register
-30 to 33   ``bilinear_filter``  weights and horizontal products, horizontal sum, vertical products, vertical sum with rounding
-34         ``output_packer``    output pixel register
-=========  ===================  ==========================================================================
+=========  ================================  ==========================================================================
+Cycles     Unit                              Stages
+=========  ================================  ==========================================================================
+0          ``tile_walker``                   coordinate register
+1 to 11    ``ray_generator``                 phase multiply 2, fold and table 2, interpolation 2, direction 2, orientation 3
+12 to 23   ``face_projector``                major axis 2, reciprocal 3, minor scaling 2, arctangent 3, pixel scaling 2
+24 to 27   ``tile_tags``, ``bank_arbiter``   level and sample position, tile index and tag compare, bank and address, arbitration
+28 to 29   ``tile_buffer``                   SRAM read, bank multiplexer register
+30 to 33   ``bilinear_filter``               weights and horizontal products, horizontal sum, vertical products, vertical sum with rounding
+34         ``output_packer``                 output pixel register
+=========  ================================  ==========================================================================
 
 The footprint runs beside the ray generator and the face projector, from the latitude cosine in cycle 6 to the level in cycle 23.
 
