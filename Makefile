@@ -1,0 +1,136 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+
+THREADS := 6
+FLOW_DIR := build/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+
+include tools/tools.mk
+
+# DESIGN
+# The RTL list and top follow design.json, so the flow picks up each file as it lands.
+DESIGN_JSON ?= design.json
+json_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
+DESIGN_TOP ?= $(call json_field,top)
+RTL_FILES ?= $(call json_field,files)
+RTL_INCLUDES ?= $(call json_field,inc)
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_FLAVORS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+MACRO_NAMES := fakeram_256x64
+SLOW_LIBS := $(call corner_libs,SS) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# SYNTHESIS SETTINGS
+# Flip-flops without a scan twin, latches, scan cells (placed by the swap) and clock gates
+# (instantiated only) are barred, as are the platform's smallest sizes, which crowd routing.
+# DFFASRHQNx1 stays: the reset synchronizers need an asynchronous clear, and no scan flop has one.
+SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_SDC := constraints/reproject_func.sdc
+
+export THREADS FLOW_DIR SYNTH_DIR DESIGN_TOP PLATFORM_DIR
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export SYNTH_DONT_USE SYNTH_SDC RTL_FILES RTL_INCLUDES
+export LIB_FILES := $(SLOW_LIBS)
+export TECH_LEF CELL_LEFS MACRO_LEFS
+export FLOW_SDC := constraints/reproject_func.sdc
+
+# STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage is redone when the content of its inputs changes, not their dates.
+# $(call stamp,FILES,SECTIONS OF flow/settings.tcl,TEXT)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); awk -v keep='$(2)' '/^# [A-Z ]+$$/ { section = substr($$0, 3) } index(" " keep " ", " " section " ")' flow/settings.tcl; echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place early check-floorplan picture clean FORCE
+all: place
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) constraints/*.sdc tools/synth.tcl tools/tools.mk,,$(DESIGN_TOP) $(RTL_INCLUDES) $(SYNTH_DONT_USE) $(SLOW_LIBS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(DESIGN_TOP)" || { echo "no top in $(DESIGN_JSON)"; exit 1; }
+	@start=$$(date +%s); \
+	 $(SYNTH_RUN) > $(SYNTH_DIR)/log.txt 2>&1 || { tail -30 $(SYNTH_DIR)/log.txt; exit 1; }; \
+	 echo "synth took $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/time.txt
+	@cat $(SYNTH_DIR)/cell_mix.txt
+
+# LAYOUT
+# Each stage reads the previous stage's database and writes its own, with a DEF beside it.
+LAYOUT_STAGES := floorplan macros pins grid scan global_place place
+LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC) constraints/derates.sdc constraints/crossings.sdc
+stage_database = $(FLOW_DIR)/$(1)/$(DESIGN_TOP).odb
+
+$(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SCRIPTS),COMMON FLOORPLAN,$(PNR_RUN))
+
+define layout_stage
+$(FLOW_DIR)/$(1)/inputs.sha: $(call stage_database,$(2)) FORCE
+	$$(call stamp,$(call stage_database,$(2)) flow/$(1).tcl $$(LAYOUT_SCRIPTS),$(3),$$(PNR_RUN))
+endef
+$(eval $(call layout_stage,macros,floorplan,COMMON MACROS))
+$(eval $(call layout_stage,pins,macros,COMMON PINS))
+$(eval $(call layout_stage,grid,pins,COMMON GRID))
+$(eval $(call layout_stage,scan,grid,COMMON SCAN))
+$(eval $(call layout_stage,global_place,scan,COMMON GLOBAL PLACEMENT))
+$(eval $(call layout_stage,place,global_place,COMMON DETAILED PLACEMENT))
+
+$(FLOW_DIR)/%/$(DESIGN_TOP).odb: $(FLOW_DIR)/%/inputs.sha
+	@echo "== $*"
+	@start=$$(date +%s); \
+	 $(PNR_RUN) -log $(FLOW_DIR)/$*/log.txt flow/$*.tcl > /dev/null; \
+	 echo "$* took $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$*/time.txt
+
+floorplan: $(call stage_database,scan)
+place: $(call stage_database,place)
+
+# CHECKS
+# The early sign-off run reads the placed DEF, into a folder of its own.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+early: $(call stage_database,place)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out $(FLOW_DIR)/early
+
+# The floorplan check reads a DEF, by default the placed one.
+export CHECK_DEF ?= $(FLOW_DIR)/place/$(DESIGN_TOP).def
+check-floorplan: $(if $(filter command line,$(origin CHECK_DEF)),,$(call stage_database,place))
+	openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_DIR)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+# PICTURE
+picture: doc/layout_placed.png
+
+$(FLOW_DIR)/picture/inputs.sha: $(call stage_database,place) FORCE
+	$(call stamp,$(FLOW_DIR)/place/$(DESIGN_TOP).def flow/picture.tcl,,)
+
+$(FLOW_DIR)/picture/layout_placed.png: $(FLOW_DIR)/picture/inputs.sha
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  -log $(FLOW_DIR)/picture/log.txt flow/picture.tcl > /dev/null
+
+doc/layout_placed.png: $(FLOW_DIR)/picture/layout_placed.png
+	cp $< $@
+
+# SIMULATION AND BENCH
+# Targets for the simulator and the testbench are added here.
+
+clean:
+	rm -rf $(FLOW_DIR)/synth $(foreach stage,$(LAYOUT_STAGES) picture early,$(FLOW_DIR)/$(stage)) $(FLOW_DIR)/check_floorplan.log

@@ -1,0 +1,73 @@
+# COMMON
+set site asap7sc7p5t
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set macro_master fakeram_256x64
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set scan_enable_port scan_en
+
+# FLOORPLAN
+# Core outline of the plan (1.25:1), fixed at RTL freeze from the measured area. The height
+# is 728 rows, so that a bank flush with the north edge has its M4 pins on track.
+set core_width 245.7
+set core_height 196.56
+set core_margin 2.16
+set target_aspect 1.25
+set target_utilization 62.0
+set utilization_tolerance 3.0
+
+# MACROS
+# Two rows at the north edge. Each pair puts a mirrored bank (MY) beside an unmirrored one
+# (R0), so that both pin edges face one channel. Banks 0-9 fill the north row; the south row
+# holds 10-15 with the half-resolution banks 16-19 in its middle positions.
+set macro_channel 10.0
+set macro_pair_gap 0.0
+set macro_row_gap 0.0
+set macro_halo 2.0
+set north_row_banks {0 1 2 3 4 5 6 7 8 9}
+set south_row_banks {10 11 12 16 17 18 19 13 14 15}
+set channel_mouth_depth 12.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+# Each entry: edge, start and end along the edge in um, and the port patterns placed there.
+set pin_regions {
+  {bottom 5.0 122.0 {axr_*}}
+  {bottom 127.0 246.0 {axw_*}}
+  {left 5.0 108.0 {apb_* pclk presetn irq scan_* test_mode}}
+}
+set corner_pins {clk rst_n}
+set corner_distance 5.0
+set corner_pin_start 1.0
+set corner_pin_step 1.0
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# GRID
+# Straps are given as width, spacing, pitch and offset in um.
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+# Sparse M7 straps land the via stack from M6 to M8. Without them the grid generator
+# drops nearly every via between M6 and M8.
+set strap_m7 {0.544 0.544 20.0 10.0}
+set mesh_m8 {1.6 1.6 20.0 5.0}
+set mesh_m9 {1.6 1.6 20.0 5.0}
+set macro_grid_halo 2.0
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# SCAN
+set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+# The reset synchronizers keep their asynchronous clear, which no scan flop has.
+set unscannable_flop_limit 6
+
+# GLOBAL PLACEMENT
+set placement_density 0.70
+set routability_driven 1
+
+# DETAILED PLACEMENT
+set setup_margin 0.0
+set repair_max_utilization 80
