@@ -66,3 +66,6 @@ source constraints/crossings.sdc
 # synchronizers, so their wires only get a bound like a crossing and no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $crossing_bound ;# bounds the asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n presetn}] ;# asynchronous assertion, release is synchronized
+# presetn also forces apb_pready and apb_prdata low while it is asserted. That assertion must
+# reach the requester within one pclk period, 4.5 ns of which lie outside the block.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_ports -filter "direction == output" apb_*] 10000 ;# reset assertion to the APB outputs

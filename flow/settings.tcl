@@ -9,9 +9,9 @@ set scan_enable_port scan_en
 
 # FLOORPLAN
 # Core outline of the plan (1.25:1), fixed at RTL freeze from the measured area. The height
-# is 728 rows, so that a bank flush with the north edge has its M4 pins on track.
-set core_width 245.7
-set core_height 196.56
+# is 784 rows, so that a bank flush with the north edge has its M4 pins on track.
+set core_width 264.6
+set core_height 211.68
 set core_margin 2.16
 set target_aspect 1.25
 set target_utilization 62.0
