@@ -12,7 +12,7 @@ Conventions
 - ``>>`` is an arithmetic shift right (floor for negative values) and ``&`` a bitwise AND on two's complement values.
 - "Round half up" of ``v / 2^k`` is ``(v + 2^(k-1)) >> k``.
 - Q-format values are signed two's complement unless marked unsigned. Unity in Q1.16 is 65536.
-- A table entry is computed in IEEE double precision and rounded with ``floor(value + 0.5)``.
+- A table entry is computed in IEEE double precision and rounded with ``floor(value + 0.5)``. No entry lies within 10^-6 of a rounding tie, so the order in which the expression is evaluated does not change the tables.
 - Phases are fractions of a full turn in 24 bits, so that 2^24 is 360 degrees. Phase arithmetic wraps modulo 2^24.
 
 Pixels and frames
@@ -63,7 +63,7 @@ An ERP frame is ``64 * OUT_TILES_X`` pixels wide and ``64 * OUT_TILES_Y`` high. 
 Walk order
 ==========
 
-Encoder tiles of the window are visited in rows from top to bottom and, inside a row, from left to right. An encoder tile holds 4 x 4 blocks of 16 x 16 pixels. The k-th tile of a window row (k counted from 0) visits its block columns from left to right, each column top-down when k + column is even and bottom-up when it is odd. Each block therefore starts next to the block before it. Inside a block the rows go from top to bottom, and each row is eight pixel pairs from left to right. Lane 0 takes the even pixel of a pair and lane 1 the odd one. A build with one lane emits sixteen single pixels per block row.
+Encoder tiles of the window are visited in rows from top to bottom and, inside a row, from left to right. An encoder tile holds 4 x 4 blocks of 16 x 16 pixels. The k-th tile of a window row (k counted from 0) visits its block columns from left to right, each column top-down when k + column is even and bottom-up when it is odd. Inside a tile each block starts next to the block before it. Tile k starts at its top-left block when k is even and at its bottom-left block when k is odd. Inside a block the rows go from top to bottom, and each row is eight pixel pairs from left to right. Lane 0 takes the even pixel of a pair and lane 1 the odd one. A build with one lane emits sixteen single pixels per block row.
 
 Probe slots are inserted into this stream as described under *Prefetch*. They produce no output.
 
@@ -126,7 +126,7 @@ EAC output, with t_a = tan(p_x) and t_b = tan(p_y), on output face f_out with ax
 
     d = 65536 * N + t_a * U + t_b * V
 
-The EAC direction is not normalised. The projector needs only ratios.
+The EAC direction is not normalised. The projector needs only ratios. The output face f_out is 0 to 5.
 
 Orientation
 -----------
@@ -206,7 +206,7 @@ A pair is filtered from the full-resolution face or from its half-resolution cop
 
     FP_LAT >= 2^17   or   (ERP output and cos(phi) * FP_LON >= 2^33)
 
-where cos(phi) is lane 0's latitude cosine from the ray generator. The threshold is a footprint of 2.0. Both lanes of a pair lie in one row and share the level. A one-lane build gives the same level, since the rule uses no neighbouring ray.
+where cos(phi) is lane 0's latitude cosine from the ray generator. The cosine is signed, so a negative cosine never selects half resolution. The threshold is a footprint of 2.0. Both lanes of a pair lie in one row and share the level. A one-lane build gives the same level, since the rule uses no neighbouring ray.
 
 Sample position
 ---------------
@@ -279,17 +279,108 @@ Tile fetch
 
 A tile is fetched as one burst per stored row: rows ``max(28j - 2, -2)`` to ``min(28j + 29, F_in + 1)``, and in each row the bytes of columns ``28i - 2`` to ``min(28i + 29, F_in + 1)``, widened to whole 32-byte beats. A row is four beats for even i and five for odd i, fewer where the plane ends. A burst that would cross a 4 KB boundary is split there. Rows and columns beyond the plane are never read, and the words that they would fill are never sampled.
 
-Reads use ID 0, INCR bursts of 32-byte beats (``ARSIZE`` = 5), ``ARCACHE`` = 0 and ``ARPROT`` = 0. At most 64 bursts are outstanding. Read data enter a four-beat skid buffer, whose occupancy drives ``RREADY``, and are realigned to pixel pairs and written into the banks through a small write buffer per bank. The half-resolution copy is made at fill from pairs of full rows.
+Reads use ID 0, INCR bursts of 32-byte beats (``ARSIZE`` = 5), ``ARCACHE`` = 0 and ``ARPROT`` = 0. A read response other than OKAY does not stop the fill. The beat is written as received, and the read-error status bit is set.
 
-- A row of a slot is valid only after every word of it, and of the half-resolution row that it completes, has been written into the SRAMs. Writes left over from the slot's previous tile never count.
-- Fill writes yield to lane reads. When a bank's write buffer is full, the write takes the bank and the pipeline receives one bubble.
-- Each outstanding burst is recorded with its slot. At every retag of a slot and at every frame start, all outstanding bursts of the affected slots are marked stale. Beats of a stale burst are drained with no SRAM write and no change to row state, however late they arrive.
-- A read response other than OKAY does not stop the fill. The beat is written as received, and the read-error status bit is set.
+A retag starts a fetch job for its slot. Two cycles work out the tile's row address and geometry: ``IN_BASE + f * IN_PLANE_STRIDE + 28 j * IN_STRIDE`` plus ``floor(3.5 i)`` beats, the stored rows ``min(32, F_in + 4 - 28 j)``, and the beats of one row, ``((c + 8) >> 3) - ((28 i) >> 3)`` with ``c = min(28 i + 31, F_in + 3)``. A row read thus ends at the end of the beat that holds column ``F_in + 1``, inside the row's stride, because ``IN_STRIDE`` is a multiple of 32.
+
+- Bursts issue one row at a time, a row that crosses a 4 KB line as two bursts split there. A burst is issued only into an empty address register, so at most one every other cycle.
+- The job chosen is the slot that the candidate waits for, else the oldest job. A job keeps the channel for both rows of a row pair (2v, 2v + 1), so that the half-resolution copy finds row 2v in its line buffer when row 2v + 1 arrives.
+- At most 64 bursts are outstanding. Each is recorded with its slot, row, first beat and length, in issue order, which is the order of the read data, so ``RID`` and ``RLAST`` are not used.
+- Every retag sets the stale flag of each recorded burst of that slot, and a frame start sets all of them. A burst issued in the cycle of the retag is recorded stale. Beats of a stale burst leave the skid buffer with no write, no line buffer update and no change to row state.
+- ``RREADY`` is a register, set when the skid buffer's count after this cycle's push and pop is below four, so a beat accepted while it is high always finds an entry.
+
+Beat k of a row holds local columns 8k to 8k + 7, or 8k - 4 to 8k + 3 for odd i. It gives one word to each bank of the row's group that it covers. Words outside local columns 0 to 31 are not written. The pixel pairs of an even row leave their sums (per component, 11 bits) in the line buffer. The odd row below adds its own, rounds with ``(sum + 2) >> 2``, and writes the half-resolution words. Bits 31:30 of every stored pixel are zero.
+
+A beat waits in the skid buffer until every bank that it writes has room. Fill writes take every bank that no lane reads, one word a bank and cycle. A retag marks the buffered words of its slot, and a frame start marks all of them, and a marked word leaves its buffer without a write.
+
+When a row's last beat has been split, the row is committed with, for each bank of its group and of its half group, the count of words pushed so far. The oldest commit completes when every word pushed before it into those banks has been written, and the slot's valid row count becomes the row number plus one. Commits complete in order. A row is therefore valid only after its own words and those of the half row that it completes are in the SRAMs, and commits left over from a slot's previous tile, marked at the retag, never count.
 
 Tags and replacement
 --------------------
 
-Eight tags hold (face, i, j) and a valid bit per slot. A pixel pair hits when every tile that its lanes need is resident and the rows that it reads are valid. A demand miss fetches with priority and stalls the pipeline until the rows are valid. A slot is evicted only when no pair between the tag stage and the bank read uses it, and no demand miss waits for a slot that a prefetch holds. The victim is the least recently used slot that no queued prefetch or pair in flight names.
+A slot holds its tile, a valid bit, a claim (block number, four bits, and a valid bit) and its place in a least-recently-used order. The arbiter's candidate (below) is compared with all eight tags in the cycle in which it is decided, so a retag is seen by the next pair at once.
+
+- A slot that the candidate pair hits is busy and is never evicted.
+- A claim protects its slot from prefetch evictions while the pixel pairs have not finished the claimed block. Claims count blocks modulo 16 and expire when the pairs finish the block.
+- The prefetch victim is an empty slot, else the least recently used slot that is neither busy nor protected. With none, the prefetch waits.
+- A demand miss takes an empty slot, else the least recently used slot that is neither busy nor protected, else the least recently used slot that is not busy. A demand miss never waits for a slot.
+- Issuing a pair, a prefetch hit and a retag make the slots concerned the most recently used.
+
+A pair whose tile is absent names it in the cycle of the miss. The next cycle retags the victim for it (or finds that a prefetch has just done so), and from then on the pair hits and waits for its rows. At most one retag happens a cycle, the demand ahead of the prefetch. A frame start empties every tag, claim and queue.
+
+Arbitration and stalls
+----------------------
+
+The tag and arbiter stages are:
+
+=====  ============================================================================
+Cycle  Work
+=====  ============================================================================
+24     level, sample position, ``n = x_0 + 2`` (full) or ``2 (x_0 + 1)`` (half) per axis
+25     tile index ``floor(n / 28)`` as ``(n * 2341) >> 16``, exact for n below 5487
+26     local position, bank mask of each lane, equality of the lanes' tiles
+27     the pair held for the bank reads; the arbiter's registers
+28     SRAM read
+29     bank multiplexer register
+=====  ============================================================================
+
+The stall register acts one cycle after the decision that sets it. Each cycle the arbiter therefore decides for the candidate, which is the pair in stage 27 when the stall register is set and the pair in stage 26 otherwise. Both are compared with the tags and checked against the row state, and the stall register picks the result. The candidate is in stage 27 in the next cycle, and its reads reach the SRAM inputs then.
+
+The candidate issues when each lane hits a tile whose needed rows are valid (``valid_rows >= c_y + 2`` at full resolution, ``valid_rows >= 2 c_y + 4`` at half), the output packer has room (``out_ready``), and no bank that it reads has a full write buffer. Otherwise it stays, with the stall register set, in this order of causes:
+
+1. miss: a lane's tile is absent or its rows are not valid. The banks serve fill writes meanwhile.
+2. output: ``out_ready`` is low.
+3. full write buffer: every bank with a buffered word writes it, and no lane reads.
+4. lane conflict: both lanes need different words of one bank (lanes in different tiles that share a bank, or different addresses in one tile). Lane 0 reads in this cycle with the stall set, and lane 1 reads in the next. Two lanes that need the same word share the read.
+
+A probe issues at once and reads no bank. It does not enter stage 28, so it never reaches the filter.
+
+The stall register has five copies, all set alike, each driving the gate enables of its own region:
+
+==================  =========================================================================
+Register            Drives
+==================  =========================================================================
+``stall_pair_q``    the walker, the footprint, and the valid and tag carriers of stages 1 to 23
+``stall_lane0_q``   lane 0's ray generator and face projector
+``stall_lane1_q``   lane 1's ray generator and face projector
+``stall_tags_q``    the gates of stages 24 to 27
+``stall_select_q``  the candidate multiplexer and the choice between the two decisions
+==================  =========================================================================
+
+The SRAM inputs come from registers through one multiplexer. For each bank the arbiter registers whether it reads or writes in the next cycle, which lane reads, and each lane's slot. The word address of a read is formed from the pair held in stage 27, and a write takes its address and data from the head of the bank's write buffer, which leaves the buffer in the cycle of the write. Data read in cycle 28 pass the bank multiplexer into the stage-29 register. After a lane conflict, lane 0 holds its quad there for one cycle until lane 1 has read, and the pair then goes to the filter with one bubble behind it.
+
+Buffer sizes
+------------
+
+==========================  ========  ===========================================================================
+Buffer                      Entries   Basis
+==========================  ========  ===========================================================================
+skid buffer                 4 beats   the specification's figure
+write buffer, full banks    4 words   model: 1.594 pixels per clock with 3, 1.671 with 4
+write buffer, half banks    2 words   model: half-resolution scene 0.195 with 2, 0.198 with 4
+row commits                 8         model: no beat held for a commit at 8
+outstanding bursts          64        the specification's figure
+box requests                4         two can arrive a cycle at a frame start
+box queue                   8         model: 24 boxes dropped in the half-resolution scene at 4, none at 8
+probe distance              3 blocks  model: 1.507 at 2, 1.671 at 3, 1.663 at 4
+==========================  ========  ===========================================================================
+
+Events
+------
+
+=====================  =========================================================================
+Event                  Meaning
+=====================  =========================================================================
+``ev_stall_miss``      level, a stall cycle with cause miss
+``ev_stall_conflict``  level, the first cycle of a lane conflict
+``ev_stall_output``    level, a stall cycle with cause output
+``ev_demand_miss``     pulse, a pair found its tile absent and named it for a retag
+``ev_fetch``           pulse, a slot was retagged and its fetch started
+``ev_read_error``      pulse, a beat with a response other than OKAY was accepted
+``fetch_idle``         level, no burst outstanding or waiting, no fetch job active
+=====================  =========================================================================
+
+Stall cycles for a full write buffer are counted by none of the three stall counters.
 
 Pipeline and latency
 ====================
@@ -316,7 +407,7 @@ Stalls
 A stall freezes cycles 0 to 27 together. It is computed in the arbiter and leaves a register (``stall``), which drives the enables of one clock gate per stage and lane, so it loads about sixty gate enables rather than every pipeline flip-flop. Cycles 28 to 34 never stall. Their registers are gated by the valid bit of the stage. A stall has three causes:
 
 - a demand miss, until the rows that the pair reads are valid,
-- a lane conflict, for one cycle, in which lane 1 reads and a bubble goes down,
+- a lane conflict, for one cycle, in which lane 0 reads; lane 1 reads in the next cycle, and the pair goes on with one bubble behind it,
 - output back-pressure: the arbiter issues a pair only when the output packer has room for every pair between the tag stage and the output register.
 
 A fill write that takes a bank whose write buffer is full also sends one bubble down.
@@ -331,7 +422,86 @@ Every register group sits behind a clock gate, so that every branch of the clock
 Prefetch
 ========
 
-Probe slots carry rays through the same pipeline as pixel pairs, ahead of the blocks that use them. Each lane of a probe slot carries one corner of the 16 x 16 block grid, at output pixel (16 b_x, 16 b_y), clamped to the frame for ERP and to the face for EAC output. Neighbouring blocks share corners, and each corner is probed once. At the tag stage a probe reads no bank. The tiles that a block's corners name, at full resolution, are queued for prefetch per face. Where the corners lie on two faces, each face's box is extended to the shared edge. The probe distance and the queue sizes are set from the performance model under *Throughput*.
+Probe slots carry rays through the same pipeline as pixel pairs, ahead of the blocks that use them. Each lane of a probe slot carries one corner of the 16 x 16 block grid. Neighbouring blocks share corners, and each corner is probed once. At the tag stage a probe reads no bank.
+
+Probe schedule
+--------------
+
+The walker numbers the blocks of a frame 0, 1, 2 and so on in walk order. Block n has a list of probe slots P(n), which carry the grid corners that block n is the first to need. The walker emits P(0) to P(3) before the first pixel pair of the frame, and P(n + 4) after the last pair of block n, so every corner is probed three blocks before the block that needs it (the probe distance, set under *Throughput*). The walk itself is unchanged by the probes.
+
+Inside a block column the corners lie on two lines: the left line of the column and the right line, which is the left line of the next column. Rows of corners are numbered 0 to 4 from the top of the tile, and m counts them in walk order, so m is the row for a top-down column and 4 minus the row for a bottom-up one. The k-th block of a column (k = 0 to 3 in walk order) has these slots:
+
+===  =================================  ==========================  ===========
+k    Lane 0                             Lane 1                      Boxes
+===  =================================  ==========================  ===========
+0    right line, m = 0                  right line, m = 1           block 0
+1    right line, m = 2                  right line, m = 3           blocks 1, 2
+2    no slot
+3    left line, m = 4                   right line, m = 4           block 3
+===  =================================  ==========================  ===========
+
+A column is fresh when its left line has not been probed: the first column of a window row, and in EAC output the first column of an output face, whose corners lie in another face. The blocks k = 0 and k = 1 of a fresh column have a further slot ahead of the one above, which carries the left line at the same two rows and forms no box. This gives twelve probe slots per encoder tile and two more for a fresh column, 0.6% of the slots. A one-lane build sends each slot as two single slots, lane 0's corner first. Only the second forms boxes.
+
+A corner at output pixel (16 b_x, 16 b_y) is clamped to the face (EAC, 0 to F_out - 1) or to the frame (ERP). Corners are evaluated in the face of the tile that the probing column belongs to.
+
+A probe slot reuses the pipeline tag. Its ``x`` and ``y`` fields carry the corners and the boxes, and the other flags are zero:
+
+========  =========================================================
+Bits      Field
+========  =========================================================
+x[2:0]    lane 0 corner row (0 to 4)
+x[3]      lane 0 line, 0 left, 1 right
+x[6:4]    lane 1 corner row
+x[7]      lane 1 line
+x[8]      new column: the right line becomes the left line first
+x[9]      first box valid
+x[11:10]  first box, block k of the column
+x[12]     second box valid
+y[1:0]    second box, block k of the column
+y[2]      column walks bottom-up
+========  =========================================================
+
+Prefetch queue
+--------------
+
+At the tag stage a probe writes its corners into a store of two lines of five corners, each the full-resolution tile (face, i, j) of the corner's sample position. When a probe names a box, the four corners of that block are copied into a request queue (four entries), because the store moves on with the next column.
+
+A box is formed for every face that the four corners touch. It spans the tiles of the corners on that face. For each other face among the corners, the box grows toward the edge that the two faces share, by at most two tiles and never past tile 0 or tile floor((F_in + 1) / 28). Faces that share no edge add nothing. Boxes enter a queue of eight entries, one a cycle. A request that finds its queue full is dropped, and its block then misses on demand.
+
+The prefetch engine takes one tile of the head box a cycle, row by row. A resident tile is claimed for the box's block and becomes the most recently used. An absent tile retags a victim slot and starts its fetch. The engine waits while no slot may be evicted.
+
+Throughput
+==========
+
+The figures below are model figures from the transaction-level performance model (``model/perf_model.py``), which steps the walk, the probe slots, the tags with their claims, the fill path with its buffers and a read memory of 200 cycles fixed latency that returns one beat a cycle in order. Sample positions come from the reference model. Output back-pressure is not modelled. The orientation is R = Rz(30) Ry(20) Rx(10) in degrees:
+
+=========  =========  =========
++0.813798  -0.440970  +0.378522
++0.469846  +0.882564  +0.018028
+-0.342020  +0.163176  +0.925417
+=========  =========  =========
+
+(Q1.16: 53333, -28899, 24807, 30792, 57840, 1182, -22415, 10694, 60648.)
+
+=======================  =======================================  ================================
+Figure                   Sustained workload                       Half-resolution scene
+=======================  =======================================  ================================
+scene                    rotated EAC, F_in = F_out = 2560,        EAC, F_in = 2560, F_out = 1024,
+                         window 5 x 4 tiles at (9, 9), crosses     window 4 x 2 tiles at (5, 4)
+                         the edge of input faces 0 and 2
+pixels per clock         1.671                                    0.195
+demand misses per block  0.013                                    1.52
+tiles fetched            265                                      1002
+read port occupancy      0.756 beats per clock                    0.772 beats per clock
+stall cycles             miss 6266, conflict 915,                 miss 128601, conflict 12814,
+                         full write buffer 603, probe slots 248   full write buffer 10231
+=======================  =======================================  ================================
+
+The command was ``python3 model/perf_model.py --scene workload`` (and ``--scene half``, and ``--sweep`` for the probe distance and buffer depths).
+
+The workload is limited by the read bandwidth. It needs about 0.45 beats per output pixel, because a rotated 64 x 64 tile touches 12 to 17 input tiles and slot capacity refetches about a fifth of them within a tile row, and misses come from prefetches that return late rather than from tiles never prefetched. The memory-system testbench measures 49,411 cycles for the same 40,960 pairs in the RTL (1.658 pixels per clock with 28 cycles of pipeline added).
+
+At half resolution the engine is limited by the tile format. A block at 2.5 input pixels per output pixel touches 4 to 10 tiles, so the eight slots cannot hold two neighbouring block columns, and every tile is fetched at full resolution. The scene reads 4 beats per output pixel at 77% of the read port, about 0.2 pixels per clock. Lane conflicts, which the half banks make frequent, cost far less than the fetches here. A faster half-resolution mode would need a tile whose half-resolution copy covers a larger area, or a smaller fetch for half-resolution tiles.
 
 Clocks, resets and modes
 ========================
