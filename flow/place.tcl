@@ -12,9 +12,14 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 
 # SETUP
+# Setup repair reaches for SLVT first and took a third of the cells to it. Repair here keeps
+# to LVT and RVT, so that the share stays under the specification's 25% with room for the
+# clock tree and later repair.
+set_dont_use [get_lib_cells $repair_dont_use]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
 check_placement
 
 # REPORT

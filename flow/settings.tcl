@@ -70,4 +70,5 @@ set routability_driven 1
 
 # DETAILED PLACEMENT
 set setup_margin 0.0
+set repair_dont_use {*_ASAP7_75t_SL}
 set repair_max_utilization 80
