@@ -33,11 +33,14 @@ set tap_distance 25
 
 # PINS
 # Each entry: edge, start and end along the edge in um, and the port patterns placed there.
-set pin_regions {
-  {bottom 5.0 122.0 {axr_*}}
-  {bottom 127.0 246.0 {axw_*}}
-  {left 5.0 108.0 {apb_* pclk presetn irq scan_* test_mode}}
-}
+# The AXI ports split the south edge at its middle, so the ranges follow the core width.
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_middle [expr {$die_width / 2}]
+set pin_regions [list \
+  [list bottom 5.0 [expr {$die_middle - 3.0}] {axr_*}] \
+  [list bottom [expr {$die_middle + 3.0}] [expr {$die_width - 5.0}] {axw_*}] \
+  [list left 5.0 108.0 {apb_* pclk presetn irq scan_* test_mode}] \
+]
 set corner_pins {clk rst_n}
 set corner_distance 5.0
 set corner_pin_start 1.0
