@@ -307,12 +307,13 @@ module ray_generator
   end
 
   // STAGE 9: ORIENTATION PRODUCTS
-  // d is cut into three 6-bit digits, because three products of 18 x 9 bits and their carry
-  // chain do not fit in one cycle at the slow corner.
-  logic signed [2:0][UNIT_W-1:0] d_8;
-  logic signed [2:0][26:0]       part_low_9;     // sum over c of R_rc d_c[5:0]
-  logic signed [2:0][26:0]       part_middle_9;  // sum over c of R_rc d_c[11:6], weight 2^6
-  logic signed [2:0][26:0]       part_high_9;    // sum over c of R_rc d_c[17:12], weight 2^12
+  // d is cut into three 6-bit digits and every coefficient-digit product gets a register of
+  // its own. The sum of three products and its carry chain did not fit in one cycle at the
+  // slow corner, so the reduction moves to stage 10 and the carry chain to stage 11.
+  logic signed [2:0][UNIT_W-1:0]      d_8;
+  logic signed [2:0][2:0][24:0]       part_low_9;     // R_rc d_c[5:0]
+  logic signed [2:0][2:0][24:0]       part_middle_9;  // R_rc d_c[11:6], weight 2^6
+  logic signed [2:0][2:0][24:0]       part_high_9;    // R_rc d_c[17:12], weight 2^12
 
   assign d_8[0] = d_x_8;
   assign d_8[1] = d_y_8;
@@ -320,40 +321,107 @@ module ray_generator
 
   always_ff @(posedge stage_clk[9]) begin
     for (int r = 0; r < 3; r++) begin
-      part_low_9[r] <= $signed(rot_copy[3 * r]) * $signed({1'b0, d_8[0][5:0]})
-                     + $signed(rot_copy[3 * r + 1]) * $signed({1'b0, d_8[1][5:0]})
-                     + $signed(rot_copy[3 * r + 2]) * $signed({1'b0, d_8[2][5:0]});
-      part_middle_9[r] <= $signed(rot_copy[3 * r]) * $signed({1'b0, d_8[0][11:6]})
-                        + $signed(rot_copy[3 * r + 1]) * $signed({1'b0, d_8[1][11:6]})
-                        + $signed(rot_copy[3 * r + 2]) * $signed({1'b0, d_8[2][11:6]});
-      part_high_9[r] <= $signed(rot_copy[3 * r]) * $signed(d_8[0][17:12])
-                      + $signed(rot_copy[3 * r + 1]) * $signed(d_8[1][17:12])
-                      + $signed(rot_copy[3 * r + 2]) * $signed(d_8[2][17:12]);
+      for (int c = 0; c < 3; c++) begin
+        part_low_9[r][c] <= $signed(rot_copy[3 * r + c]) * $signed({1'b0, d_8[c][5:0]});
+        part_middle_9[r][c] <= $signed(rot_copy[3 * r + c]) * $signed({1'b0, d_8[c][11:6]});
+        part_high_9[r][c] <= $signed(rot_copy[3 * r + c]) * $signed(d_8[c][17:12]);
+      end
     end
   end
 
-  // STAGE 10: ORIENTATION SUM
-  logic signed [2:0][35:0]      rotated;
-  logic signed [2:0][DIR_W-1:0] e_10;
+  // STAGE 10: ORIENTATION REDUCTION
+  // Nine shifted products and the rounding constant are reduced to a sum and a carry.
+  logic [2:0][9:0][35:0] term;
+  logic [2:0][35:0]      sum_10;
+  logic [2:0][35:0]      carry_10;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      rotated[r] = 36'($signed(part_low_9[r])) + (36'($signed(part_middle_9[r])) <<< 6)
-                 + (36'($signed(part_high_9[r])) <<< 12) + 36'sd32768;
+      for (int c = 0; c < 3; c++) begin
+        term[r][3 * c] = 36'($signed(part_low_9[r][c]));
+        term[r][3 * c + 1] = 36'($signed(part_middle_9[r][c])) << 6;
+        term[r][3 * c + 2] = 36'($signed(part_high_9[r][c])) << 12;
+      end
+      term[r][9] = 36'd32768;
     end
   end
 
-  always_ff @(posedge stage_clk[10]) begin
-    for (int r = 0; r < 3; r++) begin
-      e_10[r] <= rotated[r][35:16];
+  for (genvar r = 0; r < 3; r++) begin : gen_reduce
+    logic [7:0][35:0] level_sum;
+    logic [7:0][35:0] level_carry;
+
+    // level 1, nine products
+    for (genvar k = 0; k < 3; k++) begin : gen_level_1
+      carry_save_adder #(.WIDTH(36)) u_add (
+        .a    (term[r][3 * k]),
+        .b    (term[r][3 * k + 1]),
+        .c    (term[r][3 * k + 2]),
+        .sum  (level_sum[k]),
+        .carry(level_carry[k])
+      );
+    end
+
+    // levels 2 to 5
+    carry_save_adder #(.WIDTH(36)) u_level_2a (
+      .a    (level_sum[0]),
+      .b    (level_carry[0]),
+      .c    (level_sum[1]),
+      .sum  (level_sum[3]),
+      .carry(level_carry[3])
+    );
+
+    carry_save_adder #(.WIDTH(36)) u_level_2b (
+      .a    (level_carry[1]),
+      .b    (level_sum[2]),
+      .c    (level_carry[2]),
+      .sum  (level_sum[4]),
+      .carry(level_carry[4])
+    );
+
+    carry_save_adder #(.WIDTH(36)) u_level_3 (
+      .a    (level_sum[3]),
+      .b    (level_carry[3]),
+      .c    (level_sum[4]),
+      .sum  (level_sum[5]),
+      .carry(level_carry[5])
+    );
+
+    carry_save_adder #(.WIDTH(36)) u_level_4 (
+      .a    (level_carry[4]),
+      .b    (term[r][9]),
+      .c    (level_sum[5]),
+      .sum  (level_sum[6]),
+      .carry(level_carry[6])
+    );
+
+    carry_save_adder #(.WIDTH(36)) u_level_5 (
+      .a    (level_carry[5]),
+      .b    (level_sum[6]),
+      .c    (level_carry[6]),
+      .sum  (level_sum[7]),
+      .carry(level_carry[7])
+    );
+
+    always_ff @(posedge stage_clk[10]) begin
+      sum_10[r] <= level_sum[7];
+      carry_10[r] <= level_carry[7];
     end
   end
 
-  // STAGE 11: DIRECTION REGISTER
+  // STAGE 11: ORIENTATION SUM
+  logic [2:0][35:0]             rotated;
   logic signed [2:0][DIR_W-1:0] e_11;
 
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      rotated[r] = sum_10[r] + carry_10[r];
+    end
+  end
+
   always_ff @(posedge stage_clk[11]) begin
-    e_11 <= e_10;
+    for (int r = 0; r < 3; r++) begin
+      e_11[r] <= rotated[r][35:16];
+    end
   end
 
   assign dir_x = e_11[0];

@@ -713,13 +713,16 @@ module reproject #(
   );
 
   // AXI HANDSHAKES HELD LOW IN RESET
-  // The synchronized reset asserts with rst_n, so every valid and ready on the AXI
-  // ports falls at once and not at the next clock edge.
-  assign axr_arvalid = fetch_arvalid & core_reset_n;
-  assign axr_rready  = fetch_rready & core_reset_n;
-  assign axw_awvalid = packer_awvalid & core_reset_n;
-  assign axw_wvalid  = packer_wvalid & core_reset_n;
-  assign axw_bready  = packer_bready & core_reset_n;
+  // The handshakes are gated by rst_n itself, so that they fall at once and not at the next
+  // clock edge. Gating by the synchronized reset put its buffer tree into paths that have
+  // little of the cycle left after the output budget. The ports are the same either way,
+  // because rst_n is held for at least 8 cycles (the specification, section Resets), which
+  // clears the registers behind them, and the synchronizer keeps them clear until release.
+  assign axr_arvalid = fetch_arvalid & rst_n;
+  assign axr_rready  = fetch_rready & rst_n;
+  assign axw_awvalid = packer_awvalid & rst_n;
+  assign axw_wvalid  = packer_wvalid & rst_n;
+  assign axw_bready  = packer_bready & rst_n;
 
   // COUNTERS AND LATENCY
   perf_counters u_perf_counters (
