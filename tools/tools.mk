@@ -3,3 +3,8 @@ SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# SIMULATION
+# The simulator takes Verilator's command line and builds a binary that runs a bench.
+SIM_BUILD = poppy verilate
+export SIM_BUILD
