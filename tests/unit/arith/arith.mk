@@ -25,7 +25,7 @@ unit-arith:
 
 $(ARITH_BUILD)/%/Vtb: rtl/%.sv tests/unit/arith/tb_%.sv $(ARITH_RTL)
 	mkdir -p $(ARITH_BUILD)/$*
-	verilator --binary --timing -j 2 --top-module tb_$* -Mdir $(ARITH_BUILD)/$* -o Vtb \
+	$(SIM_BUILD) --binary --timing -j 2 --top-module tb_$* -Mdir $(ARITH_BUILD)/$* -o Vtb \
 	  $(ARITH_RTL) rtl/$*.sv tests/unit/arith/tb_$*.sv > $(ARITH_BUILD)/$*.build.log 2>&1 \
 	  || { tail -20 $(ARITH_BUILD)/$*.build.log; echo "FAIL $*: build"; exit 1; }
 

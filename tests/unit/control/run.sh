@@ -2,6 +2,7 @@
 set -u
 
 cd "$(dirname "$0")/../../.."
+: "${SIM_BUILD:?the simulator command comes from tools/tools.mk; run make unit-control}"
 build=build/control/unit
 mkdir -p "$build"
 
@@ -14,7 +15,7 @@ run_test() {
   shift 3
   local folder=$build/$name
   rm -rf "$folder"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  if ! $SIM_BUILD --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
        $options --top-module "$top" -Mdir "$folder" $common "$@" > "$build/$name.build.log" 2>&1; then
     echo "$name: build failed, see $build/$name.build.log"
     failed=$((failed + 1))

@@ -10,7 +10,7 @@ MEMSYS_WALKS := walk_eac walk_erp
 MEMSYS_COMMON := rtl/reproject_pkg.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv
 MEMSYS_UNITS := rtl/sram_256x64.sv rtl/tile_tags.sv rtl/bank_arbiter.sv rtl/tile_fetch.sv rtl/tile_buffer.sv
 MEMSYS_RTL := $(MEMSYS_COMMON) tb/models/fakeram_256x64.sv $(MEMSYS_UNITS)
-MEMSYS_VERILATE := verilator --binary --timing -j $(MEMSYS_THREADS) --timescale 1ns/1ps
+MEMSYS_VERILATE := $(SIM_BUILD) --binary --timing -j $(MEMSYS_THREADS) --timescale 1ns/1ps
 
 .PHONY: unit-memsys unit-memsys-broken
 

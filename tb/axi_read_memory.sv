@@ -1,0 +1,250 @@
+module axi_read_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic [3:0]   arcache,
+  input  logic [2:0]   arprot,
+  input  logic         arvalid,
+  output logic         arready,
+  output logic [3:0]   rid,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  output logic         rvalid,
+  input  logic         rready
+);
+  import bench_pkg::*;
+  import reproject_ref_pkg::*;
+
+  // CUBEMAPS
+  // The planes hold a texture computed from face, column and row, so nothing is stored. A
+  // run can place several cubemaps, each with its own texture, as frames of a video would.
+  typedef struct {
+    longint      plane_base;
+    longint      row_stride;
+    longint      plane_stride;
+    longint      face_pixels;      // F_in
+    logic [31:0] seed;
+  } cubemap_t;
+
+  cubemap_t cubemaps[$];
+
+  // RESPONSE SHAPE
+  int unsigned latency_min;        // cycles from the AR handshake to the first beat
+  int unsigned latency_max;
+  int unsigned arready_percent;
+  int unsigned rvalid_percent;
+  int unsigned error_permille;     // beats answered SLVERR or DECERR
+  int unsigned burst_limit;        // outstanding bursts that the engine may keep
+  logic [63:0] random_state;
+
+  // STATISTICS
+  longint      cycle;
+  longint      bursts;
+  longint      beats;
+  longint      error_beats;
+  longint      stalled_beats;      // beats offered while rready was low
+  longint      plane_end_bursts;   // bursts that reach column or row F_in + 1
+  int unsigned most_outstanding;
+
+  typedef struct {
+    logic [39:0] address;
+    int unsigned length;
+    longint      due;
+  } read_burst_t;
+
+  read_burst_t pending[$];
+  int unsigned beat_index;
+  logic        ar_held;
+  logic [39:0] ar_held_address;
+  logic [7:0]  ar_held_length;
+  longint      reset_edges;
+
+  initial begin
+    cubemaps.delete();
+    latency_min = 200;
+    latency_max = 200;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    error_permille = 0;
+    burst_limit = 64;
+    random_state = 64'd1;
+    clear_statistics();
+    pending.delete();
+    beat_index = 0;
+    ar_held = 1'b0;
+    ar_held_address = '0;
+    ar_held_length = '0;
+    reset_edges = 0;
+    arready = 1'b0;
+    rid = '0;
+    rdata = '0;
+    rresp = '0;
+    rlast = 1'b0;
+    rvalid = 1'b0;
+  end
+
+  function automatic void clear_statistics();
+    cycle = 0;
+    bursts = 0;
+    beats = 0;
+    error_beats = 0;
+    stalled_beats = 0;
+    plane_end_bursts = 0;
+    most_outstanding = 0;
+  endfunction
+
+  function automatic int unsigned outstanding();
+    return pending.size();
+  endfunction
+
+  function automatic void add_cubemap(frame_config_t cfg, logic [31:0] seed);
+    cubemaps.push_back('{plane_base: in_base(cfg), row_stride: in_stride(cfg), plane_stride: in_plane_stride(cfg),
+                         face_pixels: face_size(cfg), seed: seed});
+  endfunction
+
+  function automatic void set_cubemap(frame_config_t cfg, logic [31:0] seed);
+    cubemaps.delete();
+    add_cubemap(cfg, seed);
+  endfunction
+
+  // ADDRESS DECODE
+  // A plane is F_in + 4 rows of the row stride. Inside a row only the bytes of columns -2 to
+  // F_in + 1, widened to whole 32-byte beats, belong to the plane. Returns the cubemap that
+  // holds the address, or -1.
+  function automatic int locate(longint address, output longint face, output longint x, output longint y);
+    longint offset, plane_offset, row_bytes;
+    face = -1;
+    x = 0;
+    y = 0;
+    foreach (cubemaps[c]) begin
+      if (address < cubemaps[c].plane_base || cubemaps[c].row_stride == 0 || cubemaps[c].plane_stride == 0)
+        continue;
+      offset = address - cubemaps[c].plane_base;
+      face = offset / cubemaps[c].plane_stride;
+      plane_offset = offset % cubemaps[c].plane_stride;
+      y = plane_offset / cubemaps[c].row_stride - 2;
+      x = (plane_offset % cubemaps[c].row_stride) / 4 - 2;
+      row_bytes = ((cubemaps[c].face_pixels + 4) * 4 + 31) / 32 * 32;
+      if (face < 6 && y <= cubemaps[c].face_pixels + 1 && (plane_offset % cubemaps[c].row_stride) < row_bytes)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [255:0] beat_data(longint address);
+    logic [255:0] data;
+    longint face, x, y;
+    int c;
+    for (int k = 0; k < 8; k++) begin
+      c = locate(address + 4 * k, face, x, y);
+      if (c < 0)
+        data[32 * k +: 32] = 32'hBAD0_0000 | 32'(k);
+      else if (x > cubemaps[c].face_pixels + 1)
+        data[32 * k +: 32] = 32'h5EED_0000 ^ texel(cubemaps[c].seed, face, x, y);
+      else
+        data[32 * k +: 32] = texel(cubemaps[c].seed, face, x, y);
+    end
+    return data;
+  endfunction
+
+  // REQUEST CHECKS
+  function automatic void check_request();
+    longint face, x, y, first_x, first_y, last_x, last_y;
+    longint address, last_byte;
+    int cubemap;
+    string where;
+    where = $sformatf("read burst 0x%010h len %0d", araddr, arlen);
+    if (arid != 0 || arsize != 3'd5 || arburst != 2'd1 || arcache != 0 || arprot != 0)
+      bench_error($sformatf("%s: arid %0d arsize %0d arburst %0d arcache %0d arprot %0d, expected 0 5 1 0 0",
+                            where, arid, arsize, arburst, arcache, arprot));
+    if (araddr[4:0] != 0)
+      bench_error($sformatf("%s: address not 32-byte aligned", where));
+    if (arlen > 4)
+      bench_error($sformatf("%s: more than five beats", where));
+    address = longint'(araddr);
+    last_byte = address + 32 * (longint'(arlen) + 1) - 1;
+    if ((address >> 12) != (last_byte >> 12))
+      bench_error($sformatf("%s: crosses a 4 KB boundary (last byte 0x%010h)", where, last_byte));
+    for (int k = 0; k <= int'(arlen); k++)
+      if (locate(address + 32 * k, face, x, y) < 0 || locate(address + 32 * k + 31, face, x, y) < 0)
+        bench_error($sformatf("%s: beat %0d at 0x%010h lies outside the face planes", where, k, address + 32 * k));
+    cubemap = locate(address, face, first_x, first_y);
+    void'(locate(last_byte, face, last_x, last_y));
+    if (cubemap >= 0 && (last_x >= cubemaps[cubemap].face_pixels + 1 || first_y == cubemaps[cubemap].face_pixels + 1))
+      plane_end_bursts++;
+  endfunction
+
+  // CHANNELS
+  // The memory is part of the interconnect, which is reset with the engine's core.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges > 0 && (arvalid || rready))
+        bench_error($sformatf("arvalid %0d rready %0d while rst_n is low", arvalid, rready));
+      reset_edges++;
+      pending.delete();
+      beat_index = 0;
+      ar_held = 1'b0;
+      arready <= 1'b0;
+      rvalid <= 1'b0;
+      rlast <= 1'b0;
+    end else begin
+      reset_edges = 0;
+      cycle++;
+
+      // A burst whose last beat is taken in this cycle no longer counts as outstanding
+      // against a request accepted in the same cycle.
+      if (rvalid && rready) begin
+        beats++;
+        beat_index++;
+        if (rlast) begin
+          void'(pending.pop_front());
+          beat_index = 0;
+        end
+      end
+
+      // address channel
+      if (ar_held && (!arvalid || araddr != ar_held_address || arlen != ar_held_length))
+        bench_error("read address channel changed or dropped arvalid before arready");
+      if (arvalid && arready) begin
+        check_request();
+        bursts++;
+        pending.push_back('{address: araddr, length: int'(arlen) + 1,
+                            due: cycle + latency_min + random_below(random_state, latency_max - latency_min + 1)});
+        if (pending.size() > burst_limit)
+          bench_error($sformatf("%0d read bursts outstanding, more than %0d", pending.size(), burst_limit));
+        if (pending.size() > most_outstanding)
+          most_outstanding = pending.size();
+      end
+      ar_held = arvalid && !arready;
+      ar_held_address = araddr;
+      ar_held_length = arlen;
+      arready <= random_below(random_state, 100) < arready_percent;
+
+      // data channel, in order, one beat a cycle at most
+      if (rvalid && !rready) begin
+        stalled_beats++;
+      end else if (pending.size() > 0 && pending[0].due <= cycle
+                   && random_below(random_state, 100) < rvalid_percent) begin
+        rvalid <= 1'b1;
+        rid <= '0;
+        rdata <= beat_data(longint'(pending[0].address) + 32 * beat_index);
+        rlast <= (beat_index + 1 == pending[0].length);
+        if (random_below(random_state, 1000) < error_permille) begin
+          rresp <= (random_below(random_state, 2) == 0) ? 2'b10 : 2'b11;
+          error_beats++;
+        end else begin
+          rresp <= 2'b00;
+        end
+      end else begin
+        rvalid <= 1'b0;
+        rlast <= 1'b0;
+      end
+    end
+  end
+
+endmodule
