@@ -16,6 +16,9 @@ set rtl_options {}
 foreach folder $::env(RTL_INCLUDES) {
   lappend rtl_options -include $folder
 }
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend rtl_options -parameter $parameter
+}
 read_rtl -top $::env(DESIGN_TOP) {*}$rtl_options {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
