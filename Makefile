@@ -39,12 +39,14 @@ MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 # DFFASRHQNx1 stays: the reset synchronizers need an asynchronous clear, and no scan flop has one.
 SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_SDC := constraints/reproject_func.sdc
+# Top-level parameters, such as LANES=1 for a one-lane build; empty for the design as written.
+SYNTH_PARAMETERS ?=
 
 export THREADS FLOW_DIR SYNTH_DIR DESIGN_TOP PLATFORM_DIR
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-export SYNTH_DONT_USE SYNTH_SDC RTL_FILES RTL_INCLUDES
+export SYNTH_DONT_USE SYNTH_SDC SYNTH_PARAMETERS RTL_FILES RTL_INCLUDES
 export LIB_FILES := $(SLOW_LIBS)
 export TECH_LEF CELL_LEFS MACRO_LEFS
 export FLOW_SDC := constraints/reproject_func.sdc
@@ -66,7 +68,7 @@ all: place
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) constraints/*.sdc tools/synth.tcl tools/tools.mk,,$(DESIGN_TOP) $(RTL_INCLUDES) $(SYNTH_DONT_USE) $(SLOW_LIBS))
+	$(call stamp,$(RTL_FILES) constraints/*.sdc tools/synth.tcl tools/tools.mk,,$(DESIGN_TOP) $(RTL_INCLUDES) $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE) $(SLOW_LIBS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(DESIGN_TOP)" || { echo "no top in $(DESIGN_JSON)"; exit 1; }
@@ -130,7 +132,30 @@ doc/layout_placed.png: $(FLOW_DIR)/picture/layout_placed.png
 	cp $< $@
 
 # SIMULATION AND BENCH
-# Targets for the simulator and the testbench are added here.
+include tb/bench.mk
+include tests/unit/arith/arith.mk
+include tests/unit/memsys/memsys.mk
+
+.PHONY: model-check unit-control unit signoff-function ci
+model-check:
+	python3 model/reproject_model.py --selftest
+	python3 model/gen_tables.py --check
+	python3 model/gen_vectors.py --check
+
+unit-control:
+	tests/unit/control/run.sh
+
+unit: unit-arith unit-memsys unit-control
+
+# The sign-off command's own checks of the sources, each group into a folder of its own.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+# Sources first, then the flow at full size as far as it goes, then the early sign-off run
+# and the floorplan check on the placed design.
+ci: model-check unit signoff-function place early check-floorplan
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(foreach stage,$(LAYOUT_STAGES) picture early,$(FLOW_DIR)/$(stage)) $(FLOW_DIR)/check_floorplan.log

@@ -25,13 +25,13 @@ R5   serious   The horizontal interpolation in one cycle and a late     The filt
 R6   serious   Only stages 0 to 27 are gated, so the tree builder       Every register group sits behind a gate, gates are fed from  skew and insertion delay script on the routed
                balances gated and ungated branches coarsely and         the tree's taps, and SLVT clock cells are allowed within     database, every corner
                insertion exceeds 380 ps.                                the share.
-R7   moderate  A footprint from steps between lanes and rows sees       The footprint is analytic per pair, from the output's        bench ``erp_edges`` against the reference; a
-               seams at face edges and block starts, and a one-lane     angular step at the ray (specification, Footprint and level  one-lane synthesis
+R7   moderate  A footprint from steps between lanes and rows sees       The footprint is analytic per pair, from the output's        bench ``erp_edges`` against the reference; the
+               seams at face edges and block starts, and a one-lane     angular step at the ray (specification, Footprint and level  footprint unit test, one and two lanes side by side
                build differs.                                           select).
-R8   moderate  Faces of 2560 pixels leave tile 91 reading past the      The tile index is floor((x_0 + 2) / 28), and row bursts are  bench ``edges`` at F_in = 2560 with the
+R8   moderate  Faces of 2560 pixels leave tile 91 reading past the      The tile index is floor((x_0 + 2) / 28), and row bursts are  bench ``bounds`` at F_in = 2560 with the
                padded plane, and a firewall answers with errors.        clipped to the plane.                                        out-of-plane read check
 R9   moderate  Output base 0x8000_0020 with a 30,720-byte stride puts   Base and stride hold bits 39 to 6 only.                      bench 4 KB check on every burst, read and
-               block row 63 across 4 KB.                                                                                             write, run ``edges``
+               block row 63 across 4 KB.                                                                                             write, run ``bounds``
 R10  moderate  One probe slot naming two opposite corners misses the    Every grid corner is probed once, and a box across two faces bench ``eac_corner`` (45-degree roll);
                other corners of a rotated block, so about half the new  is extended to the shared edge.                              demand misses in the performance model and
                tiles become demand misses.                                                                                           the RTL counters
