@@ -112,7 +112,7 @@ Offset  Name                Access  Bits          Function
 0x100   FP_LAT              RW      23:0          vertical footprint factor, unsigned Q8.16
 ======  ==================  ======  ============  =================================================
 
-Counters and ``LAT_MIN``/``LAT_MAX`` are counted in the core over one frame and snapshot at its end. They read as the last completed frame's values. The latency monitor marks one pixel pair at a time: when no marked pair is in flight, the next pixel pair that leaves the coordinate register is marked, and its cycles from the coordinate register to the output pixel register update the two figures. A pair that hits without a conflict gives 34.
+Counters and ``LAT_MIN``/``LAT_MAX`` are counted in the core over one frame and snapshot at its end. They read as the last completed frame's values. The latency monitor marks one pixel pair at a time: when no marked pair is in flight, the next pixel pair that leaves the coordinate register is marked, and its cycles from the coordinate register to the output pixel register update the two figures. A pair that hits without a conflict gives 34. In frames limited by conflicts or fills, such as half-resolution scenes, no marked pair may pass without a stall, and ``LAT_MIN`` then reads more. ``STATUS`` bit 3 is set when a frame's counter snapshot has reached the ``pclk`` domain, and software reads the counters after it rather than on the interrupt.
 
 Frame sequence
 --------------
@@ -122,7 +122,7 @@ Frame sequence
 3. Wait for ``irq`` with IRQ_ENABLE bit 0 set, or poll ``STATUS`` bit 0.
 4. Write 1 to ``IRQ_STATUS`` bit 0.
 
-A frame is done when every write burst of it, gradient words included, has received its response. A START while a frame runs is held and starts the next frame when the current one ends. A START with no committed configuration since the core reset is ignored.
+A frame is done when every write burst of it, gradient words included, has received its response. A START while a frame runs is held and starts the next frame when the current one ends. A START with no committed configuration since the core reset is ignored. The pending set stays committed after promotion, so a START without a new COMMIT repeats the last committed configuration, and ``STATUS`` bit 2 stays set until ``rst_n``. A gradient word is one beat whose ``AWADDR`` is the word's address and whose ``WSTRB`` selects its four bytes.
 
 Where requests meet
 ===================

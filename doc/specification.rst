@@ -49,7 +49,7 @@ The input holds six face planes of ``F_in`` x ``F_in`` pixels (``IN_FACE_SIZE``)
 
     IN_BASE + f * IN_PLANE_STRIDE + (y + 2) * IN_STRIDE + (x + 2) * 4
 
-``IN_BASE``, ``IN_STRIDE`` and ``IN_PLANE_STRIDE`` are multiples of 32 bytes, and ``IN_STRIDE`` is at least ``(F_in + 4) * 4``. The engine reads nothing outside the planes.
+``IN_BASE``, ``IN_STRIDE`` and ``IN_PLANE_STRIDE`` are multiples of 32 bytes, and ``IN_STRIDE`` is at least ``(F_in + 4) * 4``. A plane is ``F_in + 4`` rows of ``IN_STRIDE`` bytes. In each row the engine reads only the bytes of columns -2 to ``F_in + 1``, widened to whole 32-byte beats, and it reads nothing outside the planes.
 
 Output frames
 -------------
@@ -499,6 +499,17 @@ stall cycles             miss 6266, conflict 915,                 miss 128601, c
 
 The command was ``python3 model/perf_model.py --scene workload`` (and ``--scene half``, and ``--sweep`` for the probe distance and buffer depths).
 
+On the RTL the bench measures these figures (runs of the same names, commit bd7e68c):
+
+===============  ============================================================  ===================
+Run              Scene                                                         Pixels per clock
+===============  ============================================================  ===================
+``workload``     rotated EAC, F_in = F_out = 2560, 5 x 4 tiles, 81,920 pixels  1.7246
+``half``         half resolution, the bench's own scene                        0.5132
+===============  ============================================================  ===================
+
+The bench's workload window and its measure (window pixels over the cycles from the START write to the frame-done interrupt) differ from the model's, so the two figures are close but not equal.
+
 The workload is limited by the read bandwidth. It needs about 0.45 beats per output pixel, because a rotated 64 x 64 tile touches 12 to 17 input tiles and slot capacity refetches about a fifth of them within a tile row, and misses come from prefetches that return late rather than from tiles never prefetched. The memory-system testbench measures 49,411 cycles for the same 40,960 pairs in the RTL (1.658 pixels per clock with 28 cycles of pipeline added).
 
 At half resolution the engine is limited by the tile format. A block at 2.5 input pixels per output pixel touches 4 to 10 tiles, so the eight slots cannot hold two neighbouring block columns, and every tile is fetched at full resolution. The scene reads 4 beats per output pixel at 77% of the read port, about 0.2 pixels per clock. Lane conflicts, which the half banks make frequent, cost far less than the fetches here. A faster half-resolution mode would need a tile whose half-resolution copy covers a larger area, or a smaller fetch for half-resolution tiles.
@@ -521,7 +532,7 @@ Resets
 
 Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
 
-- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations are cleared, and the tile cache is emptied. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
+- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations and the core's interrupt enables and status are cleared, and the tile cache is emptied. ``IRQ_ENABLE`` reads back its last written value until software writes it again, which it must do after a core reset. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
 - ``presetn`` resets the APB domain alone. ``apb_pready`` is low while it is asserted. The shadow registers keep their contents. An open command is cancelled if the core has not yet seen it and completes if it has. A frame in flight finishes with its committed configuration. Its minimum length is 4 ``pclk`` cycles with ``pclk`` running.
 
 The synchronizers that carry the handshake between the domains have no reset, so that after either reset they show the other side's true state within three cycles of their own clock. The minimum lengths cover those three cycles and the reset synchronizer.
