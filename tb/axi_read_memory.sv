@@ -62,7 +62,6 @@ module axi_read_memory (
   logic        ar_held;
   logic [39:0] ar_held_address;
   logic [7:0]  ar_held_length;
-  longint      reset_edges;
 
   initial begin
     cubemaps.delete();
@@ -79,7 +78,6 @@ module axi_read_memory (
     ar_held = 1'b0;
     ar_held_address = '0;
     ar_held_length = '0;
-    reset_edges = 0;
     arready = 1'b0;
     rid = '0;
     rdata = '0;
@@ -183,9 +181,6 @@ module axi_read_memory (
   // The memory is part of the interconnect, which is reset with the engine's core.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_edges > 0 && (arvalid || rready))
-        bench_error($sformatf("arvalid %0d rready %0d while rst_n is low", arvalid, rready));
-      reset_edges++;
       pending.delete();
       beat_index = 0;
       ar_held = 1'b0;
@@ -193,7 +188,6 @@ module axi_read_memory (
       rvalid <= 1'b0;
       rlast <= 1'b0;
     end else begin
-      reset_edges = 0;
       cycle++;
 
       // A burst whose last beat is taken in this cycle no longer counts as outstanding

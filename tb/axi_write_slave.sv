@@ -62,7 +62,6 @@ module axi_write_slave (
   logic [255:0]    w_held_data;
   logic [31:0]     w_held_strobe;
   logic            w_held_last;
-  longint          reset_edges;
 
   initial begin
     awready_percent = 100;
@@ -84,7 +83,6 @@ module axi_write_slave (
     w_held_data = '0;
     w_held_strobe = '0;
     w_held_last = 1'b0;
-    reset_edges = 0;
     awready = 1'b0;
     wready = 1'b0;
     bid = '0;
@@ -140,9 +138,6 @@ module axi_write_slave (
   // The slave is part of the interconnect, which is reset with the engine's core.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_edges > 0 && (awvalid || wvalid || bready))
-        bench_error($sformatf("awvalid %0d wvalid %0d bready %0d while rst_n is low", awvalid, wvalid, bready));
-      reset_edges++;
       addresses.delete();
       beats.delete();
       responses.delete();
@@ -153,7 +148,6 @@ module axi_write_slave (
       wready <= 1'b0;
       bvalid <= 1'b0;
     end else begin
-      reset_edges = 0;
       cycle++;
 
       // address channel

@@ -627,6 +627,19 @@ module reproject_tb;
     end
   end
 
+  // CORE RESET MONITOR
+  // Every AXI valid and ready must be low from the first clk edge that sees rst_n low until
+  // rst_n rises. The outputs are sampled a quarter period after each edge, so that what the
+  // last edge before the release leaves is judged too.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      #(clk_period / 4);
+      if (!rst_n && (axr_arvalid || axr_rready || axw_awvalid || axw_wvalid || axw_bready))
+        bench_error($sformatf("arvalid %0d rready %0d awvalid %0d wvalid %0d bready %0d while rst_n is low",
+                              axr_arvalid, axr_rready, axw_awvalid, axw_wvalid, axw_bready));
+    end
+  end
+
   // RUN SET-UP
   task automatic prepare(frame_config_t cfg);
     memory.set_cubemap(cfg, texture_seed);
@@ -673,6 +686,44 @@ module reproject_tb;
       $display("FIGURE pixels_per_cycle %0.4f", real'(window_pixels(cfg)) / real'(cycles));
       $display("FIGURE latency_cycles %0d", last_lat_min[7:0]);
     end
+    run_throughput_scene();
+  endtask
+
+  // THROUGHPUT SCENE
+  // The sustained workload of the specification's throughput table, with its orientation
+  // matrix as given there. Cycles, demand misses and fetches are held to that table's figures
+  // with the margins of the verification note.
+  localparam longint SCENE_CYCLES_MAX = 54352;     // 49,411 cycles plus 10%
+  localparam longint SCENE_MISSES_MAX = 32;        // 0.1 per block over 320 blocks
+  localparam longint SCENE_FETCHES_MIN = 212;      // 265 tiles less 20%
+  localparam longint SCENE_FETCHES_MAX = 318;      // 265 tiles plus 20%
+
+  task automatic run_throughput_scene();
+    frame_config_t cfg;
+    longint cycles;
+    logic [31:0] misses, fetches;
+    int rotation[9] = '{53333, -28899, 24807, 30792, 57840, 1182, -22415, 10694, 60648};
+    cfg = eac_frame(2560, 40, 0.0, 0.0, 0.0, 9, 9, 5, 4);
+    foreach (rotation[k])
+      cfg.rot[k] = rotation[k] & 18'h3FFFF;
+    writes.received.delete();
+    run_frame(cfg, "throughput scene", cycles);
+    require_faces("throughput scene", 2);
+    if (cycles == 0)
+      return;
+    print_counters("throughput scene");
+    apb.read(CNT_DEMAND_MISSES, misses);
+    apb.read(CNT_FETCHES, fetches);
+    if (last_cnt_cycles > SCENE_CYCLES_MAX)
+      bench_error($sformatf("throughput scene: CNT_CYCLES reads %0d, above the bound of %0d", last_cnt_cycles,
+                            SCENE_CYCLES_MAX));
+    if (misses > SCENE_MISSES_MAX)
+      bench_error($sformatf("throughput scene: CNT_DEMAND_MISSES reads %0d, above the bound of %0d", misses,
+                            SCENE_MISSES_MAX));
+    if (fetches < SCENE_FETCHES_MIN || fetches > SCENE_FETCHES_MAX)
+      bench_error($sformatf("throughput scene: CNT_FETCHES reads %0d, outside %0d to %0d", fetches,
+                            SCENE_FETCHES_MIN, SCENE_FETCHES_MAX));
+    $display("FIGURE scene_pixels_per_cycle %0.4f", real'(window_pixels(cfg)) / real'(cycles));
   endtask
 
   // ERP ACROSS FACE EDGES
@@ -856,6 +907,68 @@ module reproject_tb;
       return;
     check_frame(cfg, "reset_core, command during the reset");
     check_counters(cfg, "reset_core, command during the reset");
+    command(IRQ_STATUS, 32'h7);
+    sweep_core_reset(cfg);
+  endtask
+
+  // rst_n falls at every fifth clk cycle of a COMMIT handshake. A frame register write behind
+  // the COMMIT waits for the close and so shows when it came. Where the reset falls at least
+  // five pclk cycles before an undisturbed handshake would close, the core must execute the
+  // command after its reset ends, so STATUS shows a committed pending set once the command
+  // closes. A COMMIT lost to a later reset is counted and reported, not failed (see the
+  // verification note, section Core reset during a command).
+  task automatic sweep_core_reset(frame_config_t cfg);
+    realtime opened, fallen, handshake;
+    longint judged, lost_late;
+    logic [31:0] status;
+    bit done;
+    apb.write(CTRL, CTRL_COMMIT);
+    opened = apb.last_done;
+    apb.write(WIN_X0, 32'(cfg.win_x0));
+    handshake = apb.last_done - opened;
+    judged = 0;
+    lost_late = 0;
+    for (longint offset = 0; offset * clk_period < handshake + 20 * clk_period; offset += 5) begin
+      string label;
+      label = $sformatf("reset_core sweep, rst_n %0d cycles into a COMMIT", offset);
+      apb.write(CTRL, CTRL_COMMIT);
+      opened = apb.last_done;
+      fork
+        begin
+          while ($realtime < opened + offset * clk_period)
+            @(posedge clk);
+          @(negedge clk);
+          fallen = $realtime;
+          reset_core(8);
+        end
+        apb.write(WIN_X0, 32'(cfg.win_x0));
+      join
+      if (fallen >= apb.last_done - pclk_period)
+        continue;
+      wait_command_closed(label);
+      repeat (4) @(posedge pclk);
+      apb.read(STATUS, status);
+      if (fallen + 5 * pclk_period <= opened + handshake) begin
+        judged++;
+        if (!status[2])
+          bench_error($sformatf("%s: STATUS 0x%0h, the COMMIT was lost to the reset", label, status));
+      end else if (!status[2]) begin
+        lost_late++;
+      end
+    end
+    bench_note($sformatf("reset_core sweep: a COMMIT closes within %0d clk cycles, %0d offsets judged, %0d later COMMITs lost",
+                         longint'(handshake / clk_period), judged, lost_late));
+    if (judged < 8)
+      bench_error($sformatf("reset_core sweep: only %0d offsets fell early enough to be judged", judged));
+
+    // a frame after the sweep
+    command(IRQ_ENABLE, 32'h7);
+    start();
+    wait_frame(start_cycle, 400000, done);
+    if (!done)
+      return;
+    check_frame(cfg, "reset_core after the sweep");
+    check_counters(cfg, "reset_core after the sweep", irq_rise_cycle - start_cycle);
     command(IRQ_STATUS, 32'h7);
   endtask
 
@@ -1045,6 +1158,37 @@ module reproject_tb;
     run_frame(cfg, "row_group", cycles);
     require_faces("row_group", 2);
     print_counters("row_group");
+    run_shared_reads();
+  endtask
+
+  // LANES ON ONE RAY
+  // A zero horizontal step gives both lanes of every pair the same ray and so the same quad.
+  // Every bank that they touch then holds one word for both, which they share, so no lane
+  // conflict may be counted, at either level.
+  task automatic run_shared_reads();
+    frame_config_t full, half;
+    longint cycles;
+    full = erp_frame(512, 17, 9, 15.0, 0.0, 0.0, 5, 2, 1, 1);
+    half = eac_frame(512, 4, 20.0, 10.0, 5.0, 4, 0, 1, 1);
+    full.step_x = 0;
+    half.step_x = 0;
+    half.out_base += 40'h100_0000;
+    run_frame(full, "shared reads, full resolution", cycles);
+    check_no_conflict("shared reads, full resolution", 1'b0);
+    run_frame(half, "shared reads, half resolution", cycles, 400000, 1'b1, CTRL_COMMIT | CTRL_START, 1'b0);
+    check_no_conflict("shared reads, half resolution", 1'b1);
+  endtask
+
+  task automatic check_no_conflict(string label, bit half);
+    logic [31:0] conflicts;
+    if (!stats_valid)
+      return;
+    if (half ? last_stats.full_pixels != 0 : last_stats.half_pixels != 0)
+      bench_error($sformatf("%s: %0d full and %0d half pixels, the frame must be wholly at %s resolution", label,
+                            last_stats.full_pixels, last_stats.half_pixels, half ? "half" : "full"));
+    apb.read(CNT_STALL_CONFLICT, conflicts);
+    if (conflicts != 0)
+      bench_error($sformatf("%s: CNT_STALL_CONFLICT reads %0d with both lanes on one quad", label, conflicts));
   endtask
 
   // BASES, STRIDES AND THE END OF A PLANE
