@@ -8,3 +8,7 @@ PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # The simulator takes Verilator's command line and builds a binary that runs a bench.
 SIM_BUILD = poppy verilate
 export SIM_BUILD
+
+# Hooks that the layout stages source
+export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+export REPAIR_SETTINGS_HOOK = tools/repair_settings.tcl
