@@ -48,6 +48,7 @@ export SYNTH_LIBS := $(SLOW_LIBS)
 export SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 export SYNTH_DONT_USE SYNTH_SDC SYNTH_PARAMETERS RTL_FILES RTL_INCLUDES
 export LIB_FILES := $(SLOW_LIBS)
+export FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF CELL_LEFS MACRO_LEFS
 export FLOW_SDC := constraints/reproject_func.sdc
 
@@ -61,7 +62,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts global_route detailed_route final gds early check-floorplan picture clean FORCE
 all: place
 
 # SYNTHESIS
@@ -79,8 +80,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # LAYOUT
 # Each stage reads the previous stage's database and writes its own, with a DEF beside it.
-LAYOUT_STAGES := floorplan macros pins grid scan global_place place
-LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC) constraints/derates.sdc constraints/crossings.sdc
+LAYOUT_STAGES := floorplan macros pins grid scan global_place place cts global_route detailed_route final
+LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl tools/tools.mk $(REPAIR_SETTINGS_HOOK) $(FLOW_SDC) constraints/derates.sdc constraints/crossings.sdc
 stage_database = $(FLOW_DIR)/$(1)/$(DESIGN_TOP).odb
 
 $(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
@@ -88,14 +89,20 @@ $(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha: $(call stage_database,$(2)) FORCE
-	$$(call stamp,$(call stage_database,$(2)) flow/$(1).tcl $$(LAYOUT_SCRIPTS),$(3),$$(PNR_RUN))
+	$$(call stamp,$(call stage_database,$(2)) flow/$(1).tcl $$(LAYOUT_SCRIPTS) $(4),$(3),$$(PNR_RUN))
 endef
 $(eval $(call layout_stage,macros,floorplan,COMMON MACROS))
 $(eval $(call layout_stage,pins,macros,COMMON PINS))
 $(eval $(call layout_stage,grid,pins,COMMON GRID))
 $(eval $(call layout_stage,scan,grid,COMMON SCAN))
-$(eval $(call layout_stage,global_place,scan,COMMON GLOBAL PLACEMENT))
+$(eval $(call layout_stage,global_place,scan,COMMON GLOBAL PLACEMENT SCAN CHAINS))
 $(eval $(call layout_stage,place,global_place,COMMON DETAILED PLACEMENT))
+# Stages after placement time both corners and share flow/corners.tcl.
+ROUTE_SCRIPTS := flow/corners.tcl
+$(eval $(call layout_stage,cts,place,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS)))
+$(eval $(call layout_stage,global_route,cts,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS)))
+$(eval $(call layout_stage,detailed_route,global_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(ROUTE_SCRIPTS) $(ROUTED_REPAIR_HOOK)))
+$(eval $(call layout_stage,final,detailed_route,COMMON DETAILED ROUTE FINISH,$(ROUTE_SCRIPTS)))
 
 $(FLOW_DIR)/%/$(DESIGN_TOP).odb: $(FLOW_DIR)/%/inputs.sha
 	@echo "== $*"
@@ -105,6 +112,21 @@ $(FLOW_DIR)/%/$(DESIGN_TOP).odb: $(FLOW_DIR)/%/inputs.sha
 
 floorplan: $(call stage_database,scan)
 place: $(call stage_database,place)
+cts: $(call stage_database,cts)
+global_route: $(call stage_database,global_route)
+detailed_route: $(call stage_database,detailed_route)
+final: $(call stage_database,final)
+
+# GDS
+# The cells' own layouts replace their LEF views. The banks have no layout and stay empty.
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+export CELL_GDS
+export GDS_EMPTY_CELLS := fakeram.*
+gds: $(FLOW_DIR)/final/$(DESIGN_TOP).gds
+
+$(FLOW_DIR)/final/$(DESIGN_TOP).gds: $(call stage_database,final) flow/gds.py
+	python3 flow/gds.py $(FLOW_DIR)/final/$(DESIGN_TOP).def $@ > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/final/gds.log
 
 # CHECKS
 # The early sign-off run reads the placed DEF, into a folder of its own.
@@ -118,18 +140,23 @@ check-floorplan: $(if $(filter command line,$(origin CHECK_DEF)),,$(call stage_d
 	openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_DIR)/check_floorplan.log \
 	  scripts/check_floorplan.tcl
 
-# PICTURE
-picture: doc/layout_placed.png
+# PICTURES
+# One of the placed design and one of the routed design, from their DEF files.
+picture: doc/layout_placed.png doc/layout_routed.png
 
-$(FLOW_DIR)/picture/inputs.sha: $(call stage_database,place) FORCE
-	$(call stamp,$(FLOW_DIR)/place/$(DESIGN_TOP).def flow/picture.tcl,,)
+define picture_rule
+$(FLOW_DIR)/picture/$(1)/inputs.sha: $(call stage_database,$(2)) FORCE
+	$$(call stamp,$(FLOW_DIR)/$(2)/$(DESIGN_TOP).def flow/picture.tcl,,)
 
-$(FLOW_DIR)/picture/layout_placed.png: $(FLOW_DIR)/picture/inputs.sha
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
-	  -log $(FLOW_DIR)/picture/log.txt flow/picture.tcl > /dev/null
+$(FLOW_DIR)/picture/$(1)/layout_$(1).png: $(FLOW_DIR)/picture/$(1)/inputs.sha
+	PICTURE_DEF=$(FLOW_DIR)/$(2)/$(DESIGN_TOP).def PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_DIR)/picture/$(1)/log.txt flow/picture.tcl > /dev/null
 
-doc/layout_placed.png: $(FLOW_DIR)/picture/layout_placed.png
-	cp $< $@
+doc/layout_$(1).png: $(FLOW_DIR)/picture/$(1)/layout_$(1).png
+	cp $$< $$@
+endef
+$(eval $(call picture_rule,placed,place))
+$(eval $(call picture_rule,routed,final))
 
 # SIMULATION AND BENCH
 include tb/bench.mk

@@ -13,6 +13,9 @@ proc read_constraints {} {
   # The platform leaves M8 and M9 without resistance, which stops grid analysis.
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
+  if {[info exists ::env(REPAIR_SETTINGS_HOOK)]} {
+    source $::env(REPAIR_SETTINGS_HOOK)
+  }
 }
 
 proc set_layers {} {

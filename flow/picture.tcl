@@ -1,7 +1,7 @@
 foreach file [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
   read_lef $file
 }
-read_def $::env(FLOW_DIR)/place/$::env(DESIGN_TOP).def
+read_def $::env(PICTURE_DEF)
 
 # At this scale the supply straps and pins hide the cells, so this session drops them.
 set block [ord::get_db_block]
@@ -19,4 +19,4 @@ foreach bterm [$block getBTerms] {
 }
 
 # Cells are drawn only from about 1,200 pixels across this die.
-save_image -width 1300 $::env(FLOW_DIR)/picture/layout_placed.png
+save_image -width 1300 $::env(PICTURE_FILE)

@@ -5,6 +5,7 @@ set start [clock seconds]
 # DESIGN RULES
 # Repair leaves the nets of ports under case analysis alone, so the scan enable is freed
 # while the design rules are repaired, to give its thousands of loads a buffer tree.
+buffer_ports
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -max_utilization $repair_max_utilization

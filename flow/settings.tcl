@@ -9,9 +9,9 @@ set scan_enable_port scan_en
 
 # FLOORPLAN
 # Core outline of the plan (1.25:1), fixed at RTL freeze from the measured area. The height
-# is 784 rows, so that a bank flush with the north edge has its M4 pins on track.
-set core_width 264.6
-set core_height 211.68
+# is 808 rows, so that a bank flush with the north edge has its M4 pins on track.
+set core_width 272.7
+set core_height 218.16
 set core_margin 2.16
 set target_aspect 1.25
 set target_utilization 62.0
@@ -23,7 +23,7 @@ set utilization_tolerance 3.0
 # holds 10-15 with the half-resolution banks 16-19 in its middle positions.
 set macro_channel 10.0
 set macro_pair_gap 0.0
-set macro_row_gap 0.0
+set macro_row_gap 2.16
 set macro_halo 2.0
 set north_row_banks {0 1 2 3 4 5 6 7 8 9}
 set south_row_banks {10 11 12 16 17 18 19 13 14 15}
@@ -71,7 +71,42 @@ set unscannable_flop_limit 6
 set placement_density 0.70
 set routability_driven 1
 
+# SCAN CHAINS
+# Chains 0-14 hold the clk domain and chain 15 the pclk domain. Each chain is a band of the
+# core, walked east along its upper half and back west along its lower half, so that both
+# ends lie near the scan ports on the west edge.
+set scan_chain_count 16
+set scan_pclk_chain 15
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_stage_pattern *sync_first_q*
+set scan_clock_gate_pattern ICG*
+
 # DETAILED PLACEMENT
 set setup_margin 0.0
 set repair_dont_use {*_ASAP7_75t_SL}
 set repair_max_utilization 80
+
+# CLOCK TREE
+set clock_port clk
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set clock_useful_skew 20
+set clock_max_slew 45
+set tree_setup_margin 0.0
+set hold_margin 10
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25
+set routing_iterations 100
+
+# DETAILED ROUTE
+set extraction_rules rcx_patterns.rules
+set routed_hold_margin 5
+
+# FINISH
+# Every flavour's fillers, since a gap takes the threshold implant of its neighbours.
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set netlist_removed_cells {TAPCELL* FILLER* DECAP*}

@@ -1,7 +1,7 @@
 # TESTBENCH
 # The bench is built once and every run starts from the project's root, as sign-off runs it.
 # A run that crashes or ends without a verdict counts as failed.
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_OBJ := $(BENCH_DIR)/obj
 BENCH_BIN := $(BENCH_OBJ)/Vreproject_tb
 BENCH_THREADS ?= 3
