@@ -12,3 +12,4 @@ export SIM_BUILD
 # Hooks that the layout stages source
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 export REPAIR_SETTINGS_HOOK = tools/repair_settings.tcl
+export ROUTE_WIRING_HOOK = tools/route_wiring.tcl
