@@ -139,7 +139,7 @@ A frame start with fills in flight              As for a retag, for every slot.
 An APB write while a command is open            The write waits with ``apb_pready`` low until the command closes, then completes.
 An APB read while a command is open             Completes at once.
 ``presetn`` during an open command              The command is cancelled if the core has not seen the request, and completes if it has.
-``rst_n`` during an open command                The core executes the command after its reset ends, then acknowledges.
+``rst_n`` during an open command                The core executes the command after its reset ends, also for a reset up to one ``pclk`` cycle after the close, which the repeat may then follow. A COMMIT commits the set that it first copied.
 A read response SLVERR or DECERR                The beat is written as received, the read error bit is set, the frame continues.
 A write response SLVERR or DECERR               The write error bit is set, the frame continues.
 Output back-pressure                            The pipeline stalls at the tag stage; no pixel is lost.

@@ -417,7 +417,7 @@ Registers that fan out to every pipeline stage of both lanes are cloned by regio
 Clock gates
 -----------
 
-Every register group sits behind a clock gate, so that every branch of the clock tree has the same depth. Gates of stalled stages are enabled by the inverted stall, gates of cycles 28 to 34 by the stage's valid bit, and control registers that must run every cycle sit behind a gate whose enable is tied high. Every gate's test enable is ``scan_en``. A gate in front of registers with a synchronous reset is also enabled while its reset is asserted.
+Every register group sits behind a clock gate, so that every branch of the clock tree has the same depth. Gates of stalled stages are enabled by the inverted stall, gates of cycles 28 to 34 by the stage's valid bit, and control registers that must run every cycle sit behind a gate whose enable is tied high. Every gate's test enable is ``scan_en``. A gate in front of registers with a synchronous reset is also enabled while its reset is asserted. The gate of the pending set is the exception while a COMMIT is held for a repeat, so that the repeat commits the set that the COMMIT first copied.
 
 Prefetch
 ========
@@ -532,7 +532,7 @@ Resets
 
 Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
 
-- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations and the core's interrupt enables and status are cleared, and the tile cache is emptied. ``IRQ_ENABLE`` reads back its last written value until software writes it again, which it must do after a core reset. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
+- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations and the core's interrupt enables and status are cleared, and the tile cache is emptied. A command that is open when ``rst_n`` falls, or that closed less than one ``pclk`` cycle before, is executed when the reset ends, and a COMMIT then commits the pending set that it first copied. ``IRQ_ENABLE`` reads back its last written value until software writes it again, which it must do after a core reset. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
 - ``presetn`` resets the APB domain alone. ``apb_pready`` is low while it is asserted. The shadow registers keep their contents. An open command is cancelled if the core has not yet seen it and completes if it has. A frame in flight finishes with its committed configuration. Its minimum length is 4 ``pclk`` cycles with ``pclk`` running.
 
 The synchronizers that carry the handshake between the domains have no reset, so that after either reset they show the other side's true state within three cycles of their own clock. The minimum lengths cover those three cycles and the reset synchronizer.
@@ -546,7 +546,7 @@ Frame registers are written over APB into a shadow set in the ``pclk`` domain. A
 - ``CTRL.START`` requests a frame start,
 - ``IRQ_ENABLE`` and ``IRQ_STATUS`` set the interrupt enables and clear interrupt status bits.
 
-A command stays open until the request and the synchronized acknowledge are both low again. An APB write to a frame or command register waits (``apb_pready`` low) while a command is open, so the shadow set never changes under a copy. A frame starts when the core is idle and a start is requested. A committed pending set is then promoted to the active set, and the frame runs with it to the end.
+A command closes three ``pclk`` cycles after the synchronized acknowledge rises. The request stays up one cycle longer, and the core keeps the command until it sees the request fall, so that a core reset in that time is followed by a repeat from the core's own copy. An APB write to a frame or command register waits (``apb_pready`` low) while a command is open, so the shadow set never changes under a copy. A frame starts when the core is idle and a start is requested. A committed pending set is then promoted to the active set, and the frame runs with it to the end.
 
 Status crossing
 ---------------

@@ -36,19 +36,36 @@ module config_crossing
   logic       apb_command_clk;
   logic       open_q;
   logic       request_q;
+  logic       hold_q;
+  logic       drop_q;
+  logic       release_q;
+  logic       replay_q;
+  logic [1:0] settle_q;
   logic       acknowledge_sync;
   logic       fresh_sync;
+  logic       idle;
+  logic       asking;
   logic       close;
-  logic       rerequest;
+  logic       end_hold;
+  logic       end_replay;
+  logic       reorder;
+  logic       done;
+  logic       launch;
   logic       core_control_clk;
   logic       core_command_clk;
   logic       request_sync;
   logic       reset_delay_q;
   logic       reset_late_q;
-  logic       execute;
+  logic       new_command;
+  logic       repeat_command;
+  logic       answer;
+  logic       answer_q;
+  logic       take_q;
   logic       execute_q;
   logic       acknowledge_q;
   logic       fresh_q;
+  logic       held_q;
+  logic       held_commit;
   logic [2:0] select_q;
   logic [2:0] value_q;
 
@@ -86,30 +103,56 @@ module config_crossing
     .data_out (fresh_sync)
   );
 
-  // A core reset after the core executed the command but before the command closed
-  // undoes its effect. The core then shows fresh, and the request is raised again.
-  assign close     = open_q & ~request_q & ~acknowledge_sync & ~fresh_sync;
-  assign rerequest = open_q & ~request_q & ~acknowledge_sync & fresh_sync;
+  // HANDSHAKE PHASES
+  // The command closes three cycles after the acknowledge is seen. STATUS bits cross
+  // with one register more than the acknowledge, so they show the command's effect by
+  // then. The request stays up one cycle longer, and the core keeps the command until
+  // it sees the request fall. A core reset in that time has the core execute the
+  // command again from its own copy.
+  // The request rises again right after the drop, marked by replay_q, so that a core
+  // that was in reset while the request was low finds a request when its reset ends.
+  // The request is held while fresh is up, and fresh that arrives after the request
+  // fell raises it again.
+  assign idle        = ~request_q & ~drop_q & ~release_q;
+  assign asking      = request_q & ~hold_q & ~replay_q;
+  assign close       = asking & acknowledge_sync & ~fresh_sync & (settle_q == 2'd3);
+  assign end_hold    = hold_q & ~fresh_sync;
+  assign end_replay  = request_q & replay_q & ~fresh_sync;
+  assign reorder     = release_q & fresh_sync;
+  assign done        = release_q & ~acknowledge_sync & ~fresh_sync;
+  assign launch      = (command_write | open_q) & (idle | done) & ~acknowledge_sync;
 
   always_ff @(posedge apb_control_clk) begin
     if (prst) begin
       open_q    <= 1'b0;
       request_q <= 1'b0;
+      hold_q    <= 1'b0;
+      drop_q    <= 1'b0;
+      release_q <= 1'b0;
+      settle_q  <= 2'd0;
     end else begin
-      if (command_write) begin
-        open_q <= 1'b1;
-      end else if (close) begin
-        open_q <= 1'b0;
-      end
-      if (command_write | rerequest) begin
-        request_q <= 1'b1;
-      end else if (acknowledge_sync) begin
-        request_q <= 1'b0;
+      open_q    <= command_write | (open_q & ~close);
+      request_q <= launch | drop_q | reorder | (request_q & ~end_hold & ~end_replay);
+      hold_q    <= close | (hold_q & ~end_hold);
+      drop_q    <= end_hold;
+      release_q <= end_replay | (release_q & ~done & ~reorder);
+      if (asking & acknowledge_sync & ~fresh_sync & ~close) begin
+        settle_q <= settle_q + 2'd1;
+      end else begin
+        settle_q <= 2'd0;
       end
     end
   end
 
-  assign command_open = open_q | acknowledge_sync;
+  // The mark has no reset, so that the core never takes a replay request for a new
+  // command while it still sees the request after presetn. A new request clears it.
+  always_ff @(posedge apb_control_clk) begin
+    replay_q <= drop_q | reorder | (replay_q & ~launch);
+  end
+
+  // After presetn the acknowledge of a command that the core had already seen holds
+  // writes off until it falls.
+  assign command_open = open_q | (idle & acknowledge_sync);
 
   // CORE SIDE OF THE HANDSHAKE
   clock_gate u_core_control_gate (
@@ -125,11 +168,16 @@ module config_crossing
     .data_out (request_sync)
   );
 
-  assign execute = request_sync & ~acknowledge_q & ~execute_q & ~rst;
+  // A new command is taken with its data. A command repeated after a core reset uses
+  // the core's copy, and a COMMIT keeps the pending set that it copied first, because
+  // the shadow set may have changed since the command closed.
+  assign new_command    = request_sync & ~acknowledge_q & ~replay_q;
+  assign repeat_command = request_sync & fresh_q & (acknowledge_q | replay_q);
+  assign answer         = (new_command | repeat_command) & ~answer_q & ~rst;
 
   clock_gate u_core_command_gate (
     .clk         (clk),
-    .enable      (execute),
+    .enable      (answer & new_command),
     .test_enable (scan_en),
     .gated_clk   (core_command_clk)
   );
@@ -139,8 +187,9 @@ module config_crossing
     value_q  <= open_value;
   end
 
-  // A core reset sets fresh at once and clears the acknowledge two cycles later,
-  // so that the APB side never sees the acknowledge fall before fresh rises.
+  // A core reset sets fresh at once and lets the acknowledge fall two cycles later at
+  // the earliest, so that the APB side never sees the acknowledge fall before fresh
+  // rises.
   always_ff @(posedge core_control_clk) begin
     reset_delay_q <= rst;
     reset_late_q  <= rst & reset_delay_q;
@@ -148,15 +197,39 @@ module config_crossing
 
   always_ff @(posedge core_control_clk) begin
     if (rst) begin
+      answer_q      <= 1'b0;
+      take_q        <= 1'b0;
       execute_q     <= 1'b0;
-      acknowledge_q <= acknowledge_q & ~reset_late_q;
+      acknowledge_q <= acknowledge_q & (request_sync | ~reset_late_q);
       fresh_q       <= 1'b1;
     end else begin
-      execute_q     <= execute;
-      acknowledge_q <= execute_q | (acknowledge_q & request_sync);
-      fresh_q       <= fresh_q & ~execute_q;
+      answer_q  <= answer;
+      take_q    <= answer & new_command;
+      execute_q <= answer & (new_command | held_q);
+      if (answer_q) begin
+        fresh_q <= 1'b0;
+      end
+      if (take_q) begin
+        acknowledge_q <= 1'b1;
+      end else if (~request_sync) begin
+        acknowledge_q <= 1'b0;
+      end
     end
   end
+
+  // held_q has no reset, so that it survives a core reset. It clears once the core
+  // sees the request fall with no reset since its last answer.
+  always_ff @(posedge core_control_clk) begin
+    if (~rst) begin
+      if (take_q) begin
+        held_q <= 1'b1;
+      end else if (~request_sync & ~fresh_q) begin
+        held_q <= 1'b0;
+      end
+    end
+  end
+
+  assign held_commit = held_q & select_q[0] & value_q[0];
 
   // COMMANDS
   logic       commit;
@@ -215,7 +288,7 @@ module config_crossing
 
   clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (commit | rst),
+    .enable      ((commit & take_q) | (rst & ~held_commit)),  // kept over a reset for a repeat
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );

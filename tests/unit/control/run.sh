@@ -3,7 +3,7 @@ set -u
 
 cd "$(dirname "$0")/../../.."
 : "${SIM_BUILD:?the simulator command comes from tools/tools.mk; run make unit-control}"
-build=build/control/unit
+build=${UNIT_BUILD:-build/control/unit}
 mkdir -p "$build"
 
 common="tb/models/ICGx1_ASAP7_75t_L.sv rtl/reproject_pkg.sv rtl/clock_gate.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
@@ -33,8 +33,11 @@ run_test() {
 }
 
 run_test clock_gate clock_gate_tb "" tests/unit/control/clock_gate_tb.sv
-run_test apb_control apb_control_tb "" rtl/apb_registers.sv rtl/config_crossing.sv rtl/status_crossing.sv \
+# CONFIG_CROSSING runs the handshake tests on another copy of the crossing.
+config_crossing=${CONFIG_CROSSING:-rtl/config_crossing.sv}
+run_test apb_control apb_control_tb "" rtl/apb_registers.sv "$config_crossing" rtl/status_crossing.sv \
   tests/unit/control/apb_control_tb.sv
+run_test config_crossing config_crossing_tb "" "$config_crossing" tests/unit/control/config_crossing_tb.sv
 run_test latency_monitor latency_monitor_tb "" rtl/latency_monitor.sv tests/unit/control/latency_monitor_tb.sv
 run_test output_packer_lanes2 output_packer_tb "-GLANES=2" rtl/output_packer.sv tests/unit/control/output_packer_tb.sv
 run_test output_packer_lanes1 output_packer_tb "-GLANES=1" rtl/output_packer.sv tests/unit/control/output_packer_tb.sv
