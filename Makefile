@@ -140,6 +140,10 @@ check-floorplan: $(if $(filter command line,$(origin CHECK_DEF)),,$(call stage_d
 	openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_DIR)/check_floorplan.log \
 	  scripts/check_floorplan.tcl
 
+# The routed-layout gate, the layout limits that sign-off does not measure, and the hand-off views
+include scripts/route.mk
+include scripts/checks.mk
+
 # PICTURES
 # One of the placed design and one of the routed design, from their DEF files.
 picture: doc/layout_placed.png doc/layout_routed.png

@@ -562,3 +562,42 @@ Scan
 ----
 
 Scan chains never mix the two clocks. There are sixteen chains, chain 15 holding the ``pclk`` domain. They are stitched by location after the first global placement, and no chain ends on the first stage of a synchronizer. Scan flip-flops have no asynchronous reset on ASAP7, which is why the core uses synchronous resets.
+
+Layout limits
+=============
+
+``reproject`` is one flat hard macro on ASAP7 with 20 ``fakeram_256x64`` banks. Besides sign-off's own timing, electrical and physical checks, the routed layout must meet the limits below. The clock figures match those of the neighbouring blocks, and the outline is fixed at RTL freeze.
+
+=======================  ====================================  =============
+Figure                   Limit                                 Corners
+=======================  ====================================  =============
+``clk`` skew             at most 60 ps                         SS, TT and FF
+``clk`` insertion delay  at most 380 ps                        SS, TT and FF
+SLVT share               at most 25% of the standard cells
+Utilization              at most 62% of the core area
+Core aspect ratio        1.25:1, width over height, within 1%
+=======================  ====================================  =============
+
+``make layout-checks`` measures them on the final database.
+
+Clock tree
+----------
+
+The clock figures are taken from the routed database with parasitics extracted by the platform's rules (``rcx_patterns.rules``). Each corner is timed in a session of its own, with only that corner's cell libraries and the typical SRAM view.
+
+- The sinks are the clock pins of the registers and SRAM macros that ``clk`` reaches. Clock gates are nodes of the tree, so their clock pins are not sinks.
+- Insertion delay is the latest arrival at a sink from the ``clk`` port, at the edge that triggers the sink.
+- Skew is the difference between the latest and the earliest of those arrivals.
+- Both are measured without the SDC's OCV derates, because the limits apply to the tree itself. OCV is covered by the timing sign-off.
+
+Cells and area
+--------------
+
+The SLVT share counts the instances of ``*_ASAP7_75t_SL`` cells over all standard cells. Fillers, decaps and tap cells hold no logic and are left out, as are the macros.
+
+Utilization is the standard-cell area plus the macro area over the core area. Tap cells count. Fillers and decaps do not, because they only take up the space that is left.
+
+Clock pin slew
+--------------
+
+Neither the ``func`` nor the ``shift`` SDC sets a clock transition limit, so clock pin slew has no limit of its own. If one is added, the slew at every clock pin must be measured at every corner and in every mode.

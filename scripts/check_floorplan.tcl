@@ -226,6 +226,87 @@ if {[catch {
     "$unscannable flops with an asynchronous clear, at most $unscannable_flop_limit"
   judge scan_enable [expr {$loose == 0 && $scan_port ne "NULL"}] "$loose scan flops not reached from $scan_enable_port"
 
+  # CHAINS
+  # Each chain is traced from its scan input through buffers to the SI pins and on from
+  # each flop's QN, until it reaches its scan output.
+  proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getBTerms] eq ""} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set cell [$driver getInst]
+      set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$cell findITerm $input] getNet]
+    }
+    expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}
+  }
+  proc chain_next {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+      set name [[$pin getMTerm] getName]
+      set cell [$pin getInst]
+      if {$name eq "SI"} {
+        lappend found [list flop $cell]
+      } elseif {$name eq "A" && [regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+        set output [[$cell findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          foreach port [$output getBTerms] {
+            if {[string match "$::scan_out_port\\\[*" [$port getName]]} {
+              lappend found [list port [$port getName]]
+            }
+          }
+          lappend found {*}[chain_next $output]
+        }
+      }
+    }
+    return $found
+  }
+  set chain_lengths {}
+  set chain_faults {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set port [$block findBTerm "$scan_in_port\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set clocks {}
+    set last ""
+    set ending ""
+    while {$net ne "NULL" && $length <= 100000} {
+      set steps [chain_next $net]
+      set flops [lsearch -all -inline -index 0 $steps flop]
+      set ports [lsearch -all -inline -index 0 $steps port]
+      if {[llength $flops] == 1 && [llength $ports] == 0} {
+        set last [lindex $flops 0 1]
+        dict set clocks [clock_port $last] 1
+        incr length
+        set net [[$last findITerm QN] getNet]
+      } else {
+        set ending [lindex $ports 0 1]
+        if {[llength $flops] > 0 || [llength $ports] != 1} {
+          set ending "a fork of [llength $flops] flops and [llength $ports] ports"
+        }
+        break
+      }
+    }
+    lappend chain_lengths $length
+    set wanted [expr {$chain == $scan_pclk_chain ? "pclk" : "clk"}]
+    if {$ending ne "$scan_out_port\[$chain\]"} {
+      lappend chain_faults "chain $chain ends at '$ending' after $length flops"
+    } elseif {[dict keys $clocks] ne $wanted} {
+      lappend chain_faults "chain $chain is clocked by [dict keys $clocks], not $wanted"
+    } elseif {[string match $scan_first_stage_pattern [$last getName]]} {
+      lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+  }
+  set clk_lengths [lreplace $chain_lengths $scan_pclk_chain $scan_pclk_chain]
+  set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+  set chained [tcl::mathop::+ {*}$chain_lengths]
+  judge scan_chains [expr {[llength $chain_faults] == 0}] \
+    [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : "$scan_chain_count chains from $scan_in_port to $scan_out_port, chain $scan_pclk_chain on pclk"}]
+  judge chain_balance [expr {$spread <= 1}] "clk chains of [tcl::mathfunc::min {*}$clk_lengths] to [tcl::mathfunc::max {*}$clk_lengths] flops"
+  judge chained_flops [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on chains"
+
   # LAYERS
   set routing {M1 M2 M3 M4 M5 M6 M7}
   judge signal_layers [expr {[lindex $signal_layers 0] in $routing && [lindex $signal_layers 1] eq "M7"}] \
