@@ -179,7 +179,7 @@ unit-control:
 unit: unit-arith unit-memsys unit-control
 
 # The sign-off command's own checks of the sources, each group into a folder of its own.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 

@@ -89,11 +89,11 @@ half       EAC with F_in = 2 F_out, so every pair takes half resolution, first a
 axi_errors back-pressure on all five channels, varying read latency, error responses on both      none      2.1 s
            ports; interrupt status and enables bit by bit; a second frame with back-pressure
            alone, which must set no error bit
-reset_core ``rst_n`` alone at its minimum length in mid-traffic, with output back-pressure;      none      1.4 s
+reset_core ``rst_n`` alone at its minimum length in mid-traffic, with output back-pressure;       none      1.4 s
            a START with no commit since the reset must start nothing, and COMMIT alone must not
            either; then a command opened while ``rst_n`` is low, which must run when the reset
-           ends; then ``rst_n`` swept through a COMMIT handshake (section Core reset during a
-           command) and a frame after it
+           ends; then ``rst_n`` swept through a COMMIT handshake at 8 and at 100 cycles
+           (section Core reset during a command) and a frame after it
 reset_apb  an access on the first ``pclk`` edge after ``presetn`` rises; shadow registers kept;   R2        5.7 s
            ``presetn`` at its minimum length in each ``pclk`` cycle of a COMMIT handshake while a
            frame runs, after which that frame and the next must each be wholly one configuration
@@ -116,7 +116,7 @@ registers  register map, unused bits, ``pslverr``, a write waiting for an open c
            to 2^23)
 ========== ====================================================================================== ========= ======
 
-Times are the simulation wall-clock seconds of sign-off's own build of the bench, 27.8 s for all twelve runs against its limit of 40 s. The bench check of the final mutant run, with the bench in its last form and the machine busier, took 31.7 s. Under ``make bench`` on a shared machine the twelve runs took 59 to 65 s of wall-clock time. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
+Times are the simulation wall-clock seconds of sign-off's own build of the bench, 27.8 s for all twelve runs against its limit of 40 s. The bench check of the final mutant run, with the bench in its last form and the machine busier, took 31.7 s. Under ``make bench`` on a shared machine the twelve runs took 59 to 65 s of wall-clock time. With both sweeps of section Core reset during a command, sign-off's bench check took 24.8 s and ``make bench`` 68 s. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
 
 The ``presetn`` sweep found every COMMIT completed, in every offset. This follows from the specification: the core sees a request within three ``clk`` cycles, long before the synchronous reset of the ``pclk`` domain can clear it, so a cancelled command cannot be produced from the ports.
 
@@ -150,14 +150,33 @@ A tile cache that stops prefetching, or prefetches the wrong tiles, leaves every
 Core reset during a command
 ===========================
 
-The interface says that the core executes a command after its reset ends when ``rst_n`` falls while the command is open. The ``reset_core`` run sweeps the fall of ``rst_n`` (at its minimum length) through a COMMIT handshake, every fifth ``clk`` cycle from the CTRL write until 20 cycles after the command would close undisturbed. A frame register write placed behind the COMMIT waits until the command closes, so its completion shows when that was. Once the command has closed, ``STATUS`` bit 2 must read set, since the core reset clears the pending set and only a COMMIT executed after it sets the bit again.
+The interface says that the core executes a command after its reset ends when ``rst_n`` falls while the command is open. The ``reset_core`` run sweeps the fall of ``rst_n`` through a COMMIT handshake, from the CTRL write until 20 cycles after the command would close undisturbed, twice:
 
-On the RTL as it stands this holds only where ``rst_n`` falls early in the handshake. An undisturbed COMMIT closes 120 ``clk`` cycles after the CTRL write. A reset that falls 60 or more cycles after the write, while the command still reads open, loses the COMMIT in our Verilator runs (9 of the 12 such offsets). There, the core has already taken down its acknowledge when the reset comes, and the APB side sees the acknowledge fall before the reset's fresh flag arrives, so the command closes without being raised again. The sweep therefore judges only falls at least five ``pclk`` cycles before the undisturbed close (9 offsets, 0 to 40 cycles), and counts and prints the later losses without failing. The later offsets are a discrepancy between the RTL and the interface that the design owners must resolve. The bench does not decide which of the two is right.
+- at the minimum length of 8 ``clk`` cycles, every fifth cycle
+- at 100 ``clk`` cycles, every tenth cycle, so that the core is held in reset over several ``pclk`` cycles of the APB side's close
+
+A frame register write placed behind the COMMIT waits until the command closes, and completes two ``pclk`` edges after the close. A fall in the last ``pclk`` cycle before that completion, or later, therefore comes a ``pclk`` cycle or more after the close and is not judged. At every other offset the command was open when ``rst_n`` fell, or had closed less than a ``pclk`` cycle before, and the specification (section Resets) has the core execute it when the reset ends. ``STATUS`` bit 2 must then read set once the command has closed, because the core reset clears the pending set and only a COMMIT executed after it sets the bit again. A COMMIT lost at any judged offset fails the run.
+
+The completion moves by up to a ``pclk`` cycle with the phase of the two clocks. Each sweep therefore also fails when it judges fewer offsets than fall at least two ``pclk`` cycles before the undisturbed completion. Undisturbed, the write completes 120 ``clk`` cycles after the CTRL write, which makes 19 of the 29 offsets of the first sweep and 10 of the 15 of the second.
+
+We ran both sweeps on both forms of the configuration crossing:
+
+=================================== ============ ============ ============ ============ ==========
+Configuration crossing              8 cycles,    8 cycles,    100 cycles,  100 cycles,  reset_core
+                                    judged       lost         judged       lost
+=================================== ============ ============ ============ ============ ==========
+before the change for this case     21           9            11           5            fails
+with the change                     22           0            12           0            passes
+=================================== ============ ============ ============ ============ ==========
+
+On the changed crossing we also ran both lengths, and 15 and 30 cycles, at every ``clk`` cycle of the handshake on a copy of the bench kept outside the repository. No COMMIT was lost in any of the 112 judged offsets of each length.
+
+Before the change, every fall from 60 to 100 cycles after the CTRL write lost the COMMIT, at both lengths. There the core had already taken down its acknowledge when the reset came, and the APB side saw the acknowledge fall before the reset's fresh flag arrived, so the command closed without being raised again.
 
 Results
 =======
 
-On the RTL as it stood when this note was written, all twelve runs pass.
+With the change to the configuration crossing for a core reset during a command, all twelve runs pass, under ``make bench`` and in sign-off's bench check.
 
 ===================== ======== ===============================
 Figure                Value    Goal
@@ -174,19 +193,19 @@ Every check above was seen to fail once, except the interrupt checks of the ``ax
 Mutants
 =======
 
-Sign-off's mutant check, run on the RTL of this note with the bench as it stands, caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and 18 of the 20 in control logic, where 14 are needed. Before the checks of this section it had caught 24 and 15. The runs that now catch the earlier survivors are these:
+Sign-off's mutant check (``signoff run signoff/reproject.toml --only mutants``), run on the RTL of this note with the bench as it stands, caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and 17 of the 20 in control logic, where 14 are needed. Before the checks of this section it had caught 24 and 15. On the changed configuration crossing, and with the sweep of minimum-length resets alone, it caught 25 and 17. The runs that now catch the earlier survivors are these:
 
 ==================================================== ========== ============================================================
 Mutant                                               Run        Check that fails
 ==================================================== ========== ============================================================
 lower-row address of lane 0 in the lane compare      row_group  ``CNT_STALL_CONFLICT`` of the zero-step frame reads 340
-fresh flag of the configuration crossing held low    reset_core a COMMIT lost at offsets 35 and 40 of the sweep
+fresh flag of the configuration crossing held low    reset_core COMMITs lost at offsets 40 to 100 of the 100-cycle sweep
 prefetch never allocates a slot                      workload   cycles and demand misses of the throughput scene
 head of the box requests loaded on the wrong state   workload   cycles and demand misses of the throughput scene
 column base of the corner store stuck                workload   cycles and demand misses of the throughput scene
 ==================================================== ========== ============================================================
 
-Six survive. We found no input that shows four of them at the ports:
+Seven survive. We found no input that shows four of them at the ports:
 
 - The stale mark that a frame start gives the queued row commits. A frame start also empties every valid row count and every tag, and a slot must be retagged before any pair can hit it. The retag clears the slot's row count and marks its commits stale, so an unmarked commit can only set the row count of a slot that no pair can use.
 - Bit 1 of the walker's probe slot counter. With two lanes a block has at most two probe slots, so the counter never leaves 0 and 1. The bit is used only in a one-lane build.
@@ -195,13 +214,31 @@ Six survive. We found no input that shows four of them at the ports:
 
 Two change only the time taken. The compare of fetch job age picks another job when several wait, which cost 429 cycles (0.9%) in the throughput scene, well inside its bound. Writing every box into entry 5 of the box queue changed no figure in that scene, since its queue seldom holds more than a few boxes. The half-resolution scene of the specification would fill the queue, but it needs about 170,000 cycles and does not fit the time allowed for the bench.
 
-The new checks were each seen to fail once: the conflict count, the sweep and the throughput bounds on cycles and demand misses on the mutants above, and on copies of the bench kept outside the repository, the bound on ``CNT_FETCHES`` moved below the measured 266, the count of judged sweep offsets raised above the 9 found, and the half-resolution frame of ``row_group`` given a footprint factor of zero, which the level check then rejects. The reset monitor failed in ``reset_core`` and ``reset_both`` on a copy of the top whose ``rready`` came from a register that follows the fetch unit's one edge late and has no reset.
+The seventh is in the changed configuration crossing. With the new-command term of the core's take held high, a command repeated after a core reset raises the acknowledge again and marks the command as held again. We have not yet looked for an input that shows this at the ports.
+
+The new checks were each seen to fail once: the conflict count, the sweep and the throughput bounds on cycles and demand misses on the mutants above, and on copies of the bench kept outside the repository, the bound on ``CNT_FETCHES`` moved below the measured 266, the floor on judged sweep offsets with the sweep made to skip every fall within three ``pclk`` cycles of the write's completion (15 judged, 19 required), and the half-resolution frame of ``row_group`` given a footprint factor of zero, which the level check then rejects. The reset monitor failed in ``reset_core`` and ``reset_both`` on a copy of the top whose ``rready`` came from a register that follows the fetch unit's one edge late and has no reset.
+
+Coverage
+========
+
+Line and branch coverage come from the coverage check of the sign-off command, run on this commit's sources (``signoff run signoff/reproject.toml --only coverage``). It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded.
+
+========= ============== ======== =====
+Measure   Covered        Share    Bar
+========= ============== ======== =====
+Lines     1,572 of 1,572 100 %    90 %
+Branches  604 of 606     99.67 %  90 %
+========= ============== ======== =====
+
+Eight points in constant functions, or in code that parameters switch off, are not counted. Both branches that no run takes can be reached from the ports:
+
+- The ``test_mode`` arm of the reset synchronizer's output (``rtl/reset_synchronizer.sv``, line 21). Every run holds ``test_mode`` low.
+- In the fetch unit, a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 521). This needs a single burst in flight whose last beat leaves in the cycle of the next issue.
 
 Not run
 =======
 
 - The bench has not been run on the synthesised or the routed netlist.
-- Coverage is measured by sign-off and has not been run.
 - A one-lane build is not run, because the bench instantiates the default of two lanes.
 
 Running

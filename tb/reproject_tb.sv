@@ -908,29 +908,46 @@ module reproject_tb;
     check_frame(cfg, "reset_core, command during the reset");
     check_counters(cfg, "reset_core, command during the reset");
     command(IRQ_STATUS, 32'h7);
-    sweep_core_reset(cfg);
+
+    // A reset longer than a few pclk cycles spans the whole close on the APB side, which a
+    // reset of the minimum length never does.
+    sweep_core_reset(cfg, 8, 5);
+    sweep_core_reset(cfg, 100, 10);
+
+    // a frame after the sweeps
+    command(IRQ_ENABLE, 32'h7);
+    start();
+    wait_frame(start_cycle, 400000, done);
+    if (!done)
+      return;
+    check_frame(cfg, "reset_core after the sweeps");
+    check_counters(cfg, "reset_core after the sweeps", irq_rise_cycle - start_cycle);
+    command(IRQ_STATUS, 32'h7);
   endtask
 
-  // rst_n falls at every fifth clk cycle of a COMMIT handshake. A frame register write behind
-  // the COMMIT waits for the close and so shows when it came. Where the reset falls at least
-  // five pclk cycles before an undisturbed handshake would close, the core must execute the
-  // command after its reset ends, so STATUS shows a committed pending set once the command
-  // closes. A COMMIT lost to a later reset is counted and reported, not failed (see the
-  // verification note, section Core reset during a command).
-  task automatic sweep_core_reset(frame_config_t cfg);
+  // rst_n falls at every step-th clk cycle of a COMMIT handshake and stays low for
+  // reset_cycles. A frame register write behind the COMMIT waits for the close and so shows
+  // when it came. The core must execute a command that is open when the reset falls, or that
+  // closed less than a pclk cycle before, so STATUS shows a committed pending set once the
+  // command has closed.
+  task automatic sweep_core_reset(frame_config_t cfg, int reset_cycles, int step);
     realtime opened, fallen, handshake;
-    longint judged, lost_late;
+    longint judged, lost, required;
     logic [31:0] status;
-    bit done;
+    string name;
+    name = $sformatf("reset_core sweep of %0d-cycle resets", reset_cycles);
     apb.write(CTRL, CTRL_COMMIT);
     opened = apb.last_done;
     apb.write(WIN_X0, 32'(cfg.win_x0));
     handshake = apb.last_done - opened;
     judged = 0;
-    lost_late = 0;
-    for (longint offset = 0; offset * clk_period < handshake + 20 * clk_period; offset += 5) begin
+    lost = 0;
+    required = 0;
+    for (longint offset = 0; offset * clk_period < handshake + 20 * clk_period; offset += step) begin
       string label;
-      label = $sformatf("reset_core sweep, rst_n %0d cycles into a COMMIT", offset);
+      label = $sformatf("%s, rst_n %0d cycles into a COMMIT", name, offset);
+      if (offset * clk_period < handshake - 2 * pclk_period)
+        required++;
       apb.write(CTRL, CTRL_COMMIT);
       opened = apb.last_done;
       fork
@@ -939,37 +956,31 @@ module reproject_tb;
             @(posedge clk);
           @(negedge clk);
           fallen = $realtime;
-          reset_core(8);
+          reset_core(reset_cycles);
         end
         apb.write(WIN_X0, 32'(cfg.win_x0));
       join
+
+      // The write completes two pclk edges after the close, so a fall in the last pclk cycle
+      // before the completion comes a pclk cycle or more after the close.
       if (fallen >= apb.last_done - pclk_period)
         continue;
+      judged++;
       wait_command_closed(label);
       repeat (4) @(posedge pclk);
       apb.read(STATUS, status);
-      if (fallen + 5 * pclk_period <= opened + handshake) begin
-        judged++;
-        if (!status[2])
-          bench_error($sformatf("%s: STATUS 0x%0h, the COMMIT was lost to the reset", label, status));
-      end else if (!status[2]) begin
-        lost_late++;
+      if (!status[2]) begin
+        lost++;
+        bench_error($sformatf("%s: STATUS 0x%0h, the COMMIT was lost to the reset", label, status));
       end
     end
-    bench_note($sformatf("reset_core sweep: a COMMIT closes within %0d clk cycles, %0d offsets judged, %0d later COMMITs lost",
-                         longint'(handshake / clk_period), judged, lost_late));
-    if (judged < 8)
-      bench_error($sformatf("reset_core sweep: only %0d offsets fell early enough to be judged", judged));
+    bench_note($sformatf("%s: the write behind a COMMIT completes %0d clk cycles after it, %0d offsets judged of %0d required, %0d COMMITs lost",
+                         name, longint'(handshake / clk_period), judged, required, lost));
 
-    // a frame after the sweep
-    command(IRQ_ENABLE, 32'h7);
-    start();
-    wait_frame(start_cycle, 400000, done);
-    if (!done)
-      return;
-    check_frame(cfg, "reset_core after the sweep");
-    check_counters(cfg, "reset_core after the sweep", irq_rise_cycle - start_cycle);
-    command(IRQ_STATUS, 32'h7);
+    // The close moves by up to a pclk cycle with the phase of the clocks, so only offsets two
+    // pclk cycles or more before the undisturbed completion are certain to be judged.
+    if (judged < required)
+      bench_error($sformatf("%s: %0d offsets judged, %0d fell well inside the handshake", name, judged, required));
   endtask
 
   // APB RESET ALONE
