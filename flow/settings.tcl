@@ -96,6 +96,8 @@ set clock_max_skew 40
 set clock_useful_skew 20
 set clock_max_slew 45
 set tree_setup_margin 0.0
+# Options of the repair pass that may use SLVT; the repair hook may add the router's own.
+set slvt_repair_options {}
 set hold_margin 10
 
 # GLOBAL ROUTE
