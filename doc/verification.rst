@@ -74,39 +74,43 @@ Runs
 ========== ====================================================================================== ========= ======
 Run        What it does and checks                                                                Review    Time
 ========== ====================================================================================== ========= ======
-workload   rotated EAC from 2560-pixel faces (F_out = 2560, yaw 30, pitch 20, roll 10 degrees),   R4, R8    3.7 s
+workload   rotated EAC from 2560-pixel faces (F_out = 2560, yaw 30, pitch 20, roll 10 degrees),   R4, R8    3.5 s
            5 x 4 tiles across an input face edge, 200-cycle latency; prints ``pixels_per_cycle``
            and ``latency_cycles``; then the specification's throughput scene, held to the
            bounds of section Throughput scene, which prints ``scene_pixels_per_cycle``
-erp_edges  ERP with a window on three input faces near the top face, then a window across the     R7        1.9 s
+erp_edges  ERP with a window on three input faces near the top face, then a window across the     R7        1.7 s
            latitude where the horizontal footprint reaches 2.0, so both levels appear; prints
            ``latency_cycles``
-eac_corner EAC at F_in = 2560 with yaw 45, pitch 35.26 and roll 45 degrees, 3 x 3 tiles around    R10       1.4 s
+eac_corner EAC at F_in = 2560 with yaw 45, pitch 35.26 and roll 45 degrees, 3 x 3 tiles around    R10       1.1 s
            the corner of faces 0, 3 and 4; prints ``latency_cycles``
-half       EAC with F_in = 2 F_out, so every pair takes half resolution, first axis-aligned and   R3        2.0 s
+half       EAC with F_in = 2 F_out, so every pair takes half resolution, first axis-aligned and   R3        1.7 s
            then rotated, and a frame of F_in = F_out whose FP_LAT of 16 forces half resolution;
-           prints ``half_pixels_per_cycle`` of the rotated frame
-axi_errors back-pressure on all five channels, varying read latency, error responses on both      none      2.1 s
+           prints ``half_pixels_per_cycle`` of the rotated frame; the aligned frame is held
+           to the performance model's figures (section Half resolution)
+axi_errors back-pressure on all five channels, varying read latency, error responses on both      none      2.8 s
            ports; interrupt status and enables bit by bit; a second frame with back-pressure
            alone, which must set no error bit
-reset_core ``rst_n`` alone at its minimum length in mid-traffic, with output back-pressure;       none      1.4 s
+reset_core ``rst_n`` alone at its minimum length in mid-traffic, with output back-pressure;       none      1.7 s
            a START with no commit since the reset must start nothing, and COMMIT alone must not
            either; then a command opened while ``rst_n`` is low, which must run when the reset
            ends; then ``rst_n`` swept through a COMMIT handshake at 8 and at 100 cycles
-           (section Core reset during a command) and a frame after it
-reset_apb  an access on the first ``pclk`` edge after ``presetn`` rises; shadow registers kept;   R2        5.7 s
-           ``presetn`` at its minimum length in each ``pclk`` cycle of a COMMIT handshake while a
-           frame runs, after which that frame and the next must each be wholly one configuration
-reset_both both resets from a random start state at their minimum lengths, twice; no traffic      none      0.5 s
+           (section Core reset during a command), where a COMMIT repeated after the shadow set
+           moved must commit the set that it first copied; then a frame
+reset_apb  an access on the first ``pclk`` edge after ``presetn`` rises, which must wait for the  R2        3.8 s
+           reset synchronizer, and the same access in test mode, which must not; shadow registers
+           kept; ``presetn`` at its minimum length in each ``pclk`` cycle of a COMMIT handshake
+           while a frame runs, after which that frame and the next must each be wholly one
+           configuration
+reset_both both resets from a random start state at their minimum lengths, twice; no traffic      none      0.8 s
            before a configuration; the first APB access on the first edge after ``presetn``
-stale      read latency of 300 to 2500 cycles, more tiles per encoder tile than slots, and three  R1, S1    6.3 s
+stale      read latency of 300 to 2500 cycles, more tiles per encoder tile than slots, and three  R1, S1    5.4 s
            frames chained by a held START, each with a new configuration committed in flight
            and a cubemap of its own; fails unless read bursts are in flight at a frame end
-row_group  ERP with a zero vertical step, so every pair reads the same input rows while the       R11, S2   0.9 s
+row_group  ERP with a zero vertical step, so every pair reads the same input rows while the       R11, S2   0.8 s
            tiles beside them fill; then one-tile frames with a zero horizontal step, one at
            each level, in which both lanes take the same quad and ``CNT_STALL_CONFLICT`` must
            read zero
-bounds     base and stride registers written with the low bits that they drop set, output at      R8, R9    0.3 s
+bounds     base and stride registers written with the low bits that they drop set, output at      R8, R9    0.4 s
            bit 39 of the address space; the window reaches the last column and row of a
            2560-pixel face; fails unless reads reach the end of a plane
 registers  register map, unused bits, ``pslverr``, a write waiting for an open command, a frame   none      1.5 s
@@ -116,7 +120,7 @@ registers  register map, unused bits, ``pslverr``, a write waiting for an open c
            to 2^23)
 ========== ====================================================================================== ========= ======
 
-Times are the simulation wall-clock seconds of sign-off's own build of the bench, 27.8 s for all twelve runs against its limit of 40 s. The bench check of the final mutant run, with the bench in its last form and the machine busier, took 31.7 s. Under ``make bench`` on a shared machine the twelve runs took 59 to 65 s of wall-clock time. With both sweeps of section Core reset during a command, sign-off's bench check took 24.8 s and ``make bench`` 68 s. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
+Times are the simulation wall-clock seconds of sign-off's bench check in the run of section Mutants, 25.1 s for all twelve runs against its limit of 40 s. Before the checks added in that section the same check took 24.9 s. The added checks lengthen ``reset_core`` by 2.7 us of simulated time (6%) and ``half`` and ``reset_apb`` by less than 0.3 us each. Under ``make bench`` on a shared machine the twelve runs took 62 to 72 s of wall-clock time. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
 
 The ``presetn`` sweep found every COMMIT completed, in every offset. This follows from the specification: the core sees a request within three ``clk`` cycles, long before the synchronous reset of the ``pclk`` domain can clear it, so a cancelled command cannot be produced from the ports.
 
@@ -132,6 +136,18 @@ half aligned, 2 x 1   13,918         7,730        576               46
 half rotated, 3 x 2   47,881         28,576       2,078             36
 ===================== ============== ============ ================= =========
 
+We ran the performance model on the registers of the aligned frame, through its ``Model`` class from a short script kept outside the repository, with the defaults of its command line. The aligned frame is held to its figures with these margins:
+
+================== ====== ================================ ========
+Counter            Model  Bound                            Measured
+================== ====== ================================ ========
+CNT_CYCLES         12,810 at most 15,372, 20% above        13,918
+CNT_DEMAND_MISSES  1      at most 8, 0.25 a block          2
+CNT_FETCHES        87     70 to 104, 20% either way        87
+================== ====== ================================ ========
+
+A block of this frame covers 32 input pixels, more than the 28 columns that a tile adds to its neighbour, so every box names tiles that no earlier box named. A box that the prefetch loses therefore turns into demand misses here, while in the throughput scene the boxes beside it cover the loss. With a box queue of one entry the model gives 80 demand misses and 151 fetches for this frame.
+
 Throughput scene
 ================
 
@@ -140,12 +156,14 @@ The ``workload`` run ends with the sustained workload of the specification's thr
 ================== ===================== ================================ ========
 Counter            Specification         Bound                            Measured
 ================== ===================== ================================ ========
-CNT_CYCLES         49,411 (RTL)          at most 54,352, 10% above        49,441
+CNT_CYCLES         49,411 (RTL)          at most 51,882, 5% above         49,441
 CNT_DEMAND_MISSES  0.013 a block (model) at most 32, 0.1 a block          6
 CNT_FETCHES        265 (model)           212 to 318, 20% either way       266
 ================== ===================== ================================ ========
 
 A tile cache that stops prefetching, or prefetches the wrong tiles, leaves every tile to a demand miss. The frame then takes about twice the cycles and over a hundred demand misses, far outside these bounds, while the pixels stay correct.
+
+The cycle bound was 10% above the specification's figure until we found that a fetch unit whose job age compare inverts bit 2 of the slot, and so often serves a younger job before the oldest, takes 54,051 cycles here, 9.3% more, with the same fetches and misses. The specification's figure is of this RTL and the bench reproduces it within 0.1%, so we lowered the margin to 5%.
 
 Core reset during a command
 ===========================
@@ -171,6 +189,8 @@ with the change                     22           0            12           0    
 
 On the changed crossing we also ran both lengths, and 15 and 30 cycles, at every ``clk`` cycle of the handshake on a copy of the bench kept outside the repository. No COMMIT was lost in any of the 112 judged offsets of each length.
 
+The write behind each COMMIT of the sweep moves the window (``WIN_X0`` from 1 to 4), and the bench writes it back before the next COMMIT. Where that write completed before ``rst_n`` rose and ``STATUS`` bit 2 then reads set, the core executed the COMMIT again after its reset, when the shadow set had already moved. The specification has the repeat commit the set that the COMMIT first copied. At the first such offset the bench therefore starts a frame with a START alone, requires its first block row to be the first of the unmoved window, and abandons the frame with a core reset of the minimum length. The 100-cycle sweep must find such an offset, and found five (60 to 100 cycles after the CTRL write). The 8-cycle sweep finds none, because its reset ends before the write can complete.
+
 Before the change, every fall from 60 to 100 cycles after the CTRL write lost the COMMIT, at both lengths. There the core had already taken down its acknowledge when the reset came, and the APB side saw the acknowledge fall before the reset's fresh flag arrived, so the command closed without being raised again.
 
 Results
@@ -193,7 +213,7 @@ Every check above was seen to fail once, except the interrupt checks of the ``ax
 Mutants
 =======
 
-Sign-off's mutant check (``signoff run signoff/reproject.toml --only mutants``), run on the RTL of this note with the bench as it stands, caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and 17 of the 20 in control logic, where 14 are needed. Before the checks of this section it had caught 24 and 15. On the changed configuration crossing, and with the sweep of minimum-length resets alone, it caught 25 and 17. The runs that now catch the earlier survivors are these:
+Sign-off's mutant check, run with the bench as it stands (``signoff run signoff/reproject.toml --only design,bench,coverage,mutants``, all four passing), caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and 19 of the 20 in control logic, where 14 are needed. The run before the checks of this section had caught 26 and 17. The runs that catch the survivors of earlier mutant runs are these:
 
 ==================================================== ========== ============================================================
 Mutant                                               Run        Check that fails
@@ -203,20 +223,22 @@ fresh flag of the configuration crossing held low    reset_core COMMITs lost at 
 prefetch never allocates a slot                      workload   cycles and demand misses of the throughput scene
 head of the box requests loaded on the wrong state   workload   cycles and demand misses of the throughput scene
 column base of the corner store stuck                workload   cycles and demand misses of the throughput scene
+every box written into entry 5 of the box queue      half       aligned frame: 28,811 cycles, 70 demand misses, 152 fetches
+new-command term of the core's take held high        reset_core first block row of the repeat frame at 0x20_0001_8400
 ==================================================== ========== ============================================================
 
-Seven survive. We found no input that shows four of them at the ports:
+The last two were caught by the checks added for them. Writing every box into entry 5 loses the box that waits there whenever another arrives behind it, which the half-resolution frame turns into demand misses (section Half resolution). With the new-command term held high, a COMMIT repeated after a core reset copies the shadow set again, so the frame shows the moved window (section Core reset during a command). We also ran both on copies of the RTL kept outside the repository, with the same failures, and the real RTL passes all twelve runs under both ``make bench`` and sign-off's bench check.
+
+Five survive, four drawn over all modules and one in control logic. We found no input that shows four of them at the ports:
 
 - The stale mark that a frame start gives the queued row commits. A frame start also empties every valid row count and every tag, and a slot must be retagged before any pair can hit it. The retag clears the slot's row count and marks its commits stale, so an unmarked commit can only set the row count of a slot that no pair can use.
 - Bit 1 of the walker's probe slot counter. With two lanes a block has at most two probe slots, so the counter never leaves 0 and 1. The bit is used only in a one-lane build.
 - The reset of the third valid bit of the stage delay behind the filter. Its input is reset at the first edge of the core reset and the stages after it are reset throughout, so it is clear by the second edge. The shortest core reset lasts more than eight edges.
-- The reset value of ``CNT_DEMAND_MISSES``. A frame start loads every frame counter, and a snapshot is taken only at a frame end.
+- The reset value of ``CNT_DEMAND_MISSES`` (bit 21 set), in control logic. A frame start loads every frame counter and a snapshot is taken only at a frame end, so the reset value never reaches a snapshot. A counter read after a core reset shows the last snapshot, not the reset value.
 
-Two change only the time taken. The compare of fetch job age picks another job when several wait, which cost 429 cycles (0.9%) in the throughput scene, well inside its bound. Writing every box into entry 5 of the box queue changed no figure in that scene, since its queue seldom holds more than a few boxes. The half-resolution scene of the specification would fill the queue, but it needs about 170,000 cycles and does not fit the time allowed for the bench.
+The fifth changes only the time taken. It inverts bit 2 of the slot in one compare of the fetch job age, the one that marks job 3 as the newest, so that a write of job 7 marks job 3 newer than jobs 4 to 7 and a write of job 3 leaves its age unchanged. A younger job then takes the channel from an older one between row pairs. On a copy of the RTL with this change the throughput scene took 50,253 cycles (1.6% more), the workload frame 47,712 and the half aligned frame 14,183, with the same fetches and misses and correct pixels. That is inside any bound that the figures of the specification support. The order of the read bursts would show it, but only against a cycle model of the tile cache, which the bench does not have.
 
-The seventh is in the changed configuration crossing. With the new-command term of the core's take held high, a command repeated after a core reset raises the acknowledge again and marks the command as held again. We have not yet looked for an input that shows this at the ports.
-
-The new checks were each seen to fail once: the conflict count, the sweep and the throughput bounds on cycles and demand misses on the mutants above, and on copies of the bench kept outside the repository, the bound on ``CNT_FETCHES`` moved below the measured 266, the floor on judged sweep offsets with the sweep made to skip every fall within three ``pclk`` cycles of the write's completion (15 judged, 19 required), and the half-resolution frame of ``row_group`` given a footprint factor of zero, which the level check then rejects. The reset monitor failed in ``reset_core`` and ``reset_both`` on a copy of the top whose ``rready`` came from a register that follows the fetch unit's one edge late and has no reset.
+The checks added here were each seen to fail once: the half-resolution bounds and the repeat frame on the two mutants above, the lowered cycle bound of the throughput scene on a copy of the RTL whose age compare inverts bit 2 of the slot in every compare (54,051 cycles), the floor of one repeat on a copy of the bench that asks it of the 8-cycle sweep, and the test-mode access on a copy of the bench that leaves ``test_mode`` low (3 waits, where an ordinary access has none).
 
 Coverage
 ========
@@ -227,13 +249,12 @@ Line and branch coverage come from the coverage check of the sign-off command, r
 Measure   Covered        Share    Bar
 ========= ============== ======== =====
 Lines     1,572 of 1,572 100 %    90 %
-Branches  604 of 606     99.67 %  90 %
+Branches  605 of 606     99.83 %  90 %
 ========= ============== ======== =====
 
-Eight points in constant functions, or in code that parameters switch off, are not counted. Both branches that no run takes can be reached from the ports:
+Eight points in constant functions, or in code that parameters switch off, are not counted. The ``test_mode`` arm of the reset synchronizer's output is now taken in the ``reset_apb`` run, whose first access after ``presetn`` in test mode must wait no longer than any other (3 waits without test mode, none with it).
 
-- The ``test_mode`` arm of the reset synchronizer's output (``rtl/reset_synchronizer.sv``, line 21). Every run holds ``test_mode`` low.
-- In the fetch unit, a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 521). This needs a single burst in flight whose last beat leaves in the cycle of the next issue.
+One branch is still open: in the fetch unit, a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 521). Within a job the next burst issues long before the last one ends, so the case needs a retag timed to the cycle at the end of a tile. We tried the drawn frames of the ``registers`` run with a read latency of 1 to 8 cycles, and of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst never issued in the cycle of its last beat (the closest came two cycles later), so we left the run as it was.
 
 Not run
 =======

@@ -693,7 +693,7 @@ module reproject_tb;
   // The sustained workload of the specification's throughput table, with its orientation
   // matrix as given there. Cycles, demand misses and fetches are held to that table's figures
   // with the margins of the verification note.
-  localparam longint SCENE_CYCLES_MAX = 54352;     // 49,411 cycles plus 10%
+  localparam longint SCENE_CYCLES_MAX = 51882;     // 49,411 cycles plus 5%
   localparam longint SCENE_MISSES_MAX = 32;        // 0.1 per block over 320 blocks
   localparam longint SCENE_FETCHES_MIN = 212;      // 265 tiles less 20%
   localparam longint SCENE_FETCHES_MAX = 318;      // 265 tiles plus 20%
@@ -776,6 +776,8 @@ module reproject_tb;
     if (stats_valid && last_stats.full_pixels != 0)
       bench_error($sformatf("half aligned: %0d pixels at full resolution", last_stats.full_pixels));
     print_counters("half aligned");
+    if (cycles > 0)
+      check_half_scene();
     run_frame(rotated, "half rotated", cycles, 400000, 1'b1, CTRL_COMMIT | CTRL_START, 1'b0);
     require_faces("half rotated", 2);
     if (stats_valid && last_stats.full_pixels != 0)
@@ -790,6 +792,29 @@ module reproject_tb;
     run_frame(forced, "half forced", cycles, 400000, 1'b1, CTRL_COMMIT | CTRL_START, 1'b0);
     if (stats_valid && last_stats.full_pixels != 0)
       bench_error($sformatf("half forced: %0d pixels at full resolution", last_stats.full_pixels));
+  endtask
+
+  // The performance model, run on the aligned frame's registers, needs 12,810 cycles, one
+  // demand miss and 87 fetches. A block there covers 32 input pixels and so reaches past the
+  // tiles of the block before it, and a box that the prefetch loses turns into demand misses.
+  localparam longint HALF_CYCLES_MAX = 15372;      // 12,810 cycles plus 20%
+  localparam longint HALF_MISSES_MAX = 8;          // 0.25 per block over 32 blocks
+  localparam longint HALF_FETCHES_MIN = 70;        // 87 tiles less 20%
+  localparam longint HALF_FETCHES_MAX = 104;       // 87 tiles plus 20%
+
+  task automatic check_half_scene();
+    logic [31:0] misses, fetches;
+    apb.read(CNT_DEMAND_MISSES, misses);
+    apb.read(CNT_FETCHES, fetches);
+    if (last_cnt_cycles > HALF_CYCLES_MAX)
+      bench_error($sformatf("half aligned: CNT_CYCLES reads %0d, above the bound of %0d", last_cnt_cycles,
+                            HALF_CYCLES_MAX));
+    if (misses > HALF_MISSES_MAX)
+      bench_error($sformatf("half aligned: CNT_DEMAND_MISSES reads %0d, above the bound of %0d", misses,
+                            HALF_MISSES_MAX));
+    if (fetches < HALF_FETCHES_MIN || fetches > HALF_FETCHES_MAX)
+      bench_error($sformatf("half aligned: CNT_FETCHES reads %0d, outside %0d to %0d", fetches, HALF_FETCHES_MIN,
+                            HALF_FETCHES_MAX));
   endtask
 
   // AXI ERRORS AND BACK-PRESSURE
@@ -911,8 +936,8 @@ module reproject_tb;
 
     // A reset longer than a few pclk cycles spans the whole close on the APB side, which a
     // reset of the minimum length never does.
-    sweep_core_reset(cfg, 8, 5);
-    sweep_core_reset(cfg, 100, 10);
+    sweep_core_reset(cfg, 8, 5, 0);
+    sweep_core_reset(cfg, 100, 10, 1);
 
     // a frame after the sweeps
     command(IRQ_ENABLE, 32'h7);
@@ -930,12 +955,18 @@ module reproject_tb;
   // when it came. The core must execute a command that is open when the reset falls, or that
   // closed less than a pclk cycle before, so STATUS shows a committed pending set once the
   // command has closed.
-  task automatic sweep_core_reset(frame_config_t cfg, int reset_cycles, int step);
-    realtime opened, fallen, handshake;
-    longint judged, lost, required;
-    logic [31:0] status;
+  // The write behind the COMMIT moves the window, and is undone before the next COMMIT. Where
+  // it landed before the core left its reset and the COMMIT still stands, a repeat after the
+  // reset must have committed the set that the COMMIT first copied, which a frame then shows.
+  task automatic sweep_core_reset(frame_config_t cfg, int reset_cycles, int step, int least_repeats);
+    realtime opened, fallen, risen, handshake;
+    longint judged, lost, required, repeats;
+    logic [31:0] status, moved_x0;
     string name;
     name = $sformatf("reset_core sweep of %0d-cycle resets", reset_cycles);
+    moved_x0 = 32'(cfg.out_tiles_x - cfg.win_cols);
+    if (moved_x0 == 32'(cfg.win_x0))
+      moved_x0 = 0;
     apb.write(CTRL, CTRL_COMMIT);
     opened = apb.last_done;
     apb.write(WIN_X0, 32'(cfg.win_x0));
@@ -943,8 +974,10 @@ module reproject_tb;
     judged = 0;
     lost = 0;
     required = 0;
+    repeats = 0;
     for (longint offset = 0; offset * clk_period < handshake + 20 * clk_period; offset += step) begin
       string label;
+      bit judge, moved;
       label = $sformatf("%s, rst_n %0d cycles into a COMMIT", name, offset);
       if (offset * clk_period < handshake - 2 * pclk_period)
         required++;
@@ -957,30 +990,55 @@ module reproject_tb;
           @(negedge clk);
           fallen = $realtime;
           reset_core(reset_cycles);
+          risen = $realtime;
         end
-        apb.write(WIN_X0, 32'(cfg.win_x0));
+        apb.write(WIN_X0, moved_x0);
       join
 
       // The write completes two pclk edges after the close, so a fall in the last pclk cycle
       // before the completion comes a pclk cycle or more after the close.
-      if (fallen >= apb.last_done - pclk_period)
-        continue;
-      judged++;
-      wait_command_closed(label);
-      repeat (4) @(posedge pclk);
-      apb.read(STATUS, status);
-      if (!status[2]) begin
-        lost++;
-        bench_error($sformatf("%s: STATUS 0x%0h, the COMMIT was lost to the reset", label, status));
+      judge = fallen < apb.last_done - pclk_period;
+      moved = apb.last_done < risen;
+      if (judge || moved) begin
+        wait_command_closed(label);
+        repeat (4) @(posedge pclk);
+        apb.read(STATUS, status);
+        if (judge) begin
+          judged++;
+          if (!status[2]) begin
+            lost++;
+            bench_error($sformatf("%s: STATUS 0x%0h, the COMMIT was lost to the reset", label, status));
+          end
+        end
+
+        // The first such offset runs a frame. Its first block row tells the window, and a
+        // core reset then abandons it.
+        if (moved && status[2])
+          repeats++;
+        if (moved && status[2] && repeats == 1) begin
+          writes.received.delete();
+          start(CTRL_START);
+          wait_traffic(1);
+          if (!frame_matches(cfg))
+            bench_error($sformatf("%s: the frame after the COMMIT writes 0x%010h first, outside the window that the COMMIT copied",
+                                  label, writes.received[0].address));
+          @(negedge clk);
+          reset_core(8);
+          writes.received.delete();
+        end
       end
+      apb.write(WIN_X0, 32'(cfg.win_x0));
     end
-    bench_note($sformatf("%s: the write behind a COMMIT completes %0d clk cycles after it, %0d offsets judged of %0d required, %0d COMMITs lost",
-                         name, longint'(handshake / clk_period), judged, required, lost));
+    bench_note($sformatf("%s: the write behind a COMMIT completes %0d clk cycles after it, %0d offsets judged of %0d required, %0d COMMITs lost, %0d repeated after the window moved",
+                         name, longint'(handshake / clk_period), judged, required, lost, repeats));
 
     // The close moves by up to a pclk cycle with the phase of the clocks, so only offsets two
     // pclk cycles or more before the undisturbed completion are certain to be judged.
     if (judged < required)
       bench_error($sformatf("%s: %0d offsets judged, %0d fell well inside the handshake", name, judged, required));
+    if (repeats < least_repeats)
+      bench_error($sformatf("%s: %0d COMMITs repeated after the window moved, the run needs %0d", name, repeats,
+                            least_repeats));
   endtask
 
   // APB RESET ALONE
@@ -1009,6 +1067,7 @@ module reproject_tb;
     reset_apb(4);
     apb.write(IN_FACE_SIZE, 32'(config_a.in_face_size), 1'b1);
     apb.expect_read(IN_FACE_SIZE, 32'(config_a.in_face_size), '1, "written on the first edge after presetn");
+    check_test_mode_release();
 
     // length of an undisturbed handshake, in pclk cycles
     apb.write(CTRL, CTRL_COMMIT);
@@ -1072,6 +1131,38 @@ module reproject_tb;
     command(IRQ_STATUS, 32'h7);
     if (!seen_complete)
       bench_error("reset_apb: no COMMIT completed, even after its handshake had closed");
+  endtask
+
+  // TEST MODE RELEASE
+  // An access started on the first pclk edge after presetn rises waits for the reset
+  // synchronizer, and in test mode, which bypasses it, no longer than any other access.
+  // test_mode changes only while both resets are high and settled, so that it never makes
+  // a reset edge of its own.
+  task automatic check_test_mode_release();
+    logic [31:0] value;
+    int unsigned synchronized, bypassed, plain;
+    @(negedge pclk);
+    reset_apb(4);
+    apb.read(ID, value, 1'b1);
+    synchronized = apb.last_wait;
+    apb.read(ID, value, 1'b1);
+    plain = apb.last_wait;
+    @(negedge pclk);
+    test_mode = 1'b1;
+    reset_apb(4);
+    apb.expect_read(ID, ID_VALUE, '1, "first access after presetn in test mode", 1'b1);
+    bypassed = apb.last_wait;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    test_mode = 1'b0;
+    bench_note($sformatf("reset_apb: the first access after presetn waits %0d pclk cycles, %0d in test mode, any other %0d",
+                         synchronized, bypassed, plain));
+    if (synchronized <= plain)
+      bench_error($sformatf("reset_apb: the first access after presetn waited %0d pclk cycles, no longer than any other",
+                            synchronized));
+    if (bypassed != plain)
+      bench_error($sformatf("reset_apb: in test mode the first access after presetn waited %0d pclk cycles, any other %0d",
+                            bypassed, plain));
   endtask
 
   // BOTH RESETS FROM A RANDOM START
