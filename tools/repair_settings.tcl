@@ -5,6 +5,3 @@
 # keeps a buffer of its own.
 set_opt_config -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
 
-# The repair pass that may reach for SLVT changes only cells of failing paths, a few at a
-# time. Left to size every cell together, it took SLVT from 8% to 40% of the cells.
-set ::slvt_repair_options {-few_cells}
