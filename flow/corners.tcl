@@ -79,3 +79,34 @@ proc report_stage {stage} {
   report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1 > $folder/worst_setup.txt
   report_checks -path_delay min -format full_clock_expanded -digits 1 > $folder/worst_hold.txt
 }
+
+# SLVT REPAIR
+# Repair with SLVT allowed may change only the cells on the worst path to each failing end:
+# every other cell is held by dont_touch for the pass. Left free, the pass sized every cell
+# together and took SLVT to 24% and 40% of the cells. Each round looks at the paths anew.
+proc repair_failing_paths {rounds margin} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds && [worst_slack -max] < 0} {incr round} {
+    set on_paths [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set on_paths [get_full_name $inst] 1
+        }
+      }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && ![dict exists $on_paths [$inst getName]]} {
+        lappend held [$inst getName]
+      }
+    }
+    puts "SLVT repair round [expr {$round + 1}]: [dict size $on_paths] cells on failing paths"
+    set_dont_touch [get_cells $held]
+    unset_dont_use [get_lib_cells $::repair_dont_use]
+    repair_timing -setup -setup_margin $margin
+    set_dont_use [get_lib_cells $::repair_dont_use]
+    unset_dont_touch [get_cells $held]
+  }
+}

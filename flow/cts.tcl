@@ -22,9 +22,7 @@ set_dont_use [get_lib_cells $repair_dont_use]
 repair_timing -setup -setup_margin $tree_setup_margin
 
 # SLVT only for the paths that LVT and RVT could not close
-unset_dont_use [get_lib_cells $repair_dont_use]
-repair_timing -setup -setup_margin $tree_setup_margin {*}$slvt_repair_options
-set_dont_use [get_lib_cells $repair_dont_use]
+repair_failing_paths $slvt_repair_rounds $tree_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]

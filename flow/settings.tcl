@@ -9,9 +9,9 @@ set scan_enable_port scan_en
 
 # FLOORPLAN
 # Core outline of the plan (1.25:1), fixed at RTL freeze from the measured area. The height
-# is 808 rows, so that a bank flush with the north edge has its M4 pins on track.
-set core_width 272.7
-set core_height 218.16
+# is 816 rows, so that a bank flush with the north edge has its M4 pins on track.
+set core_width 275.4
+set core_height 220.32
 set core_margin 2.16
 set target_aspect 1.25
 set target_utilization 62.0
@@ -96,8 +96,8 @@ set clock_max_skew 40
 set clock_useful_skew 20
 set clock_max_slew 45
 set tree_setup_margin 0.0
-# Options of the repair pass that may use SLVT; the repair hook may add the router's own.
-set slvt_repair_options {}
+# Rounds of repair with SLVT on the cells of failing paths alone
+set slvt_repair_rounds 4
 set hold_margin 10
 
 # GLOBAL ROUTE
