@@ -166,6 +166,7 @@ $(eval $(call picture_rule,routed,final))
 include tb/bench.mk
 include tests/unit/arith/arith.mk
 include tests/unit/memsys/memsys.mk
+include tools/netlist.mk
 
 .PHONY: model-check unit-control unit signoff-function ci
 model-check:
@@ -183,10 +184,24 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
+# SIGN-OFF
+# A whole run of the sign-off command on the final layout, then the project's own checks of
+# what it does not measure. Every part runs, and the target fails if one of them failed.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_JOBS ?= 3
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	 signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
+	 $(MAKE) --no-print-directory layout-checks || status=1; \
+	 $(MAKE) --no-print-directory netlist-checks || status=1; \
+	 exit $$status
+
 # CONTINUOUS INTEGRATION
-# Sources first, then the flow at full size as far as it goes, then the early sign-off run
-# and the floorplan check on the placed design.
-ci: model-check unit signoff-function place early check-floorplan
+# Sources first, then the flow at full size through detailed routing and fill, the early
+# sign-off run and the floorplan check on the placed design, the routed-layout gate, and
+# equivalence of the final netlist with the RTL.
+ci: model-check unit signoff-function final early check-floorplan check-route equiv
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(foreach stage,$(LAYOUT_STAGES) picture early,$(FLOW_DIR)/$(stage)) $(FLOW_DIR)/check_floorplan.log

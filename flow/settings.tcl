@@ -15,7 +15,9 @@ set core_height 220.32
 set core_margin 2.16
 set target_aspect 1.25
 set target_utilization 62.0
-set utilization_tolerance 3.0
+# The placed design stands below the target by what the tree, hold buffers and routed repair
+# add later (2.4 points on the routed run at this outline), and must not stand above it.
+set placement_growth_allowance 5.0
 
 # MACROS
 # Two rows at the north edge. Each pair puts a mirrored bank (MY) beside an unmirrored one

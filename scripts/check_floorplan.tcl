@@ -43,8 +43,9 @@ if {[catch {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100 * $cell_area / $core_area}]
-  judge utilization [near $utilization $target_utilization $utilization_tolerance] \
-    [format "%.1f%% of the core, target %.1f%% +- %.1f" $utilization $target_utilization $utilization_tolerance]
+  set floor [expr {$target_utilization - $placement_growth_allowance}]
+  judge utilization [expr {$utilization <= $target_utilization && $utilization >= $floor}] \
+    [format "%.1f%% of the core placed, between %.1f%% and the target %.1f%%" $utilization $floor $target_utilization]
   set aspect [expr {double([$core dx]) / [$core dy]}]
   judge outline [near $aspect $target_aspect 0.01] \
     [format "core %.2f x %.2f um, aspect %.3f, target %.2f" [microns [$core dx]] [microns [$core dy]] $aspect $target_aspect]
