@@ -2,7 +2,7 @@
 Cubemap reprojection engine: review
 ======================================
 
-The plan was reviewed before design work by working concrete cases through it. Each finding below is a case that fails on the plan as first written, the fix that the specification now carries, and the test or run that must show the fix holding. A second set of cases (S1, S2) was raised later against the same plan. Bench runs are named as in *Cubemap reprojection engine: verification*.
+The plan was reviewed before design work by working concrete cases through it. Each finding below is a case that fails on the plan as first written, the fix that the specification now carries, and the test or run that must show the fix holding. A second set of cases (S1, S2) was raised later against the same plan, and a third (L1, L2) came from the first routed layouts. Bench runs are named as in *Cubemap reprojection engine: verification*.
 
 ==== ========= ======================================================== ============================================================ ==============================================
 ID   Severity  Failing case                                             Fix, or the reason for none                                  Covered by
@@ -46,4 +46,11 @@ S1   serious   A one-bit generation wraps: a slot retagged twice, or    A stale 
 S2   serious   A row is marked valid when its last beat arrives while   A row is valid only after every word of it, and of the half  memory-system unit test of a row held in a
                its words still wait in the bank write buffers, so a     row that it completes, has been written into the SRAMs.      write buffer; bench ``row_group``
                read returns the previous tile's pixels.
+L1   serious   The plan's own trunk of buffers from the south-west pin  The tree builder buffers the trunk from the pin and builds   skew and insertion delay script at SS, TT and
+               to the die centre, with the tree builder run on each     the H-tree itself, with the gates at its taps and the banks  FF on the routed database (the run record of
+               clock gate's net, gave 715 ps of insertion delay and     on the register tree.                                        the first routed layouts)
+               236 ps of skew at SS in a trial.
+L2   moderate  With the two rows of banks touching, the top pin of      A gap of 2.16 um between the rows, a multiple of the row     the router's marker count, routed-layout gate
+               each south bank sits against the north bank's            height and of the M4 pitch.
+               obstruction and breaks M4 spacing.
 ==== ========= ======================================================== ============================================================ ==============================================

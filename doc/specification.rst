@@ -563,6 +563,16 @@ Scan
 
 Scan chains never mix the two clocks. There are sixteen chains, chain 15 holding the ``pclk`` domain. They are stitched by location after the first global placement, and no chain ends on the first stage of a synchronizer. Scan flip-flops have no asynchronous reset on ASAP7, which is why the core uses synchronous resets.
 
+Floorplan
+=========
+
+The core is 275.4 x 220.32 um (816 rows), inside a die of 279.72 x 224.64 um. The outline is 1.25:1 and was fixed at RTL freeze from the routed area, so that the routed design fills 62% of the core or less.
+
+- The 20 banks stand in two rows at the north edge, the north row flush with the core edge so that its M4 pins are on track. Each pair puts a mirrored bank beside an unmirrored one, pins facing a 10 um channel. The south row holds banks 10 to 15 with the half-resolution banks 16 to 19 in its middle, 2.16 um below the north row, because a south bank's top pin touching the north bank's obstruction breaks M4 spacing.
+- AXI read pins are on the west half of the south edge and AXI write pins on the east half. APB, ``irq``, scan and ``test_mode`` are on the west edge. ``clk`` and ``rst_n`` enter at the south-west corner.
+- Signals route on M2 to M7 and clocks on M4 to M7. Supplies have M1 rails, straps on M5 and M6, sparse M7 straps that land the via stack, and a mesh on M8 and M9 whose M9 straps are the supply pins.
+- The tree builder buffers the clock from the south-west pin and spreads it as an H-tree. The clock gates hang from its taps and the banks sit on the register tree.
+
 Layout limits
 =============
 

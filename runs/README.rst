@@ -1,19 +1,26 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at SS with 5% OCV and 20 ps of uncertainty on ``clk`` (666.6 ps). Placement rows use ideal clocks and wires estimated from placement. Hold, overflow and DRC are not measured before the clock tree and routing. Area is standard-cell area after placement, without the 20 macros (14,400 um2).
+One row a run that decided something. Slack is setup at SS with 5% OCV and 20 ps of uncertainty on ``clk`` (666.6 ps). Placement rows use ideal clocks and wires estimated from placement. Route rows give the flow's slack on extracted parasitics after the routed repair, hold at FF, the overflow that global routing left and the router's markers. Hold, overflow and DRC are not measured before the clock tree and routing. Area is standard-cell area at the stage named, taps included, without the 20 macros (14,045 um2).
 
-=========================================  ===============  =====  ========  ========  ====  ========  ===  ==========  =======================
-Run                                        Commit           Stage  WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)  Record
-=========================================  ===============  =====  ========  ========  ====  ========  ===  ==========  =======================
-first full netlist, plan outline           uncommitted RTL  place  -3973.5   -828,716  n/a   n/a       n/a  19,183      `place_first_full.rst`_
-core 264.6 x 211.68 um, reset bound fixed  uncommitted RTL  place  -58.9     -48,494   n/a   n/a       n/a  19,705      `place_first_full.rst`_
-final memory system, SLVT allowed          afdcb78          place  +7.5      0         n/a   n/a       n/a  19,982      `place_first_full.rst`_
-SLVT barred from repair                    9658355          place  -68.3     -50,465   n/a   n/a       n/a  20,043      `place_first_full.rst`_
-pin regions follow the core width          3bca868          place  -50.5     -37,140   n/a   n/a       n/a  20,234      `place_first_full.rst`_
-orientation over three stages              f2f562c          place  -8.2      -190      n/a   n/a       n/a  21,129      `clone_record.rst`_
-clones folded back (experiment)            f2f562c          place  -60.9     -43,660   n/a   n/a       n/a  20,708      `clone_record.rst`_
-=========================================  ===============  =====  ========  ========  ====  ========  ===  ==========  =======================
+=========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
+Run                                        Commit           Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
+=========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
+first full netlist, plan outline           uncommitted RTL  place  -3973.5   -828,716  n/a    n/a       n/a  19,183      `place_first_full.rst`_
+core 264.6 x 211.68 um, reset bound fixed  uncommitted RTL  place  -58.9     -48,494   n/a    n/a       n/a  19,705      `place_first_full.rst`_
+final memory system, SLVT allowed          afdcb78          place  +7.5      0         n/a    n/a       n/a  19,982      `place_first_full.rst`_
+SLVT barred from repair                    9658355          place  -68.3     -50,465   n/a    n/a       n/a  20,043      `place_first_full.rst`_
+pin regions follow the core width          3bca868          place  -50.5     -37,140   n/a    n/a       n/a  20,234      `place_first_full.rst`_
+orientation over three stages              f2f562c          place  -8.2      -190      n/a    n/a       n/a  21,129      `clone_record.rst`_
+clones folded back (experiment)            f2f562c          place  -60.9     -43,660   n/a    n/a       n/a  20,708      `clone_record.rst`_
+trial outline routed, banks touching       uncommitted      route  -28.5     -20,000   +9.9   200       12   22,137      `route_first_full.rst`_
+row gap, repair settings, SLVT free        e340af7          route  +6.8      0         +6.0   108       0    22,211      `route_first_full.rst`_
+new crossing, SLVT pass on few cells       cb0bc86          route  -29.0     -10,217   +9.4   96        0    23,324      `route_first_full.rst`_
+failing-path SLVT, 3 rounds                uncommitted      route  +0.2      0         +10.1  168       0    23,394      `route_first_full.rst`_
+failing-path SLVT, core 275.4 x 220.32     53e5b26          route  +0.6      0         +6.2   202       0    23,221      `signoff_final.rst`_
+=========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
 .. _clone_record.rst: clone_record.rst
+.. _route_first_full.rst: route_first_full.rst
+.. _signoff_final.rst: signoff_final.rst
