@@ -6,7 +6,7 @@ We ran the sign-off command once over the whole configuration, both modes, on th
 What passed
 -----------
 
-Lock, size, placement, design, structure (67 constant outputs and 27 unread inputs listed with reasons), grid, crossings (every crossing listed with its scheme), macros, LVS, parasitics, corners, equivalence with the synthesized netlist, the RTL check, coverage, power, the bench and routing passed.
+Lock, size, placement, design, structure (67 constant outputs and 27 unread inputs listed with reasons), grid, crossings (every crossing listed with its scheme), macros, LVS, parasitics, corners, equivalence with the synthesized netlist, the RTL check, coverage, power, the bench, routing, exceptions, constrained paths, clocks (a built tree, clock-pin slew and port skew) and the SDC check passed.
 
 .. code-block:: text
 
@@ -46,6 +46,6 @@ What failed
 Not judged or not finished
 --------------------------
 
-The drc, gate-level simulation, clocks, SDC, constrained-path, exception, mutant, goal and record checks had not ended when this record was written. Their results are given below where the run reached them.
+The drc, gate-level simulation, mutant, goal and record checks had not ended when this record was written, 2 hours into the run. Their results are given below where the run reached them. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
 
 The four-state reset check of the project (``make four-state``) fails on the same netlist: ``axw_wlast`` is unknown after reset, because ``wlast_q`` in the output packer has no reset. It is listed in ``signoff/pending`` as ``reproject-four-state``.
