@@ -6,7 +6,7 @@ We ran the sign-off command once over the whole configuration, both modes, on th
 What passed
 -----------
 
-Lock, size, placement, design, structure (67 constant outputs and 27 unread inputs listed with reasons), grid, crossings (every crossing listed with its scheme), macros, LVS, parasitics, corners, equivalence with the synthesized netlist, the RTL check, coverage, power, the bench, routing, exceptions, constrained paths, clocks (a built tree, clock-pin slew and port skew) and the SDC check passed.
+Lock, size, placement, design, structure (67 constant outputs and 27 unread inputs listed with reasons), grid, crossings (every crossing listed with its scheme), macros, LVS, parasitics, corners, equivalence with the synthesized netlist, the RTL check, coverage, power, the bench, routing, exceptions, constrained paths, clocks (a built tree, clock-pin slew and port skew), the SDC check and the gate-level simulation of the twelve bench runs on the synthesized and the final netlist passed.
 
 .. code-block:: text
 
@@ -16,6 +16,8 @@ Lock, size, placement, design, structure (67 constant outputs and 27 unread inpu
    PASS  rtl          7 of 7 items passed, 2173 s
            note: not a full proof: 2726 of 78553 compare points rest on 20000 random cycles
    PASS  routing      6 of 6 items passed, 3828 s
+   PASS  clocks       16 of 16 items passed, 6519 s
+   PASS  gatesim      24 of 24 items passed, 7513 s
 
 Setup and hold in ``func`` mode are met at every corner. Paths into and out of the banks rest on the kit's typical-only SRAM view, so the slack figures are estimates.
 
@@ -46,6 +48,6 @@ What failed
 Not judged or not finished
 --------------------------
 
-The drc, gate-level simulation, mutant, goal and record checks had not ended when this record was written, 2 hours into the run. Their results are given below where the run reached them. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
+The drc, mutant, goal and record checks had not ended when this record was written, 2 hours 10 minutes into the run. Their results are given below where the run reached them. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
 
 The four-state reset check of the project (``make four-state``) fails on the same netlist: ``axw_wlast`` is unknown after reset, because ``wlast_q`` in the output packer has no reset. It is listed in ``signoff/pending`` as ``reproject-four-state``.
