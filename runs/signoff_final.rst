@@ -6,7 +6,7 @@ We ran the sign-off command once over the whole configuration, both modes, on th
 What passed
 -----------
 
-Lock, size, placement, design, structure (67 constant outputs and 27 unread inputs listed with reasons), grid, crossings (every crossing listed with its scheme), macros, LVS, parasitics, corners, equivalence with the synthesized netlist, the RTL check, coverage, power, the bench, routing, exceptions, constrained paths, clocks (a built tree, clock-pin slew and port skew), the SDC check and the gate-level simulation of the twelve bench runs on the synthesized and the final netlist passed.
+Lock, size, placement, design, structure (67 constant outputs and 27 unread inputs listed with reasons), grid, crossings (every crossing listed with its scheme), macros, LVS, parasitics, corners, equivalence with the synthesized netlist, the RTL check, coverage, power, the bench, routing, exceptions, constrained paths, clocks (a built tree, clock-pin slew and port skew), the SDC check, the gate-level simulation of the twelve bench runs on the synthesized and the final netlist, and drc passed.
 
 .. code-block:: text
 
@@ -18,6 +18,7 @@ Lock, size, placement, design, structure (67 constant outputs and 27 unread inpu
    PASS  routing      6 of 6 items passed, 3828 s
    PASS  clocks       16 of 16 items passed, 6519 s
    PASS  gatesim      24 of 24 items passed, 7513 s
+   PASS  drc          3 of 3 items passed, 8547 s
 
 Setup and hold in ``func`` mode are met at every corner. Paths into and out of the banks rest on the kit's typical-only SRAM view, so the slack figures are estimates.
 
@@ -48,6 +49,6 @@ What failed
 Not judged or not finished
 --------------------------
 
-The drc, mutant, goal and record checks had not ended when this record was written, 2 hours 10 minutes into the run. Their results are given below where the run reached them. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
+The mutant, goal and record checks had not ended when this record was written, 2 hours 25 minutes into the run. Their results are given below where the run reached them. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
 
 The four-state reset check of the project (``make four-state``) fails on the same netlist: ``axw_wlast`` is unknown after reset, because ``wlast_q`` in the output packer has no reset. It is listed in ``signoff/pending`` as ``reproject-four-state``.
