@@ -19,6 +19,7 @@ Lock, size, placement, design, structure (67 constant outputs and 27 unread inpu
    PASS  clocks       16 of 16 items passed, 6519 s
    PASS  gatesim      24 of 24 items passed, 7513 s
    PASS  drc          3 of 3 items passed, 8547 s
+   PASS  mutants      2 of 2 items passed, 8811 s
 
 Setup and hold in ``func`` mode are met at every corner. Paths into and out of the banks rest on the kit's typical-only SRAM view, so the slack figures are estimates.
 
@@ -46,9 +47,15 @@ What failed
 - **Scan-enable slew.** Five ``SE`` pins see 0.55 ns at SS against the Liberty limit of 0.32 ns. The scan-enable tree is built by the design-rule repair after placement, with ``scan_en`` freed, and gets no design-rule repair after the tree, because ``scan_en`` is held by case analysis there. We have not traced yet how these five loads came to a slow branch. Design-rule repair with ``scan_en`` freed in the tree and routed stages is the planned fix.
 - **IR drop on VSS.** The static drop on VSS is 3.15% against 3%, worst at a clock buffer at the north edge above the banks, with the supplies fed only at the 14 M9 pin straps of each rail. VDD passes. The SRAMs' power is the limit's estimate of 3 mW each. A denser M8 and M9 mesh over the north rows of banks is the first thing to try.
 
-Not judged or not finished
---------------------------
+Verdict and what was not judged
+-------------------------------
 
-The mutant, goal and record checks had not ended when this record was written, 2 hours 25 minutes into the run. Their results are given below where the run reached them. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
+.. code-block:: text
+
+   SIGNOFF FAIL reproject (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the three failures listed in ``signoff/pending`` the same results give SIGNOFF OPEN. Power is 207 mW in the sign-off figures, an estimate because the SRAM power is the limits' 3 mW a bank.
+
+The run took 2 hours 27 minutes. Mutants (26 of 30 caught, and the control-logic bar) and the three goals passed. Record was not compared: the run wrote its 18 figures to ``runs/signoff.csv``, which is committed as the sign-off command wrote it. An earlier whole run, on the first routed layout of commit e340af7 (core 272.7 x 218.16 um, the crossing before its fix), passed drc on 129 of the die's 644 windows, with 78,069 markers in 17 rules that stock blocks break too, which the check does not judge. Its gate-level run of ``reset_core`` failed, because the bench had already been made to fail every COMMIT that the old crossing lost.
 
 The four-state reset check of the project (``make four-state``) fails on the same netlist: ``axw_wlast`` is unknown after reset, because ``wlast_q`` in the output packer has no reset. It is listed in ``signoff/pending`` as ``reproject-four-state``.
