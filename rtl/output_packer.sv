@@ -576,15 +576,23 @@ module output_packer
 
   clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_pop),
+    .enable      (w_pop | rst),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
     wdata_q  <= w_data_q[w_read_q];
-    wlast_q  <= w_last_q[w_read_q];
     wlanes_q <= w_word_q[w_read_q] ? 8'(1 << w_lane_q[w_read_q]) : 8'hFF;
+  end
+
+  // WLAST is a control output, so it leaves reset low like WVALID.
+  always_ff @(posedge w_clk) begin
+    if (rst) begin
+      wlast_q <= 1'b0;
+    end else begin
+      wlast_q <= w_last_q[w_read_q];
+    end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_w_lane
