@@ -338,7 +338,13 @@ module tile_fetch
         job_active_q[alloc_slot] <= 1'b0;
       end
       if (job_write) begin
-        job_active_q[b_slot_q]  <= 1'b1;
+        job_active_q[b_slot_q] <= 1'b1;
+      end
+      // A job's fields are written whenever stage B holds one, cancelled or not. A cancelled
+      // job leaves its slot inactive (the retag or the frame start clears it), and the fields
+      // of an inactive slot are read by nothing until the slot's next job writes them all.
+      // So the cancel, which comes late from the tag lookup, stays off the fields' enables.
+      if (b_valid_q) begin
         job_address_q[b_slot_q] <= job_address;
         job_row_q[b_slot_q]     <= 5'd0;
         job_last_q[b_slot_q]    <= b_last_row_q;
