@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # MACRO GRID
 # The M5 straps that pass over each bank join its M4 rails.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master \
-  -halo [lrepeat 4 $macro_grid_halo]
+  -halo $macro_grid_halo
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen

@@ -54,7 +54,7 @@ foreach row_banks [list $north_row_banks $south_row_banks] row_bottom $row_botto
 # KEEP-OUTS
 # Rows are cut back from every macro by the halo, so no cell is placed against a macro.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Soft blockages cover each channel and its mouth below the south row, so that global
 # placement leaves them to the macro nets while repair can still put buffers there.

@@ -26,7 +26,12 @@ set placement_growth_allowance 5.0
 set macro_channel 10.0
 set macro_pair_gap 0.0
 set macro_row_gap 2.16
-set macro_halo 2.0
+# Keep-out around each bank: 1 um beside it and 2 um above and below. At 2 um beside it, the
+# second M5 strap of each supply in a channel fell in the keep-out, so the channel's short rows
+# hung on one strap each and held the worst static drop of the layout; at 1 um both straps of
+# each supply cross the rows of every channel.
+set macro_halo_x 1.0
+set macro_halo_y 2.0
 set north_row_banks {0 1 2 3 4 5 6 7 8 9}
 set south_row_banks {10 11 12 16 17 18 19 13 14 15}
 set channel_mouth_depth 12.0
@@ -60,7 +65,9 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.544 20.0 10.0}
 set mesh_m8 {1.6 1.6 20.0 5.0}
 set mesh_m9 {1.6 1.6 20.0 5.0}
-set macro_grid_halo 2.0
+# The bank grid covers each bank and its keep-out, which must not reach a row: left, bottom,
+# right, top.
+set macro_grid_halo {1.0 2.0 1.0 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 

@@ -120,8 +120,8 @@ if {[catch {
   # KEEP-OUTS
   set boxes {}
   dict for {bank macro} $banks {
-    lappend boxes [list [expr {[dict get $macro left] - $macro_halo + 0.001}] [expr {[dict get $macro bottom] - $macro_halo + 0.001}] \
-      [expr {[dict get $macro right] + $macro_halo - 0.001}] [expr {[dict get $macro top] + $macro_halo - 0.001}]]
+    lappend boxes [list [expr {[dict get $macro left] - $macro_halo_x + 0.001}] [expr {[dict get $macro bottom] - $macro_halo_y + 0.001}] \
+      [expr {[dict get $macro right] + $macro_halo_x - 0.001}] [expr {[dict get $macro top] + $macro_halo_y - 0.001}]]
   }
   set intruders 0
   foreach inst $cells {
@@ -138,7 +138,7 @@ if {[catch {
       }
     }
   }
-  judge macro_keep_out [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+  judge macro_keep_out [expr {$intruders == 0}] "$intruders cells within $macro_halo_x um beside or $macro_halo_y um above or below a macro"
   set soft 0
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {

@@ -56,7 +56,8 @@ if {$step eq "layout"} {
     set tech [[ord::get_db] getTech]
     set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
     set core [box [$block getCoreArea]]
-    set halo [expr {round($macro_halo * $dbu)}]
+    set halo_x [expr {round($macro_halo_x * $dbu)}]
+    set halo_y [expr {round($macro_halo_y * $dbu)}]
     set macros {}
     set cells {}
     foreach inst [$block getInsts] {
@@ -159,7 +160,7 @@ if {$step eq "layout"} {
       lassign $band bx0 by0 bx1 by1
       set band [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
     }
-    set band [grow $band $halo $halo $halo $halo]
+    set band [grow $band $halo_x $halo_y $halo_x $halo_y]
     foreach cell $cells {
       set bounds [box [$cell getBBox]]
       if {![overlaps $bounds $band]} continue
@@ -168,8 +169,8 @@ if {$step eq "layout"} {
         if {[overlaps $bounds $macro_bounds]} {
           item macros layout "[$cell getName] overlaps $name"
           dict incr counts cells
-        } elseif {[overlaps $bounds [grow $macro_bounds $halo $halo $halo $halo]]} {
-          item macros layout "[$cell getName] lies within $macro_halo um of $name"
+        } elseif {[overlaps $bounds [grow $macro_bounds $halo_x $halo_y $halo_x $halo_y]]} {
+          item macros layout "[$cell getName] lies within the keep-out of $name ($macro_halo_x um beside it, $macro_halo_y um above and below)"
           dict incr counts halo
         }
       }
