@@ -24,6 +24,7 @@ repair_timing -setup -setup_margin $tree_setup_margin
 # SLVT only for the paths that LVT and RVT could not close
 repair_failing_paths $slvt_repair_rounds $tree_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
+repair_design -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement

@@ -15,7 +15,9 @@ file rename -force $folder/report.txt $folder/report_routed.txt
 # Timing on routed estimates, with the scan enable freed for hold as after the tree.
 set_dont_use [get_lib_cells $repair_dont_use]
 global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_failing_paths $slvt_repair_rounds $tree_setup_margin
 
