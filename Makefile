@@ -51,6 +51,7 @@ export LIB_FILES := $(SLOW_LIBS)
 export FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF CELL_LEFS MACRO_LEFS
 export FLOW_SDC := constraints/reproject_func.sdc
+export SHIFT_SDC := constraints/reproject_shift.sdc
 
 # STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -62,7 +63,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route detailed_route final gds early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts shift_hold global_route detailed_route shift_eco final gds early check-floorplan picture clean FORCE
 all: place
 
 # SYNTHESIS
@@ -80,7 +81,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # LAYOUT
 # Each stage reads the previous stage's database and writes its own, with a DEF beside it.
-LAYOUT_STAGES := floorplan macros pins grid scan global_place place cts global_route detailed_route final
+LAYOUT_STAGES := floorplan macros pins grid scan global_place place cts shift_hold global_route detailed_route shift_eco final
 LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl tools/tools.mk $(REPAIR_SETTINGS_HOOK) $(FLOW_SDC) constraints/derates.sdc constraints/crossings.sdc
 stage_database = $(FLOW_DIR)/$(1)/$(DESIGN_TOP).odb
 
@@ -100,9 +101,11 @@ $(eval $(call layout_stage,place,global_place,COMMON DETAILED PLACEMENT))
 # Stages after placement time both corners and share flow/corners.tcl.
 ROUTE_SCRIPTS := flow/corners.tcl
 $(eval $(call layout_stage,cts,place,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS)))
-$(eval $(call layout_stage,global_route,cts,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS)))
+$(eval $(call layout_stage,shift_hold,cts,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS) $(SHIFT_SDC) flow/shift_mode.tcl))
+$(eval $(call layout_stage,global_route,shift_hold,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS)))
 $(eval $(call layout_stage,detailed_route,global_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(ROUTE_SCRIPTS) $(ROUTED_REPAIR_HOOK)))
-$(eval $(call layout_stage,final,detailed_route,COMMON DETAILED ROUTE FINISH,$(ROUTE_SCRIPTS)))
+$(eval $(call layout_stage,shift_eco,detailed_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(ROUTE_SCRIPTS) $(SHIFT_SDC) flow/shift_mode.tcl $(ROUTED_REPAIR_HOOK)))
+$(eval $(call layout_stage,final,shift_eco,COMMON DETAILED ROUTE FINISH,$(ROUTE_SCRIPTS)))
 
 $(FLOW_DIR)/%/$(DESIGN_TOP).odb: $(FLOW_DIR)/%/inputs.sha
 	@echo "== $*"
@@ -113,8 +116,10 @@ $(FLOW_DIR)/%/$(DESIGN_TOP).odb: $(FLOW_DIR)/%/inputs.sha
 floorplan: $(call stage_database,scan)
 place: $(call stage_database,place)
 cts: $(call stage_database,cts)
+shift_hold: $(call stage_database,shift_hold)
 global_route: $(call stage_database,global_route)
 detailed_route: $(call stage_database,detailed_route)
+shift_eco: $(call stage_database,shift_eco)
 final: $(call stage_database,final)
 
 # GDS

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
-load_corners detailed_route
+load_corners shift_eco
 set folder $::env(FLOW_DIR)/final
 
 # FILLERS

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
-load_corners cts
+load_corners shift_hold
 set start [clock seconds]
 set folder $::env(FLOW_DIR)/global_route
 

@@ -7,8 +7,9 @@ proc read_libraries {} {
 }
 
 # Timing set-up shared by every stage, once the design is linked
+# A stage that times another mode names its SDC in ::flow_sdc before it loads the design.
 proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+  read_sdc [expr {[info exists ::flow_sdc] ? $::flow_sdc : $::env(FLOW_SDC)}]
   source $::env(PLATFORM_DIR)/setRC.tcl
   # The platform leaves M8 and M9 without resistance, which stops grid analysis.
   set_layer_rc -layer M8 -resistance $::m8_resistance

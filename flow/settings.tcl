@@ -116,6 +116,9 @@ set routing_iterations 100
 # DETAILED ROUTE
 set extraction_rules rcx_patterns.rules
 set routed_hold_margin 5
+# Removal margin of the reset synchronizers' clears in the shift-mode ECO. The flow's quick
+# extraction read that removal 5 ps worse than sign-off on the first routed layout.
+set routed_removal_margin 10
 
 # FINISH
 # Every flavour's fillers, since a gap takes the threshold implant of its neighbours.
