@@ -194,10 +194,12 @@ signoff-function:
 # what it does not measure. Every part runs, and the target fails if one of them failed.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_JOBS ?= 3
+# Extra options of the sign-off command, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	 signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
+	 signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
 	 $(MAKE) --no-print-directory layout-checks || status=1; \
 	 $(MAKE) --no-print-directory netlist-checks || status=1; \
 	 exit $$status
