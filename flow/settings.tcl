@@ -115,6 +115,10 @@ set routing_iterations 100
 
 # DETAILED ROUTE
 set extraction_rules rcx_patterns.rules
+# Setup margin of the routed repair. Sign-off references the port budgets to its own register
+# nearest the mean clock arrival, which on the routed run of commit 58c63f8 was clocked 6.8 ps
+# later than the flow's, and read four AXI read-data inputs 4.5 ps worse than the flow did.
+set routed_setup_margin 10
 set routed_hold_margin 5
 # Removal margin of the reset synchronizers' clears in the shift-mode ECO. The flow's quick
 # extraction read that removal 5 ps worse than sign-off on the first routed layout.
