@@ -532,6 +532,8 @@ Resets
 
 Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
 
+In ``shift`` mode ``test_mode`` is high, so ``rst_n`` and ``presetn`` are timed as ordinary inputs, and the asynchronous clears of the six synchronizer flip-flops get a removal check against the shift clocks. The ``func`` mode has no such check, since the release is synchronized there. The flow repairs that removal in two stages of its own, with the ``shift`` constraints, after the clock tree and on the routed database.
+
 - ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations and the core's interrupt enables and status are cleared, and the tile cache is emptied. A command that is open when ``rst_n`` falls, or that closed less than one ``pclk`` cycle before, is executed when the reset ends, and a COMMIT then commits the pending set that it first copied. ``IRQ_ENABLE`` reads back its last written value until software writes it again, which it must do after a core reset. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
 - ``presetn`` resets the APB domain alone. ``apb_pready`` is low while it is asserted. The shadow registers keep their contents. An open command is cancelled if the core has not yet seen it and completes if it has. A frame in flight finishes with its committed configuration. Its minimum length is 4 ``pclk`` cycles with ``pclk`` running.
 
@@ -570,8 +572,14 @@ The core is 275.4 x 220.32 um (816 rows), inside a die of 279.72 x 224.64 um. Th
 
 - The 20 banks stand in two rows at the north edge, the north row flush with the core edge so that its M4 pins are on track. Each pair puts a mirrored bank beside an unmirrored one, pins facing a 10 um channel. The south row holds banks 10 to 15 with the half-resolution banks 16 to 19 in its middle, 2.16 um below the north row, because a south bank's top pin touching the north bank's obstruction breaks M4 spacing.
 - AXI read pins are on the west half of the south edge and AXI write pins on the east half. APB, ``irq``, scan and ``test_mode`` are on the west edge. ``clk`` and ``rst_n`` enter at the south-west corner.
+- Cells keep 1 um from the sides of a bank and 2 um from its top and bottom. So the rows of each channel are 8 um long, and both M5 straps of each supply cross them. With 2 um at the sides one strap of each supply fell outside the rows, and the channels' rows held the worst static drop.
 - Signals route on M2 to M7 and clocks on M4 to M7. Supplies have M1 rails, straps on M5 and M6, sparse M7 straps that land the via stack, and a mesh on M8 and M9 whose M9 straps are the supply pins.
 - The tree builder buffers the clock from the south-west pin and spreads it as an H-tree. The clock gates hang from its taps and the banks sit on the register tree.
+
+RTL freeze
+==========
+
+The RTL is frozen. The last changes that the layout runs called for are in, each with its reason in its commit: the output packer resets the register behind ``axw_wlast`` (commit ac76787), and the tile fetch writes a job's fields whenever its stage B holds one, which takes the tag lookup's cancel off the job table's enables (commit 3e01479). Any later change to ``rtl/`` is a functional ECO: it passes the bench, coverage, mutants and equivalence again, and a whole sign-off run on the layout that it gives.
 
 Layout limits
 =============
