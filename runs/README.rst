@@ -18,9 +18,12 @@ row gap, repair settings, SLVT free        e340af7          route  +6.8      0  
 new crossing, SLVT pass on few cells       cb0bc86          route  -29.0     -10,217   +9.4   96        0    23,324      `route_first_full.rst`_
 failing-path SLVT, 3 rounds                uncommitted      route  +0.2      0         +10.1  168       0    23,394      `route_first_full.rst`_
 failing-path SLVT, core 275.4 x 220.32     53e5b26          route  +0.6      0         +6.2   202       0    23,221      `signoff_final.rst`_
+job fields off the cancel, 1 um keep-out   58c63f8          route  +1.5      0         +10.2  141       0    22,802      `rtl_freeze.rst`_
+routed setup margin 10 ps                  ef7c145          route  +6.0      0         +10.2  141       0    22,804      `rtl_freeze.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
 .. _clone_record.rst: clone_record.rst
 .. _route_first_full.rst: route_first_full.rst
 .. _signoff_final.rst: signoff_final.rst
+.. _rtl_freeze.rst: rtl_freeze.rst

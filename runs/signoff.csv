@@ -3,17 +3,17 @@ reproject,bench_half_pixels_per_cycle,0.5132
 reproject,bench_latency_cycles,34
 reproject,bench_pixels_per_cycle,1.7246
 reproject,bench_scene_pixels_per_cycle,1.6567
-reproject,cell_area_um2,22970.5
+reproject,cell_area_um2,22553.3
 reproject,core_area_um2,60676.1
 reproject,die_area_um2,62836.3
-reproject,excepted_endpoints,8980
+reproject,excepted_endpoints,8986
 reproject,exceptions,11
-reproject,hold_slack_ns,-0.006937
+reproject,hold_slack_ns,0.01009
 reproject,latency_spread_cycles,0
 reproject,max_delays_ns,15.6666
 reproject,period_ns,0.6666
-reproject,power_mw,207.454
-reproject,setup_slack_ns,0.006428
-reproject,synth_cells,124313
-reproject,timed_endpoints,106218
-reproject,wire_length_um,1.07672e+06
+reproject,power_mw,205.863
+reproject,setup_slack_ns,0.010711
+reproject,synth_cells,123772
+reproject,timed_endpoints,106219
+reproject,wire_length_um,1.0289e+06
