@@ -87,3 +87,7 @@ max = 38
 figure = "latency_spread_cycles"   # the same latency in every run and both output formats
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: core 275.4 x 220.32 um (1.25:1), margin 2.16 um
+max = 62836.4
