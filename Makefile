@@ -150,7 +150,8 @@ include scripts/route.mk
 include scripts/checks.mk
 
 # PICTURES
-# One of the placed design and one of the routed design, from their DEF files.
+# One of the placed design and one of the routed design, from their DEF files, and a map of
+# global-route congestion.
 picture: doc/layout_placed.png doc/layout_routed.png
 
 define picture_rule
@@ -166,6 +167,20 @@ doc/layout_$(1).png: $(FLOW_DIR)/picture/$(1)/layout_$(1).png
 endef
 $(eval $(call picture_rule,placed,place))
 $(eval $(call picture_rule,routed,final))
+
+# Use of the gcell edges by the first global route, before its repair, with the edges that
+# the router reports over capacity marked in magenta
+picture: doc/congestion_global_route.png
+$(FLOW_DIR)/picture/congestion.png: $(call stage_database,global_route) scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --guide $(FLOW_DIR)/global_route/route.guide \
+	  --def $(FLOW_DIR)/global_route/$(DESIGN_TOP).def --lef $(MACRO_LEFS) \
+	  --report $(FLOW_DIR)/global_route/congestion.rpt \
+	  --adjustment $$(sed -n 's/^set routing_adjustment //p' flow/settings.tcl) --out $@ \
+	  | tee $(FLOW_DIR)/picture/congestion.txt
+
+doc/congestion_global_route.png: $(FLOW_DIR)/picture/congestion.png
+	cp $< $@
 
 # SIMULATION AND BENCH
 include tb/bench.mk

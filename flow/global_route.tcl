@@ -7,6 +7,7 @@ set folder $::env(FLOW_DIR)/global_route
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -congestion_iterations $routing_iterations \
   -congestion_report_file $folder/congestion.rpt -verbose
+write_guides $folder/route.guide
 estimate_parasitics -global_routing
 report_stage global_route
 file rename -force $folder/report.txt $folder/report_routed.txt
