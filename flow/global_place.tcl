@@ -3,7 +3,7 @@ load_stage scan
 
 set placement_options [list -timing_driven -density $placement_density]
 if {$routability_driven} {
-  lappend placement_options -routability_driven
+  lappend placement_options -routability_driven -routability_target_rc_metric $routability_target
 }
 global_placement {*}$placement_options
 

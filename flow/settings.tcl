@@ -23,7 +23,10 @@ set placement_growth_allowance 5.0
 # Two rows at the north edge. Each pair puts a mirrored bank (MY) beside an unmirrored one
 # (R0), so that both pin edges face one channel. Banks 0-9 fill the north row; the south row
 # holds 10-15 with the half-resolution banks 16-19 in its middle positions.
-set macro_channel 10.0
+# Channels of 20 um take the width that 10 um channels left idle west and east of the rows.
+# The placer had put bank write logic there, 40 to 65 um from its pins across the banks, and
+# the wider mouths spread the banks' nets over more of the band below the south row.
+set macro_channel 20.0
 set macro_pair_gap 0.0
 set macro_row_gap 2.16
 # Keep-out around each bank: 1 um beside it and 2 um above and below. At 2 um beside it, the
@@ -79,6 +82,10 @@ set unscannable_flop_limit 6
 # GLOBAL PLACEMENT
 set placement_density 0.70
 set routability_driven 1
+# Routing demand that the placer aims at, as a share of global-route capacity. The tree and
+# its repair add buffers to the band below the south row, which at a full aim took global
+# routing from 17 tracks of overflow after placement to 141 after the tree.
+set routability_target 0.9
 
 # SCAN CHAINS
 # Chains 0-14 hold the clk domain and chain 15 the pclk domain. Each chain is a band of the

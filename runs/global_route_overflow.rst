@@ -1,0 +1,82 @@
+Global-route overflow
+=====================
+
+The routed run of commit ef7c145 left 141 tracks of overflow on 136 gcell edges after the first global route, 106 after its repair, against the capacity that the 0.25 layer adjustment leaves. The router cleared them, with no marker, but the overflow showed where the layout was short of room. This record finds where it lay, and gives the runs that judged the fixes at global route and the layout that was kept.
+
+Where the overflow lay
+----------------------
+
+.. image:: congestion_ef7c145.png
+   :width: 480
+
+The map (``scripts/congestion_map.py`` on the guides of the first global route of the ef7c145 layout, stage rerun with its guides written) shows the worst use of each gcell's edges, blue to red at full use and white above it, with the overflowed edges in magenta. Nearly all of the overflow was horizontal, 94 tracks of it on M4, 30 on M6 and 16 on M2, in a band about 40 um deep below banks 17 to 19 of the south row. The router named the tightest gcells at (165.3, 115.1) um, 109% of what detailed routing can fill, and 0.7% of the die above 100%.
+
+We listed the 1,111 nets that cross the overflowed gcells. The band holds the read multiplexer of the four half-resolution banks, whose 256 read bits each feed eight gates spread over 40 um, the fetch unit's write buffers and the buffered nets that run between the channel mouths under the south row, 80 to 120 um long. A probe route of the placed database of that run gave only 17 tracks of overflow. The tree and its repair added 2.7% of cell area to the band (rebuffering, remapped gates and hold buffers) and took the first global route after the tree to 132 tracks, because the placer had aimed routing demand at the full capacity there.
+
+The map also shows two narrow, nearly full columns beside the outer banks. The 10 um channels left 29 um of the core idle at each end of the bank rows, and the placer had put write logic of inner banks there, 40 to 65 um from its pins, whose nets crossed the banks on M6.
+
+Runs
+----
+
+Each run is the whole flow from synthesis with one change, on 6 threads, judged at its first global route. The experiments ran from a copy of the flow of commit dc6880f, with the change passed in by an environment hook. The two partial-blockage runs were stopped after the tree and judged by a probe route of that database with the flow's adjustment.
+
+======  ==========================================  ========  ========  ========  =====  ======  =====
+Run     Change                                      Overflow  Tightest  WNS (ps)  Hold   Util.   SLVT
+======  ==========================================  ========  ========  ========  =====  ======  =====
+ef7c145 none, 10 um channels, full demand aim       141       109%      +6.0      +10.2  60.7%   4.1%
+r1      demand aim 0.9                              48        100%      +6.2      +9.9   60.6%   6.3%
+r4      demand aim 0.85                             12        98%       +3.4      +9.0   60.5%   6.2%
+r5      demand aim 0.8                              45        96%       +1.4      +7.1   60.6%   5.8%
+r2      soft blockage, 45% density, under the band  39 (a)    109%      -14.0 (b) n/a    n/a     n/a
+r3      that blockage and demand aim 0.9            8 (a)     100%      0.0 (b)   n/a    n/a     n/a
+r7      20 um channels                              45        105%      -1.4      +6.4   60.1%   6.9%
+r6      20 um channels, demand aim 0.9              25        102%      +7.8      +10.0  60.4%   6.0%
+r8      20 um channels, demand aim 0.85             14        96%       +4.1      +8.1   60.5%   5.9%
+r9      20 um channels, aim 0.9, density 0.65       69        101%      -33.5     +6.2   60.5%   6.8%
+======  ==========================================  ========  ========  ========  =====  ======  =====
+
+Overflow is in tracks after the first global route. Tightest is the router's figure for its fullest gcells, against what detailed routing can fill. WNS is the flow's setup slack at SS after the routed repair, and hold its FF slack, both on extracted parasitics. Utilization and SLVT share are those of the final stage. (a) probe route after the tree, (b) slack after the tree; the two blockage runs did not go on.
+
+- Aiming the placer's demand at 90% of capacity left room for the tree's growth: 141 to 48 tracks, with the same slack. Lower aims moved the worst spot into the idle columns beside the banks and cost setup and hold (r4, r5).
+- A partial blockage over the band pushed the band's cells out to its edges, where the tightest spot moved, and raised the routing demand by 7%.
+- 20 um channels emptied the columns beside the banks and spread the nets of each mouth. With the 0.9 aim they gave 25 tracks, the best slack of all the runs, 200 um2 less cell area than ef7c145 and 6 ps less insertion delay at SS. A lower target density spread the logic further from its banks and missed setup (r9).
+
+What was kept
+-------------
+
+We kept run r6: 20 um channels (``macro_channel``) and a demand aim of 0.9 (``routability_target``). The flow of the commit that sets them rebuilt the DEF of r6 byte for byte. Zero overflow was not reached without a loss of timing. The aim of 0.85 gave 14 tracks but took 3.7 ps of setup and 1.9 ps of hold at FF, and the aim of 0.8 moved the overflow elsewhere.
+
+.. image:: ../doc/congestion_global_route.png
+   :width: 480
+
+The 25 tracks that remain lie on 24 edges, one of them two tracks over, in the band 3 to 25 um below banks 17 to 19. The router's tightest gcells are below the mouth of the channel of banks 19 and 13. 21 of the 25 edges lie within half a gcell (0.45 um) of an M5 supply strap, where about one gcell in five would at random, so we take the straps' via stacks down to the rails, which block M2 and M4 tracks, as the cause of the last track on those edges. The router rates its tightest gcells at 102% of what detailed routing can fill and no share of the die above 100%. Global routing's own repair leaves 21 tracks, and detailed routing ends with no marker. The overflow stays open at 25 tracks: the RTL is frozen, the half-resolution banks stay in the middle of the south row as the floorplan requires, and the M5 straps carry the supply of the rows.
+
+Layout of the kept run against ef7c145 (``make check-route`` and ``make layout-checks``):
+
+==========================================  ==================  ==================
+Figure                                      ef7c145             20 um channels
+==========================================  ==================  ==================
+Global-route overflow, first route          141                 25
+Global-route overflow, after its repair     106                 21
+Setup at SS, hold at SS and FF (func)       +6.0, +23.6, +10.2  +7.8, +22.8, +10.0
+``clk`` skew at SS, TT, FF                  35.1, 24.6, 24.9    40.9, 29.1, 27.0
+``clk`` insertion delay at SS, TT, FF       321.8, 242.7, 202.4 315.5, 240.6, 199.9
+Standard-cell area                          22,804 um2          22,597 um2
+Utilization, SLVT share                     60.7%, 4.4%         60.4%, 6.3%
+Router markers                              0                   0
+==========================================  ==================  ==================
+
+The sign-off command's slack, electrical, power and IR checks on the layout of run r6 (``signoff run signoff/reproject.toml -D flow=... --only ir,power,slack,electrical``) all passed, against the whole sign-off run on ef7c145:
+
+==========================================  ====================  ====================
+Figure (sign-off)                           ef7c145               20 um channels
+==========================================  ====================  ====================
+Setup, ``func``, SS / TT / FF               +10.7 / +115.6 /      +12.5 / +122.6 /
+                                            +165.4 ps             +173.1 ps
+Hold, ``func``, SS / TT / FF                +24.3 / +15.8 /       +22.3 / +14.7 /
+                                            +10.1 ps              +9.7 ps
+Static IR drop, worst rail                  2.30% (VSS)           2.15%
+Power                                       205.9 mW              205.6 mW
+==========================================  ====================  ====================
+
+Setup and IR drop are better. Hold is 0.4 to 2.0 ps lower at each corner and stays at +9.7 ps or more, on top of the 8 ps of hold uncertainty in the constraints. The worst hold is where the flow's repair stops, at its 10 ps margin, so it moves by a few tenths from layout to layout; we did not raise the margin. Timing that touches the banks and the power and IR figures are estimates, on the typical-only SRAM view and the limits' SRAM power.
