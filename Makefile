@@ -148,6 +148,7 @@ check-floorplan: $(if $(filter command line,$(origin CHECK_DEF)),,$(call stage_d
 # The routed-layout gate, the layout limits that sign-off does not measure, and the hand-off views
 include scripts/route.mk
 include scripts/checks.mk
+include scripts/clone_record.mk
 
 # PICTURES
 # One of the placed design and one of the routed design, from their DEF files, and a map of
