@@ -1,29 +1,51 @@
 # HAND-OFF VIEWS
-# Views of the final layout for the level above. Each corner's timing model and SPEF come from
-# a session with only that corner's libraries loaded.
+# Views of a finished layout for the level above, and their check against the layout and its
+# sign-off run. The layout is taken as it stands: its stages are never rebuilt from here, so a
+# signed-off flow folder stays as sign-off read it (make gds builds one).
 HANDOFF_DIR ?= build/handoff
+HANDOFF_DEF ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
 HANDOFF_GDS ?= $(FLOW_DIR)/final/$(DESIGN_TOP).gds
+HANDOFF_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func=constraints/reproject_func.sdc shift=constraints/reproject_shift.sdc
+# The models are written from the func SDC less its driving cells, which are read back later
+# only to compare the budget reference with sign-off's.
 HANDOFF_SDC := constraints/reproject_func.sdc
-HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_model.sdc
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/run/$(DESIGN_TOP)_model.sdc
+HANDOFF_DRIVERS = $(HANDOFF_DIR)/run/$(DESIGN_TOP)_drivers.sdc
+# The whole sign-off run of this layout, whose port slacks the models must reproduce
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 
-export HANDOFF_DIR HANDOFF_SDC HANDOFF_MODEL_SDC
+export HANDOFF_DIR HANDOFF_DEF HANDOFF_CORNERS HANDOFF_MODES HANDOFF_MODEL_SDC HANDOFF_DRIVERS
 
-handoff_corner = echo "== timing model and SPEF at $(1)"; \
+handoff_corner = echo "== timing model and SDCs at $(1)"; \
   HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call corner_libs,$(1)) $(LAYOUT_MACRO_LIBS)" \
-  $(PNR_RUN) -log $(HANDOFF_DIR)/corner_$(1).log scripts/handoff_corner.tcl > /dev/null;
+  $(PNR_RUN) -log $(HANDOFF_DIR)/run/corner_$(1).log scripts/handoff_corner.tcl > /dev/null;
 
-.PHONY: handoff
-handoff: $(if $(filter command line,$(origin LAYOUT_DB)),,$(LAYOUT_DB)) \
-  $(if $(filter command line,$(origin HANDOFF_GDS)),,$(HANDOFF_GDS))
+HANDOFF_CHECK_ARGS = --folder $(HANDOFF_DIR) --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
+  --modes $(foreach mode,$(HANDOFF_MODES),$(firstword $(subst =, ,$(mode)))) \
+  --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) --tech-lef $(TECH_LEF) --netlist $(HANDOFF_NETLIST) --database $(LAYOUT_DB) \
+  --signoff $(HANDOFF_SIGNOFF) --netlist-checks $(NETLIST_CHECK_DIR) --layout-checks $(LAYOUT_CHECKS_DIR) \
+  --model-sdc $(HANDOFF_MODEL_SDC) --clock $(LAYOUT_CLOCK) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach library,$(call corner_libs,$(corner)),--lib $(corner):$(library)))
+
+.PHONY: handoff handoff-check
+handoff:
+	@for file in $(LAYOUT_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST); do \
+	   test -s $$file || { echo "no $$file: the layout is built by make gds"; exit 1; }; \
+	 done
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	@echo "== GDS"
-	@cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	@sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_SDC) > $(HANDOFF_MODEL_SDC)
-	@echo "== netlist, LEF abstract and SDC"
-	@HANDOFF_LIBS="$(call corner_libs,SS) $(LAYOUT_MACRO_LIBS)" \
-	  $(PNR_RUN) -log $(HANDOFF_DIR)/views.log scripts/handoff_views.tcl > /dev/null
+	@mkdir -p $(HANDOFF_DIR)/run
+	@echo "== GDS and netlist"
+	@cp $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_DIR)/
+	@grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_SDC) > $(HANDOFF_MODEL_SDC)
+	@{ grep '^[[:space:]]*set_driving_cell' $(HANDOFF_SDC) || true; } > $(HANDOFF_DRIVERS)
+	@echo "== LEF abstract and SPEF"
+	@openroad -no_init -no_splash -exit -threads $(THREADS) -log $(HANDOFF_DIR)/run/views.log \
+	  scripts/handoff_views.tcl > /dev/null
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
-	@python3 scripts/handoff_check.py --folder $(HANDOFF_DIR) --top $(DESIGN_TOP) \
-	  --corners $(HANDOFF_CORNERS) | tee $(HANDOFF_DIR)/check.txt
+	@$(MAKE) --no-print-directory handoff-check
+
+# The check alone, on views already written
+handoff-check:
+	@python3 scripts/handoff_check.py $(HANDOFF_CHECK_ARGS) | tee $(HANDOFF_DIR)/check.txt

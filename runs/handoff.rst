@@ -1,0 +1,114 @@
+Hand-off views
+==============
+
+We wrote the hand-off views of the routed layout of commit ef7c145, the one that the whole sign-off run passed (run record *Layouts at RTL freeze*), and checked them against that layout and that run:
+
+.. code-block:: text
+
+   make handoff FLOW_DIR=build/exp12 HANDOFF_DIR=build/h8_handoff HANDOFF_SIGNOFF=build/signoff_r3
+
+The working tree was at commit dc6880f, with the four hand-off files (``scripts/handoff.mk``, ``handoff_views.tcl``, ``handoff_corner.tcl`` and ``handoff_check.py``) changed as this record describes and not yet committed. The run took 2 min 32 s on 6 threads. It read the layout's DEF, database, GDS and final netlist and wrote nothing beside them. The views stay in ``build/``. All 40 checks passed.
+
+What was built
+--------------
+
+- the GDS and the final netlist, copied;
+- the LEF abstract and the SPEF, in one OpenROAD session, which reads the DEF;
+- for SS and for FF, a session of the router with only that corner's libraries, which writes the timing model and the ``func`` and ``shift`` SDCs as read at that corner.
+
+What the first version got wrong
+--------------------------------
+
+**The abstract.** ``write_abstract_lef -bloat_occupied_layers`` obstructs every layer in use over the whole die, the six implant layers included. The 816 pins lay under the obstructions of M4 and M5, and M8 and M9 were closed, although they carry only the supply mesh. The abstract is now written from the database. M1 to M7 are obstructed except a window around each pin, the pin grown by the layer's spacing along the edge and behind it. The M8 and M9 straps go into the VDD and VSS pins, and nothing else is on those layers.
+
+**The parasitics.** The router's extractor gave 177.9 pF of wire, against 161.738 pF in sign-off's parasitics, and some nets less: the net after ``scan_in[7]``'s input buffer had 7.22 fF against 8.24 fF. The first version's SS model, written on that SPEF, put the setup slack of ``scan_in[7]`` 15.5 ps above sign-off's. The SPEF now comes from OpenROAD's extractor with the platform's rules and the cut resistances of its RC script, as sign-off's does. It equals sign-off's file line for line except ``*DATE``, and the router reads it for the models. The flow keeps the router's extractor for its own reports.
+
+**The clock-to-output arcs.** ``write_timing_model`` leaves the SDC's OCV derates out of these arcs. At SS the late arc of ``irq`` read 502.1 ps, where the derated timer in the same session gave 530.4 ps. OpenROAD's ``write_timing_model`` on sign-off's own database gave 503.4 ps, so it was no help there. The setup and hold arcs did carry the derates, to within 0.3 ps, except one 5 ps off (``axw_wready``). Each sequential arc is now moved to the derated timer's time at zero slew and, on outputs, at the SDC's load. The arcs of the two resets, which only ``set_max_delay`` bounds, and the combinational arcs from ``presetn`` stay as written. At SS 2864 tables moved and 176 stayed.
+
+**Smaller points.** The area was the cells' 36,312.9 um2 and is now the die's 62,836.3 um2. Nothing marked the models as estimates, and a comment in each library now does. Only the ``func`` SDC was written, at SS; now both modes are written at each corner, because the reference register of the budgets depends on the corner. ``make handoff`` named the layout database as a prerequisite. The layout stages' stamps would then have been rewritten in the flow folder, and a changed setting would have rebuilt the layout. The target now takes the layout as it stands and stops if a file is missing.
+
+The two known traps stay handled. Each corner's model comes from a session with only that corner's libraries, and the model's SDC is the ``func`` SDC without ``set_driving_cell``. The driving cells are read back only at the end of the session, to measure the budget reference as sign-off does.
+
+How the check compares
+----------------------
+
+``scripts/handoff_check.py`` prints one line per check, and a file it cannot read or a figure it cannot find is a FAIL. It checks:
+
+- the sign-off run's verdict, and that the DEF and the handed GDS are the files that sign-off read (by their hashes in its report);
+- the LEF against the DEF: size, each pin's name, direction, layer, edge and rectangle, the VDD and VSS shapes against the DEF's M9 pins and its M8 and M9 special wires, obstructions covering M1 to M7 except near pins, no obstruction on M8 and M9, no wire or via of another net in a pin window (the DEF's routing within 1 um of the edges, with the technology LEF's widths and vias), and no signal wire on M8 or M9;
+- that the netlist is the flow's final one, that the equivalence check proved it (its input is this netlist less ``scan_out``), and that the scan flush and four-state checks passed on it;
+- each SPEF's total wire capacitance against sign-off's figure for the corner;
+- each model: the estimate comment, a session that read only its corner's libraries, every port with its direction, the die's area, clock pins with clock tree paths, and the insertion delay against the layout clock check;
+- each model's port slacks against sign-off's. The budgets come from the handed SDC. The reference arrival is sign-off's (from its tables and reports), moved to the model's clock pin by the difference that the model states between its arrival without and with the SDC's driver. Inputs are driven as sign-off drives them, with the driving cell's added delay and slew from the kit's library. A model may read at most 5 ps better than sign-off at any port, an output at most 10 ps worse, and the worst slack of each kind must agree within 5 ps. Inputs may read worse without a bound, since sign-off keeps the worst path of each end only: ``apb_paddr[3]`` shows in its tables only at ends where another start is worse;
+- that FF's clock-to-output arcs are faster than SS's;
+- each SDC against sign-off's effective SDC of the same mode and corner, statement by statement, with the budgets' reference register left out;
+- that the models' SDC has no ``set_driving_cell``.
+
+Results
+-------
+
+Lines of ``check.txt``:
+
+.. code-block:: text
+
+   PASS  lef/pins                       816 signal pins, name, direction, layer, edge and rectangle as in the DEF: 698 south on M5, 118 west on M4
+   PASS  lef/supply                     VDD 14 M9 and 11 M8 straps, VSS 14 M9 and 11 M8 straps as the DEF's pins and special wires
+   PASS  lef/obstructions               M1 to M7 obstructed over the die but for windows at 816 pins, up to 0.108 um deep; none on M8 and M9
+   PASS  lef/access                     816 pin windows hold no wire or via of another net (3162 routed shapes within 1 um of the edges on the pin layers, from the DEF)
+   PASS  spef/SS                        167387 nets, 161.738 pF of wire, sign-off's SS parasitics 161.738 pF
+   PASS  liberty/SS/reference           mean arrival at the budget reference with the SDC's drivers: clk 295.7 ps (sign-off 295.7), pclk 153.6 ps (sign-off 153.5)
+   PASS  liberty/SS/clocks              insertion delay at zero slew, rise: clk 265.0 to 314.6 ps; with the SDC's driver 323.4 ps, layout clock check 321.8 ps; ...
+   PASS  liberty/SS/output_setup        406 ports, model minus sign-off -6.9 (apb_prdata[8]) to -0.0 ps (axr_araddr[9]), 388 within 5 ps; worst 97.4 ps, sign-off 97.5 ps (estimate: ...)
+
+The first version's views, written by its scripts from the same layout, and checked the same way. Its models were given the new models' reference lines, since they state none, and its folder the new SDCs, since it wrote only one:
+
+==========================================  ======================  =====================
+Figure                                      First version           Now
+==========================================  ======================  =====================
+pins under obstructions                     816                     0
+M8 and M9                                   obstructed              supply pins only
+SPEF wire capacitance (sign-off 161.738)    177.897 pF              161.738 pF
+model area                                  36,312.9 um2            62,836.3 um2
+SS output setup, model minus sign-off       +17.7 to +36.2 ps       -6.9 to 0.0 ps
+SS output hold                              +12.8 to +28.7 ps       -0.1 to +0.1 ps
+SS input setup, highest                     +15.5 ps                +3.7 ps
+SS input hold, highest                      +14.8 ps                +4.3 ps
+FF output setup                             +8.9 to +20.4 ps        -3.2 to 0.0 ps
+FF output hold                              +6.3 to +14.4 ps        0.0 to +0.1 ps
+checks passed                               23 of 40                40 of 40
+==========================================  ======================  =====================
+
+The LEF read into OpenROAD as one block with 818 terminals and 942 obstruction rectangles, and both models read into OpenSTA, without a warning.
+
+The check on broken views
+-------------------------
+
+A copy of the views with ``apb_pwdata[21]`` moved one M4 track up in the LEF (onto the track where an M4 wire of ``apb_pwdata[7]`` runs) and the late ``irq`` arc of the SS model 30 ps early:
+
+.. code-block:: text
+
+   $ make handoff-check FLOW_DIR=build/exp12 HANDOFF_DIR=build/h8_bad HANDOFF_SIGNOFF=build/signoff_r3
+   FAIL  lef/pins                       816 signal pins, name, direction, layer, edge and rectangle as in the DEF: 698 south on M5, 118 west on M4; 1 wrong, first apb_pwdata[21]: LEF [('M4', [0.0, 56.976, 0.084, 57.0])] against DEF M4 [0.0, 56.928, 0.084, 56.952]
+   FAIL  lef/obstructions               M1 to M7 obstructed over the die but for windows at 816 pins, up to 0.108 um deep; none on M8 and M9; a pin on M4 at [0.0, 56.976, 0.084, 57.0] lies under an obstruction
+   FAIL  lef/access                     816 pin windows hold no wire or via of another net (3162 routed shapes within 1 um of the edges on the pin layers, from the DEF); 1 pins have no window, first at [0.0, 56.976, 0.084, 57.0]
+   FAIL  liberty/SS/output_setup        406 ports, model minus sign-off -6.9 (apb_prdata[8]) to +30.0 ps (irq), 387 within 5 ps; worst 113.8 ps, sign-off 97.5 ps (estimate: fakeram_256x64 has a typical view only)
+   make: *** [scripts/handoff.mk:51: handoff-check] Error 1
+
+The other 36 lines passed. A second copy had its SS model written from the ``func`` SDC with its driving cells and its FF model from a session with the SS and FF libraries both loaded. The check failed on eight lines, among them:
+
+.. code-block:: text
+
+   FAIL  liberty/SS/clocks              ...; clk latest 314.6 ps with the driver, layout clock check 321.8
+   FAIL  liberty/SS/input_setup         297 ports, model minus sign-off -501.1 (apb_paddr[3]) to -4.5 ps (axr_rdata[150]), 11 within 5 ps; worst 4.9 ps, sign-off 10.7 ps; ...
+   FAIL  liberty/FF/session             the session read 15 FF cell libraries and 15 of other corners, e.g. asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+   FAIL  sdc/model                      the models were written from reproject_model.sdc: 2 clocks, 2 set_driving_cell lines
+
+Open points
+-----------
+
+- The models are up to 6.9 ps worse than sign-off on the ``pclk`` outputs at SS (``apb_prdata``, ``apb_pready``), and 388 of 406 outputs are within 5 ps. On those paths the router's timer reads the slow nets after ``u_apb_reset.release_q[2]`` later than sign-off does. The check allows 10 ps on that side.
+- Inputs are compared one way only. Where sign-off recorded a port at an end that another start dominates, the model reads far worse (``apb_paddr[3]``, -491.7 ps at SS), and nothing checks those ports from the other side.
+- The arcs of ``rst_n`` and ``presetn`` and the combinational arcs from ``presetn`` to the APB outputs carry no OCV and are not compared.
+- There is no TT model. The SPEF check compares the total capacitance, and the line-for-line match with sign-off's file was seen by hand once.
+- With both corners' libraries loaded, the router's FF model still had the FF clock-to-output arcs. The check found that session by its log, its inputs and its SDCs, not by its outputs.
+- The GDS is checked by its hash only, so sign-off's DRC and LVS stand for it.
