@@ -1,0 +1,278 @@
+===========================================
+Cubemap reprojection engine: integration
+===========================================
+
+``reproject`` is delivered as one flat hard macro on ASAP7, 279.72 x 224.64 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
+
+Every figure below comes from one layout, the routed layout of commit ef7c145, and from the runs made on it:
+
+======================  =========================================================================================
+Run                     What it is
+======================  =========================================================================================
+layout ef7c145          ``make gds`` of commit ef7c145, the layout that sign-off passed
+sign-off ef7c145        the whole sign-off run on that layout, both modes (run record *Layouts at RTL freeze*)
+layout checks ef7c145   ``make layout-checks`` on its final database (same record)
+netlist checks ef7c145  ``make netlist-checks`` on its final netlist (same record)
+hand-off ef7c145        ``make handoff`` on that layout (run record *Hand-off views*)
+======================  =========================================================================================
+
+If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs. The list is at the end.
+
+Outline and placement
+=====================
+
+The die is 279.72 x 224.64 um (62,836.3 um2), fixed at RTL freeze. The core inside it is 275.4 x 220.32 um, 2.16 um from each edge. The die is a whole number of ASAP7 sites (5180 of 0.054 um) and rows (832 of 0.27 um).
+
+- The macro is placed in R0 only. The pin edges, the bank rows at the north edge and the phase of the supply straps are set for R0, and a mirrored copy would put its straps off the grid of the level above.
+- The pins sit on the block's M4 tracks (west edge) and M5 tracks (south edge), at 0.012 um plus a multiple of 0.048 um from the block's origin. The origin therefore goes on a multiple of 0.048 um from the origin of the top's M4 and M5 tracks, in x and in y, and on the top's site grid. Where the top's tracks and rows start at its origin as the block's do at its own, that is a multiple of 0.432 um in x and 2.16 um in y.
+- The straps of the top's M9 grid over the block must coincide with the block's M9 straps (section Power), which ties x also to the 20 um pitch of the mesh.
+
+Routing layers
+--------------
+
+=======  ===============================================  ===========================================
+Layer    In the block                                     For the level above
+=======  ===============================================  ===========================================
+M1       cell pins and rails                              obstructed
+M2-M7    signals (M2-M7) and clocks (M4-M7), supply       obstructed, but for a window at each pin
+         straps on M5, M6 and M7
+M8       supply mesh only, horizontal                     free between the straps
+M9       supply mesh only, vertical, the supply pins      free between the straps
+Pad      nothing                                          free
+=======  ===============================================  ===========================================
+
+The wire lengths at sign-off ef7c145 *(layout)* are 138.7 mm on M2, 260.0 on M3, 184.0 on M4, 167.9 on M5, 163.5 on M6, 114.9 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins, for instance an M4 wire of ``apb_pwdata[7]`` between the pins of ``apb_pwdata[21]`` and ``apb_pwdata[23]``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
+
+Pins
+====
+
+All 816 signal pins are on the south edge (M5, 0.024 x 0.084 um) and the west edge (M4, 0.084 x 0.024 um). The clock and the core reset enter at the south-west corner, where the clock tree's trunk starts. The pin placer interleaves the ports of one interface, so the ranges below overlap. They give the pin centres along the edge, from the south-west corner, at layout ef7c145 *(layout)*, and the LEF abstract has the exact place of every bit.
+
+South edge, M5
+--------------
+
+===============  ===  ====  ===================
+Port             Dir  Bits  Range, um
+===============  ===  ====  ===================
+``clk``          in   1     1.020
+``rst_n``        in   1     1.980
+``axr_rdata``    in   256   5.004 to 126.348
+``axr_rid``      in   4     6.540 to 6.828
+``axr_rlast``    in   1     6.924
+``axr_arsize``   out  3     114.924 to 121.452
+``axr_arburst``  out  2     115.404 to 116.460
+``axr_araddr``   out  40    116.268 to 136.812
+``axr_arcache``  out  4     117.036 to 118.860
+``axr_arid``     out  4     117.996 to 120.012
+``axr_arlen``    out  8     118.476 to 133.452
+``axr_arprot``   out  3     120.204 to 123.084
+``axr_rresp``    in   2     126.444 to 126.540
+``axr_rvalid``   in   1     126.636
+``axr_rready``   out  1     127.116
+``axr_arvalid``  out  1     133.068
+``axr_arready``  in   1     133.164
+``axw_awaddr``   out  40    142.860 to 193.836
+``axw_bid``      in   4     145.740 to 146.028
+``axw_awlen``    out  8     151.692 to 196.236
+``axw_bresp``    in   2     154.860 to 154.956
+``axw_awburst``  out  2     155.532 to 194.028
+``axw_awsize``   out  3     155.724 to 196.620
+``axw_bvalid``   in   1     174.636
+``axw_bready``   out  1     174.732
+``axw_awcache``  out  4     194.124 to 194.796
+``axw_awvalid``  out  1     194.220
+``axw_awready``  in   1     194.508
+``axw_awid``     out  4     194.604 to 195.180
+``axw_wvalid``   out  1     194.700
+``axw_wready``   in   1     196.044
+``axw_awprot``   out  3     196.140 to 196.524
+``axw_wdata``    out  256   196.716 to 274.668
+``axw_wstrb``    out  32    206.124 to 209.196
+``axw_wlast``    out  1     210.348
+===============  ===  ====  ===================
+
+West edge, M4
+-------------
+
+===============  ===  ====  ===================
+Port             Dir  Bits  Range, um
+===============  ===  ====  ===================
+``scan_in``      in   16    5.004 to 104.748
+``apb_pwdata``   in   32    52.812 to 63.852
+``pclk``         in   1     57.132
+``apb_prdata``   out  32    57.420 to 71.628
+``apb_paddr``    in   12    57.900 to 104.940
+``apb_pready``   out  1     60.108
+``apb_pwrite``   in   1     60.876
+``apb_penable``  in   1     61.068
+``apb_psel``     in   1     61.164
+``apb_pslverr``  out  1     61.260
+``irq``          out  1     63.180
+``test_mode``    in   1     65.292
+``presetn``      in   1     65.964
+``scan_en``      in   1     70.572
+``scan_out``     out  16    106.188 to 107.916
+===============  ===  ====  ===================
+
+The north and east edges have no pins.
+
+Clocks
+======
+
+``clk`` (1.5 GHz, 666.6 ps) and ``pclk`` (100 MHz, 10 ns) are asynchronous. Everything that crosses between them does so inside the block, behind handshakes and synchronizers, so the top needs no timing relation between the two clocks at this block. Each clock has its own tree, built from its pin.
+
+The insertion delay and skew of ``clk`` from the routed database are, at layout checks ef7c145 *(layout)*:
+
+======  ===============  ==============  ==========
+Corner  Insertion delay  Earliest sink   Skew
+======  ===============  ==============  ==========
+SS      321.8 ps         286.7 ps        35.1 ps
+TT      242.7 ps         218.1 ps        24.6 ps
+FF      202.4 ps         177.4 ps        24.9 ps
+======  ===============  ==============  ==========
+
+They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself, with no driver and at zero slew, as their clock tree paths: ``clk`` 265.0 to 314.6 ps at SS and 166.4 to 200.2 ps at FF, ``pclk`` 115.4 to 133.1 ps and 74.5 to 89.7 ps (hand-off ef7c145 *(layout)*).
+
+The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. At sign-off ef7c145 *(layout)* that mean was 295.7, 226.0 and 187.2 ps for ``clk`` at SS, TT and FF, and 153.5, 114.3 and 92.6 ps for ``pclk``, with the SDC's driver on the clock ports. The block's port registers lie within 9.4 ps of the mean at SS (sign-off allows 33.3 ps). The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
+
+Port budgets
+============
+
+These are the budgets of the ``func`` mode SDC. Times are ps, against the clock edge at the reference register. An input budget is the time that the level above may take from its launching edge to the block's pin. An output budget is the time that it needs from the block's pin to its capturing edge, so the block delivers the output that long before the next edge.
+
+===========================================  =====  =========  =========  =========  ===============
+Ports                                        Clock  In, max    In, min    Out, max   Out, min
+===========================================  =====  =========  =========  =========  ===============
+``axr_*``, ``axw_*``                         clk    300        0          270        0
+``irq``                                      clk                          330        0
+``scan_en``, ``test_mode``, scan 0 to 14     clk    266.64     0          266.64     0
+``apb_*``                                    pclk   4500       0          4500       0
+scan 15                                      pclk   4000       0          4000       0
+===========================================  =====  =========  =========  =========  ===============
+
+- Both clocks carry 20 ps of setup and 8 ps of hold uncertainty, and the block is timed with 5% OCV on cells and wires (10% on the banks).
+- Every input is taken to be driven by a ``BUFx4_ASAP7_75t_L``. The AXI outputs drive 4 fF, and the APB, ``irq`` and scan outputs 10 fF.
+- The scan budgets are 40% of the chain's clock period. The scan ports are held by ``scan_en`` and ``test_mode`` at 0 in ``func`` mode, so these paths are timed but not used.
+- ``rst_n`` and ``presetn`` assert asynchronously. Their wires get a bound of 666.6 ps from the pin (ignoring clock latency) and no hold check. The assertion of ``presetn`` must reach the APB outputs within one ``pclk`` period, of which 4.5 ns lie outside the block.
+- In ``shift`` mode (section Test) every port has 2000 ps against its clock, both ways.
+
+At sign-off ef7c145 *(layout)* the worst port slacks were:
+
+======  ============  ===========  =============  ============
+Corner  Input setup   Input hold   Output setup   Output hold
+======  ============  ===========  =============  ============
+SS      +10.7 ps      +26.7 ps     +97.5 ps       +136.6 ps
+FF      +165.4 ps     +14.3 ps     +205.4 ps      +60.1 ps
+======  ============  ===========  =============  ============
+
+The worst input setup is ``axr_rdata[218]`` into the tile fetch's skid buffer, and the worst output setup ``irq``. The timing views reproduce these figures (section Views).
+
+Resets
+======
+
+Both resets are active low, assert asynchronously and are released through a three-stage synchronizer in their own domain (the specification, section Resets).
+
+=============  ========  ====================================  ==================================================
+Reset          Domain    Minimum length                        Alone
+=============  ========  ====================================  ==================================================
+``rst_n``      clk       8 ``clk`` cycles, ``clk`` running     abandons the frame, holds every AXI valid and
+                                                               ready low, clears the pending and active
+                                                               configurations, the core's interrupt enables and
+                                                               status, and empties the tile cache
+``presetn``    pclk      4 ``pclk`` cycles, ``pclk`` running   holds ``apb_pready`` low, keeps the shadow
+                                                               registers, cancels an open command that the core
+                                                               has not seen, lets a frame in flight finish
+=============  ========  ====================================  ==================================================
+
+- ``rst_n`` must be asserted together with the reset of the AXI interconnect that serves the block. The block forgets its outstanding bursts at its reset, so the interconnect must drop them as well.
+- After a core reset alone, software writes ``IRQ_ENABLE`` again, since the register still reads its old value while the core's copy is cleared. A command that was open when ``rst_n`` fell is executed after the reset ends.
+- The minimum lengths cover the synchronizer and the three cycles that the handshake synchronizers, which have no reset, take to show the other side's state.
+
+Power
+=====
+
+The block has one supply, VDD and VSS. The pins are its M9 straps, 14 for each net, 1.6 um wide and 220.34 um long (y from 2.151 to 222.489 um). Beneath them the mesh continues on M8 with 11 straps for each net, horizontal, and then on M7, M6 and M5 down to the M1 and M2 rails.
+
+=====  =========  =========  ========  ==============================================
+Layer  Width, um  Pitch, um  Straps    Position of the first, um from the origin
+=====  =========  =========  ========  ==============================================
+M9     1.6        20         14 each   VSS centre x = 7.16, VDD centre x = 10.36
+M8     1.6        20         11 each   VSS centre y = 7.16, VDD centre y = 10.36
+M7     0.544      20                   sparse, lands the vias from M6 to M8
+M6     0.288      5.4
+M5     0.12       5.4
+=====  =========  =========  ========  ==============================================
+
+The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). The top feeds every M9 strap, either with its own M9 straps on the same places or from above.
+
+At sign-off ef7c145 *(layout)* the static drop was 2.30% on VSS (16.1 mV) and 2.14% on VDD (14.9 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point is at bank 2. The analysis takes each bank at 3 mW, its power at full access as the limits give it. The block's power at TT on the workload test was 205.9 mW, 144.4 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
+
+Test
+====
+
+The 16 chains are stitched by location, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the clocks. ``scan_en`` selects shift and is also the test enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so that the resets act as plain inputs during test. Chain lengths are from the scan flush of netlist checks ef7c145 *(layout)*:
+
+==========  ===========  ===============
+Chain       Flip-flops   ``scan_out``
+==========  ===========  ===============
+0, 7        1641 each    inverted
+1 to 6      1642 each    true
+8 to 14     1642 each    true
+15          898          true
+==========  ===========  ===============
+
+The scan flip-flops have an inverting output only, and chains 0 and 7 come out inverted at ``scan_out``. The tester takes each chain's polarity from this table. The six flip-flops of the reset synchronizers keep their asynchronous clear and are in no chain.
+
+Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``scan_en`` and ``test_mode`` at 1, and gives every port 2000 ps against its clock's mean arrival. Chain 15 and the APB ports are on ``pclk``, all other ports on ``clk``.
+
+Views
+=====
+
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. Hand-off ef7c145 passed all 40 of its checks.
+
+===============================  ========================================================================
+View                             Contents
+===============================  ========================================================================
+``reproject.gds``                the layout that sign-off passed, byte for byte
+``reproject.lef``                abstract: size, 816 signal pins, VDD and VSS on M9 and M8, obstructions
+                                 on M1 to M7
+``reproject.v``                  the final netlist, which the equivalence check proved equal to the RTL
+``reproject_SS.spef``            parasitics, equal to sign-off's
+``reproject_FF.spef``            the same file, since one set of extraction rules serves both corners
+``reproject_SS.lib``             timing model at SS, from a session with only the SS libraries
+``reproject_FF.lib``             timing model at FF, from a session with only the FF libraries
+``reproject_func_SS.sdc``        the ``func`` SDC as read at SS, and at FF in ``reproject_func_FF.sdc``
+``reproject_shift_SS.sdc``       the ``shift`` SDC as read at SS, and at FF in ``reproject_shift_FF.sdc``
+===============================  ========================================================================
+
+Each SDC is meant to be read alone, on the routed netlist with its SPEF and propagated clocks. It names the reference register of the port budgets at its corner and needs no other file.
+
+- The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
+- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models give every output's slack at sign-off ef7c145 to within 5 ps above and 6.9 ps below. Sign-off keeps only the worst path of each end, and for the inputs that it recorded the models read at most 4.3 ps better. The worst slack of each kind is within 4.3 ps of sign-off's (hand-off ef7c145 *(layout)*). The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
+- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. For ``clk`` it is another register than sign-off's, with the same mean arrival to 0.1 ps.
+
+Estimates
+=========
+
+The kit has one view of ``fakeram_256x64``, at typical conditions, and the same view serves at SS and FF. The banks are derated by 10% in the SDC for that reason. These figures rest on it and are estimates:
+
+- both timing models, which the libraries mark as estimates in their comment, and every slack of sign-off ef7c145, since paths into and out of the banks are part of the block's timing;
+- the clock insertion and skew, whose sinks include the 20 bank clock pins;
+- the IR drop and the power, which take 3 mW for each bank.
+
+No port's worst path at sign-off ef7c145 passes through a bank.
+
+Figures to refresh after a new layout
+=====================================
+
+The die, the core, the pin layers and edges, the grid's widths and pitches, the budgets and the reset lengths are fixed by the specification and the flow settings. A new layout changes the figures marked *(layout)*:
+
+- the pin centres in the two pin tables (from the new DEF, or the new LEF abstract),
+- the wire lengths by layer, and the closest wire to the edge between pins,
+- the insertion delay, earliest sink and skew of ``clk`` (new layout checks),
+- the clock tree paths of the timing models and the mean arrivals at the reference register (new hand-off and sign-off runs),
+- the worst port slacks, and the models' largest difference from them,
+- the IR drop, its worst point and the power (new sign-off run),
+- the chain lengths and polarities (new netlist checks).
+
+Each of these is taken from one run of the new layout, and the runs table at the top names it.
