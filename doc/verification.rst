@@ -57,6 +57,7 @@ Checks
 These checks run in every run:
 
 - Every read burst is checked for its fixed fields (ID 0, 32-byte beats, INCR, cache and protection 0), a 32-byte aligned address, at most five beats, no 4 KB crossing, no byte outside the six face planes, and at most 64 bursts outstanding.
+- In every frame started from idle, the read bursts must follow the order of the fetch jobs (section Read order).
 - Every write burst is checked for its fixed fields, one or two beats, a 64-byte aligned block row, a word-aligned gradient address, no 4 KB crossing, ``wlast`` on the last beat only, all strobes on a block row and exactly one word of strobes at or after the address of a gradient word.
 - A channel that raises valid must hold its payload until ready, on AR, AW and W.
 - From the first ``clk`` edge after ``rst_n`` falls until it rises, ``arvalid``, ``rready``, ``awvalid``, ``wvalid`` and ``bready`` must be low. The top of the bench samples them a quarter ``clk`` period after every edge at which ``rst_n`` is low, so the values left by the last edge before the release are judged too. From the first ``pclk`` edge after ``presetn`` falls, ``apb_pready`` must be low.
@@ -68,26 +69,49 @@ These checks run in every run:
 
 A run also fails when its scene does not show what it was written for, for example a window that samples fewer input faces than the run needs.
 
+Read order
+==========
+
+*Cubemap reprojection engine: interface* (section Where requests meet) fixes the order of read bursts where fetch jobs compete. A job keeps the channel for both rows of a row pair and for both parts of a split row. Between row pairs the burst comes from the job that the waiting pixel pair asks for, else from the oldest job. The address of a burst gives its face, tile column and face row, so the bench can tell which tile it reads. The bench cannot see which pair waits, nor when a job was written, so it judges a burst only where the ports settle the question:
+
+- An odd row of a tile column must come right after the even row above it, and the second part of a split row right after the first. A burst must begin at the first beat of a tile's row.
+- The waiting pair lies after every block row written before the choice, and no later than the first pair in walk order whose rows had not all arrived by then. It asks for the tile of one of its lanes. A row pair whose tile no pair in that window needs cannot have been asked for, so its job was the oldest.
+- A job taken as the oldest stays older than every job written after it. Until it issues a later row of the same tile, with no new start of that tile in between, no other row pair may begin that the window does not explain.
+
+Rows 0 to 3 of a tile are rows 28 to 31 of the tile above. A row pair there may belong to either job, so the check takes both readings when it looks for a waiting pair and neither when it marks a job as the oldest.
+
+The read memory records every burst with the clock edge at which ``arvalid`` was first high, its handshake and its last beat. The choice behind a burst is made three cycles before ``arvalid`` rises, so a block row counts only if it was written five cycles before that edge. The check runs on every frame that ``run_frame`` starts from idle, after the read channel has been quiet for 64 cycles, because the fetch jobs of the frame before go on after its interrupt. The quiet wait lengthened no run by more than 0.6% of simulated time.
+
+=================== ======= ========= ============ =======
+Frame               Bursts  Row pairs Unexplained  Oldest
+=================== ======= ========= ============ =======
+workload            8,568   4,176     2,398        1,992
+throughput scene    8,748   4,256     2,430        2,020
+half rotated        10,028  4,880     2,923        2,423
+=================== ======= ========= ============ =======
+
+Unexplained row pairs are those whose tile no waiting pair can have asked for. Oldest counts those of them whose job then issued a later row, each of which opens a span in which the order is judged.
+
 Runs
 ====
 
 ========== ====================================================================================== ========= ======
 Run        What it does and checks                                                                Review    Time
 ========== ====================================================================================== ========= ======
-workload   rotated EAC from 2560-pixel faces (F_out = 2560, yaw 30, pitch 20, roll 10 degrees),   R4, R8    3.5 s
+workload   rotated EAC from 2560-pixel faces (F_out = 2560, yaw 30, pitch 20, roll 10 degrees),   R4, R8    2.6 s
            5 x 4 tiles across an input face edge, 200-cycle latency; prints ``pixels_per_cycle``
            and ``latency_cycles``; then the specification's throughput scene, held to the
            bounds of section Throughput scene, which prints ``scene_pixels_per_cycle``
-erp_edges  ERP with a window on three input faces near the top face, then a window across the     R7        1.7 s
+erp_edges  ERP with a window on three input faces near the top face, then a window across the     R7        1.2 s
            latitude where the horizontal footprint reaches 2.0, so both levels appear; prints
            ``latency_cycles``
-eac_corner EAC at F_in = 2560 with yaw 45, pitch 35.26 and roll 45 degrees, 3 x 3 tiles around    R10       1.1 s
+eac_corner EAC at F_in = 2560 with yaw 45, pitch 35.26 and roll 45 degrees, 3 x 3 tiles around    R10       0.9 s
            the corner of faces 0, 3 and 4; prints ``latency_cycles``
 half       EAC with F_in = 2 F_out, so every pair takes half resolution, first axis-aligned and   R3        1.7 s
            then rotated, and a frame of F_in = F_out whose FP_LAT of 16 forces half resolution;
            prints ``half_pixels_per_cycle`` of the rotated frame; the aligned frame is held
            to the performance model's figures (section Half resolution)
-axi_errors back-pressure on all five channels, varying read latency, error responses on both      none      2.8 s
+axi_errors back-pressure on all five channels, varying read latency, error responses on both      none      1.7 s
            ports; interrupt status and enables bit by bit; a second frame with back-pressure
            alone, which must set no error bit
 reset_core ``rst_n`` alone at its minimum length in mid-traffic, with output back-pressure;       none      1.7 s
@@ -101,26 +125,26 @@ reset_apb  an access on the first ``pclk`` edge after ``presetn`` rises, which m
            kept; ``presetn`` at its minimum length in each ``pclk`` cycle of a COMMIT handshake
            while a frame runs, after which that frame and the next must each be wholly one
            configuration
-reset_both both resets from a random start state at their minimum lengths, twice; no traffic      none      0.8 s
+reset_both both resets from a random start state at their minimum lengths, twice; no traffic      none      0.7 s
            before a configuration; the first APB access on the first edge after ``presetn``
-stale      read latency of 300 to 2500 cycles, more tiles per encoder tile than slots, and three  R1, S1    5.4 s
+stale      read latency of 300 to 2500 cycles, more tiles per encoder tile than slots, and three  R1, S1    5.3 s
            frames chained by a held START, each with a new configuration committed in flight
            and a cubemap of its own; fails unless read bursts are in flight at a frame end
-row_group  ERP with a zero vertical step, so every pair reads the same input rows while the       R11, S2   0.8 s
+row_group  ERP with a zero vertical step, so every pair reads the same input rows while the       R11, S2   1.3 s
            tiles beside them fill; then one-tile frames with a zero horizontal step, one at
            each level, in which both lanes take the same quad and ``CNT_STALL_CONFLICT`` must
            read zero
 bounds     base and stride registers written with the low bits that they drop set, output at      R8, R9    0.4 s
            bit 39 of the address space; the window reaches the last column and row of a
            2560-pixel face; fails unless reads reach the end of a plane
-registers  register map, unused bits, ``pslverr``, a write waiting for an open command, a frame   none      1.5 s
+registers  register map, unused bits, ``pslverr``, a write waiting for an open command, a frame   none      1.6 s
            with the interrupt disabled, shadow writes during a frame, a held START, COMMIT then
            START; then four one-tile frames with registers drawn from the seed (format, sizes,
            bases, orientation, phase registers off their nominal values, footprint factors up
            to 2^23)
 ========== ====================================================================================== ========= ======
 
-Times are the simulation wall-clock seconds of sign-off's bench check in the run of section Mutants, 25.1 s for all twelve runs against its limit of 40 s. Before the checks added in that section the same check took 24.9 s. The added checks lengthen ``reset_core`` by 2.7 us of simulated time (6%) and ``half`` and ``reset_apb`` by less than 0.3 us each. Under ``make bench`` on a shared machine the twelve runs took 62 to 72 s of wall-clock time. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
+Times are the simulation wall-clock seconds of sign-off's bench check in the run of section Mutants, 22.9 s for all twelve runs against its limit of 40 s. The whole sign-off run at RTL freeze, whose bench had no read-order check, measured 29.5 s, and a first run with the check 26.2 s, so the check costs less than the machine's load moves the figure. Under ``make bench`` on a shared machine the twelve runs took 50 to 62 s of wall-clock time, against 62 s before the read-order check. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
 
 The ``presetn`` sweep found every COMMIT completed, in every offset. This follows from the specification: the core sees a request within three ``clk`` cycles, long before the synchronous reset of the ``pclk`` domain can clear it, so a cancelled command cannot be produced from the ports.
 
@@ -136,7 +160,7 @@ half aligned, 2 x 1   13,918         7,730        576               46
 half rotated, 3 x 2   47,881         28,576       2,078             36
 ===================== ============== ============ ================= =========
 
-We ran the performance model on the registers of the aligned frame, through its ``Model`` class from a short script kept outside the repository, with the defaults of its command line. The aligned frame is held to its figures with these margins:
+``python3 model/half_frame.py`` runs the performance model on the registers of the aligned frame, through its ``Model`` class with the defaults of its command line, and prints the figures below. The aligned frame is held to them with these margins:
 
 ================== ====== ================================ ========
 Counter            Model  Bound                            Measured
@@ -146,7 +170,7 @@ CNT_DEMAND_MISSES  1      at most 8, 0.25 a block          2
 CNT_FETCHES        87     70 to 104, 20% either way        87
 ================== ====== ================================ ========
 
-A block of this frame covers 32 input pixels, more than the 28 columns that a tile adds to its neighbour, so every box names tiles that no earlier box named. A box that the prefetch loses therefore turns into demand misses here, while in the throughput scene the boxes beside it cover the loss. With a box queue of one entry the model gives 80 demand misses and 151 fetches for this frame.
+A block of this frame covers 32 input pixels, more than the 28 columns that a tile adds to its neighbour, so every box names tiles that no earlier box named. A box that the prefetch loses therefore turns into demand misses here, while in the throughput scene the boxes beside it cover the loss. With a box queue of one entry, the script's second line, the model gives 80 demand misses and 151 fetches for this frame.
 
 Throughput scene
 ================
@@ -208,12 +232,12 @@ half_pixels_per_cycle 0.5132   none
 
 The workload frame of 81,920 pixels took 47,494 cycles, of which 5,711 were stalled by misses and 313 by conflicts, with 261 tiles fetched and up to 64 read bursts outstanding. The throughput scene read 1.6567 pixels per cycle, against the specification's 1.658 for the same RTL. The ``stale`` run had 62, 10 and 29 read bursts in flight at its three frame ends. The ``presetn`` sweep covered 12 offsets of a handshake that closes within 9 ``pclk`` cycles.
 
-Every check above was seen to fail once, except the interrupt checks of the ``axi_errors`` run, whose logic the ``registers`` run shows failing on the same faults, and the bound on ``CNT_DEMAND_MISSES`` of every frame. Protocol, order and counter faults were put into a stand-in for the engine, and faults of the bench's own inputs (a texel served wrong, vector files changed, truncated, overlong or missing, a window moved off the face edge, no error responses, a watchdog too short) into copies of the bench. Neither is kept in the repository.
+Every check above was seen to fail once, except the interrupt checks of the ``axi_errors`` run, whose logic the ``registers`` run shows failing on the same faults, and the bound on ``CNT_DEMAND_MISSES`` of every frame. Protocol, order and counter faults were put into a stand-in for the engine, and faults of the bench's own inputs (a texel served wrong, vector files changed, truncated, overlong or missing, a window moved off the face edge, no error responses, a watchdog too short) into copies of the bench. Neither is kept in the repository. The read-order check failed on the copies listed in section Mutants.
 
 Mutants
 =======
 
-Sign-off's mutant check, run with the bench as it stands (``signoff run signoff/reproject.toml --only design,bench,coverage,mutants``, all four passing), caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and 19 of the 20 in control logic, where 14 are needed. The run before the checks of this section had caught 26 and 17. The runs that catch the survivors of earlier mutant runs are these:
+We ran sign-off's mutant check on the working tree after commit dc6880f, with the bench as this note describes it (``signoff run signoff/reproject.toml --only design,bench,coverage,mutants -j 2``, all four passing). It caught 27 of the 30 mutants drawn over all modules, where 26 are needed, and 19 of the 20 in control logic, where 14 are needed. The whole sign-off run at RTL freeze, with the bench before the read-order check, had caught 26 and 19 of the same draw. The runs that catch the survivors of earlier mutant runs are these:
 
 ==================================================== ========== ============================================================
 Mutant                                               Run        Check that fails
@@ -225,41 +249,69 @@ head of the box requests loaded on the wrong state   workload   cycles and deman
 column base of the corner store stuck                workload   cycles and demand misses of the throughput scene
 every box written into entry 5 of the box queue      half       aligned frame: 28,811 cycles, 70 demand misses, 152 fetches
 new-command term of the core's take held high        reset_core first block row of the repeat frame at 0x20_0001_8400
+job age compare of slot 3 with bit 2 inverted        half       a row pair of tile (1, 6, 8) begins while the older job of
+                                                                tile (1, 5, 9) is active
 ==================================================== ========== ============================================================
 
-The last two were caught by the checks added for them. Writing every box into entry 5 loses the box that waits there whenever another arrives behind it, which the half-resolution frame turns into demand misses (section Half resolution). With the new-command term held high, a COMMIT repeated after a core reset copies the shadow set again, so the frame shows the moved window (section Core reset during a command). We also ran both on copies of the RTL kept outside the repository, with the same failures, and the real RTL passes all twelve runs under both ``make bench`` and sign-off's bench check.
+The last three were caught by checks added for them. Writing every box into entry 5 loses the box that waits there whenever another arrives behind it, which the half-resolution frame turns into demand misses (section Half resolution). With the new-command term held high, a COMMIT repeated after a core reset copies the shadow set again, so the frame shows the moved window (section Core reset during a command). The real RTL passes all twelve runs under both ``make bench`` and sign-off's bench check.
 
-Five survive, four drawn over all modules and one in control logic. We found no input that shows four of them at the ports:
+The job age mutant inverts bit 2 of the slot in the compare that marks job 3 as the newest (``rtl/tile_fetch.sv``, line 361). A write of job 7 then marks job 3 newer than jobs 4 to 7, and a write of job 3 leaves its age unchanged, so a younger job takes the channel from an older one between row pairs. Its pixels are correct, and it costs 1.6% in the throughput scene (50,253 cycles), inside any bound that the specification's figures support. The read-order check (section Read order) catches it. In sign-off's run the ``half`` run fails on it with 24 errors, the first of them::
 
-- The stale mark that a frame start gives the queued row commits. A frame start also empties every valid row count and every tag, and a slot must be retagged before any pair can hit it. The retag clears the slot's row count and marks its commits stale, so an unmarked commit can only set the row count of a slot that no pair can use.
-- Bit 1 of the walker's probe slot counter. With two lanes a block has at most two probe slots, so the counter never leaves 0 and 1. The bit is used only in a one-lane build.
-- The reset of the third valid bit of the stage delay behind the filter. Its input is reset at the first edge of the core reset and the stages after it are reset throughout, so it is clear by the second edge. The shortest core reset lasts more than eight edges.
-- The reset value of ``CNT_DEMAND_MISSES`` (bit 21 set), in control logic. A frame start loads every frame counter and a snapshot is taken only at a frame end, so the reset value never reaches a snapshot. A counter read after a core reset shows the last snapshot, not the reset value.
+    ERROR half 10647.009 ns: half aligned: read burst 0x1000178720 at 2413.000 ns begins row 0 of tile (1, 6, 8), which no waiting pair needs, while the older job of tile (1, 5, 9) is active and issues its row 27 at 2580.000 ns
 
-The fifth changes only the time taken. It inverts bit 2 of the slot in one compare of the fetch job age, the one that marks job 3 as the newest, so that a write of job 7 marks job 3 newer than jobs 4 to 7 and a write of job 3 leaves its age unchanged. A younger job then takes the channel from an older one between row pairs. On a copy of the RTL with this change the throughput scene took 50,253 cycles (1.6% more), the workload frame 47,712 and the half aligned frame 14,183, with the same fetches and misses and correct pixels. That is inside any bound that the figures of the specification support. The order of the read bursts would show it, but only against a cycle model of the tile cache, which the bench does not have.
+On a copy of the RTL with the change, five of the twelve runs fail (``workload``, ``erp_edges``, ``eac_corner``, ``half`` and ``axi_errors``).
 
-The checks added here were each seen to fail once: the half-resolution bounds and the repeat frame on the two mutants above, the lowered cycle bound of the throughput scene on a copy of the RTL whose age compare inverts bit 2 of the slot in every compare (54,051 cycles), the floor of one repeat on a copy of the bench that asks it of the 8-cycle sweep, and the test-mode access on a copy of the bench that leaves ``test_mode`` low (3 waits, where an ordinary access has none).
+Four survive, three drawn over all modules and one in control logic. We found no input that shows any of them at the ports. One is proved with the equivalence checker, two by the proofs below, and one stays argued.
+
+**Stale mark of commit entry 2 at a frame start** (``rtl/tile_fetch.sv``, line 825, ``frame_start`` stuck at 0 for entry 2). Proved as follows. Call the RTL G and the mutated copy M, started from one state, and let s2 be the slot held in commit entry 2. M differs from G only in the next value of ``commit_stale_q[2]``, and only at a frame start. We show that in every cycle:
+
+1. every register is equal in G and M except ``commit_stale_q[2]`` and the valid row counts ``valid_rows_q``,
+2. where ``commit_stale_q[2]`` differs, ``tag_valid_q[s2]`` is clear,
+3. where the valid row count of a slot differs, that slot's ``tag_valid_q`` bit is clear.
+
+All three hold at the start. Where the mark first differs, a frame start has just cleared every tag valid bit. A tag valid bit of slot s is set only by a retag of s (``alloc_valid`` with ``alloc_slot`` = s), and at that edge both designs clear the row count of s and mark every commit of s stale, entry 2 included, because the retag term is not mutated. Entry 2 takes another slot only when a new commit is written into it, which sets its mark alike in both. A commit that completes sets its slot's row count differently only if its marks differ, and by 2 that slot's tag valid bit is then clear. The mark is read only by the row count update, and a row count only by the arbiter's ready term ``src_match & (valid_rows >= needed)``, where ``src_match`` of a slot includes its tag valid bit. Every other next value and every output therefore sees equal values, so 1 to 3 hold in the next cycle, and the ports are equal in every cycle for every input sequence.
+
+**Reset of the third valid bit of the back delay** (``rtl/stage_delay.sv``, line 70, in ``u_back_delay``). Proved with the equivalence checker on the core's reset synchronizer with the back delay behind it, as ``reproject`` connects them, with outputs ``rst``, ``out_valid`` and ``out_data``. The netlist synthesized from the mutated copy is equal to the RTL of that unit in every cycle after a reset of 8 ``clk`` cycles, with registers compared by behaviour rather than one to one, and with ``scan_en`` and ``test_mode`` held low. The unit's wrapper and the job are kept outside the repository. Nothing outside the unit reads its registers, so the whole design is equal at its ports for every input sequence with ``test_mode`` low. With ``test_mode`` free the checker finds a difference: ``test_mode`` drops over one ``clk`` edge a cycle after ``rst_n`` rises, while the synchronizer's own output is still low, which makes a core reset over that single edge, and the mutated bit keeps its value through it. A core reset that short is below the specification's minimum of 8 cycles (section Resets), and ``test_mode`` is high only in shift mode.
+
+**Bit 1 of the walker's probe slot counter** (``rtl/tile_walker.sv``, line 468, stuck at 0 at the register's output). Argued, not proved. With two lanes a block has one or two probe slots, because the probe cursor starts at block 0 of a column and never rests on block 2, so the counter counts 0, or 0 and 1, and returns to 0. It could reach 2 only if the number of slots fell between the two slots of one block. That needs the active configuration (``out_eac``) to change while the walker is active, which only a promote does, and a promote needs ``running_q`` low. The argument thus rests on no frame done coming while the walker is active, that is, on the frame-last mark reaching the packer only with the walker's last pair of the frame. That follows from each stage loading its tag with its valid bit, which we have not checked stage by stage, so this mutant stays argued.
+
+**Reset value of ``CNT_DEMAND_MISSES``** (bit 21 set), in control logic (``rtl/perf_counters.sv``, line 46). Proved as follows. G and M, started from one state, differ only in the value that a core reset loads into the counter. The counter is read only by its own update and by the snapshot register of the status crossing, which loads only when ``capture`` is high. We show that ``capture`` stays low from a cycle with ``rst`` high until the next frame start with ``rst`` low:
+
+- ``rst`` clears ``frame_start_q``, the walker's ``waiting_q``, ``starting_q`` and ``active_q``, and every valid bit on the way to the output packer: the coordinate register, the 23 stages of the stage delay, stages 24 to 27 of the tags, the arbiter's read flag, stages 28 and 29 of the tile buffer, the filter and the back delay, and stages 34 to 37 of the packer.
+- The walker emits only while ``active_q`` is set, which happens only in the cycle after ``starting_q``, three cycles after a frame start. Each valid bit above takes the bit of the stage before it, or holds while stalled, so all stay clear until then.
+- The packer's ``word_pending_q`` is set only by a valid stage 37, ``frame_queued_q`` only by a word push, which needs ``word_pending_q``, and ``frame_done_q`` only from ``frame_queued_q``. ``frame_end_q`` of the status crossing follows ``frame_done``, and ``capture`` needs ``frame_end_q``. All are cleared by ``rst`` and stay clear.
+
+Over the same cycles ``running_q`` stays clear, so the counter only holds its reset value. At the frame start it loads its event bit in both designs, and from then on G and M are in one state until the next core reset, after which the same holds again. The ports are therefore equal in every cycle for every input sequence.
+
+We also tried the equivalence checker on the whole design, for the back-delay mutant (with ``test_mode`` held low) and for the counter's reset value. The netlist synthesized from each mutated copy was proved equal to that copy, but against the RTL the search found no relation between the registers within its budget and gave no answer, after 2,326 s and 2,312 s. Those attempts are no proof, and the results above rest on the unit and on the written proofs.
+
+The read-order check was seen to fail once on each of its parts, on copies kept in the build folder: on the job age mutant (above), on a fetch whose job does not keep the channel for the second row of a pair (``row 1289 of tile column (0, 1) does not follow row 1288 of that column``), on a fetch whose rows begin one beat late (``begins inside the row of a tile``), and on a read memory whose record leaves out the second part of every split row (``the row split at 0x1006feb000 had its first part only``). A fetch that does not keep the channel for the second part of a split row passed all twelve runs, because no waiting pair asked for another job between the two parts.
 
 Coverage
 ========
 
-Line and branch coverage come from the coverage check of the sign-off command, run on this commit's sources (``signoff run signoff/reproject.toml --only coverage``). It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded.
+Line and branch coverage come from the coverage check of the sign-off command, in the run of section Mutants. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded.
 
 ========= ============== ======== =====
 Measure   Covered        Share    Bar
 ========= ============== ======== =====
-Lines     1,572 of 1,572 100 %    90 %
-Branches  605 of 606     99.83 %  90 %
+Lines     1,577 of 1,577 100 %    90 %
+Branches  609 of 610     99.84 %  90 %
 ========= ============== ======== =====
 
 Eight points in constant functions, or in code that parameters switch off, are not counted. The ``test_mode`` arm of the reset synchronizer's output is now taken in the ``reset_apb`` run, whose first access after ``presetn`` in test mode must wait no longer than any other (3 waits without test mode, none with it).
 
-One branch is still open: in the fetch unit, a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 521). Within a job the next burst issues long before the last one ends, so the case needs a retag timed to the cycle at the end of a tile. We tried the drawn frames of the ``registers`` run with a read latency of 1 to 8 cycles, and of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst never issued in the cycle of its last beat (the closest came two cycles later), so we left the run as it was.
+One branch is still open: in the fetch unit, a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 527). Within a job the next burst issues long before the last one ends, so the case needs a retag timed to the cycle at the end of a tile. We tried the drawn frames of the ``registers`` run with a read latency of 1 to 8 cycles, and of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst never issued in the cycle of its last beat (the closest came two cycles later), so we left the run as it was.
+
+Gate-level runs
+===============
+
+The whole sign-off run at RTL freeze, on the routed layout of commit ef7c145, ran the bench in its gate-level check. All twelve runs passed on the synthesized netlist and on the final netlist, each from four start states (three random, seed1 to seed3, and all ones), 96 runs in 7,215 s. That bench had no read-order check.
 
 Not run
 =======
 
-- The bench has not been run on the synthesised or the routed netlist.
+- The read-order check has run on the RTL only, not on a netlist.
 - A one-lane build is not run, because the bench instantiates the default of two lanes.
 
 Running

@@ -55,9 +55,14 @@ module axi_read_memory (
     logic [39:0] address;
     int unsigned length;
     longint      due;
+    longint      logged;           // its place in the request log, counted since the start
   } read_burst_t;
 
   read_burst_t pending[$];
+  read_request_t requests[$];      // every burst accepted since clear_requests()
+  longint      logged;
+  longint      log_base;           // place of requests[0]
+  realtime     raised_at;
   int unsigned beat_index;
   logic        ar_held;
   logic [39:0] ar_held_address;
@@ -78,6 +83,9 @@ module axi_read_memory (
     ar_held = 1'b0;
     ar_held_address = '0;
     ar_held_length = '0;
+    raised_at = 0;
+    logged = 0;
+    log_base = 0;
     arready = 1'b0;
     rid = '0;
     rdata = '0;
@@ -98,6 +106,11 @@ module axi_read_memory (
 
   function automatic int unsigned outstanding();
     return pending.size();
+  endfunction
+
+  function automatic void clear_requests();
+    requests.delete();
+    log_base = logged;
   endfunction
 
   function automatic void add_cubemap(frame_config_t cfg, logic [31:0] seed);
@@ -196,6 +209,8 @@ module axi_read_memory (
         beats++;
         beat_index++;
         if (rlast) begin
+          if (pending[0].logged >= log_base && pending[0].logged - log_base < requests.size())
+            requests[pending[0].logged - log_base].delivered = $realtime;
           void'(pending.pop_front());
           beat_index = 0;
         end
@@ -204,11 +219,16 @@ module axi_read_memory (
       // address channel
       if (ar_held && (!arvalid || araddr != ar_held_address || arlen != ar_held_length))
         bench_error("read address channel changed or dropped arvalid before arready");
+      if (arvalid && !ar_held)
+        raised_at = $realtime;
       if (arvalid && arready) begin
         check_request();
         bursts++;
+        requests.push_back('{address: araddr, length: int'(arlen) + 1, raised: raised_at, at: $realtime, delivered: 0});
         pending.push_back('{address: araddr, length: int'(arlen) + 1,
-                            due: cycle + latency_min + random_below(random_state, latency_max - latency_min + 1)});
+                            due: cycle + latency_min + random_below(random_state, latency_max - latency_min + 1),
+                            logged: logged});
+        logged++;
         if (pending.size() > burst_limit)
           bench_error($sformatf("%0d read bursts outstanding, more than %0d", pending.size(), burst_limit));
         if (pending.size() > most_outstanding)

@@ -29,6 +29,17 @@ package bench_pkg;
     realtime      at;
   } write_burst_t;
 
+  // READ BURSTS
+  // A read burst as the memory accepted it: the clock edges at which its arvalid was first
+  // seen, of the handshake and of its last beat (0 until that beat is taken).
+  typedef struct {
+    logic [39:0] address;
+    int unsigned length;
+    realtime     raised;
+    realtime     at;
+    realtime     delivered;
+  } read_request_t;
+
   // RANDOM NUMBERS
   // The bench draws from its own generator, seeded by +seed, so that a run repeats exactly
   // whatever the simulator does with its own seed.

@@ -232,6 +232,7 @@ module reproject_tb;
 
   frame_stats_t last_stats;
   bit           stats_valid;        // last_stats belong to the frame started last
+  bit           read_order_frame;   // the memory's request log holds this frame's reads alone
 
   initial begin
     clk = 1'b0;
@@ -250,6 +251,7 @@ module reproject_tb;
     last_cnt_cycles = '0;
     last_stats = '{default: 0};
     stats_valid = 1'b0;
+    read_order_frame = 1'b0;
   end
 
   always @(posedge clk)
@@ -463,6 +465,23 @@ module reproject_tb;
     apb.write(CTRL, ctrl);
     start_cycle = clk_cycles - longint'(($realtime - apb.last_done) / clk_period);
     stats_valid = 1'b0;
+    read_order_frame = 1'b0;
+  endtask
+
+  // A frame's read log must hold no burst of the frame before, whose fetch jobs run on after
+  // its interrupt. An active job issues within a few cycles whenever its tracker has room.
+  task automatic settle_reads();
+    int quiet;
+    longint waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64 && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+      quiet = (axr_arvalid || memory.outstanding() != 0) ? 0 : quiet + 1;
+    end
+    if (quiet < 64)
+      bench_error($sformatf("the read channel was still busy %0d cycles after the frame before", waited));
   endtask
 
   // Waits for a rising irq after from_cycle. Returns 0 for a frame that never ends.
@@ -493,6 +512,9 @@ module reproject_tb;
   // texture of the cubemap that cfg's input registers describe.
   function automatic void check_frame(frame_config_t cfg, string label);
     write_burst_t bursts[$];
+    lane_result_t lanes[];
+    bit halves[];
+    read_order_stats_t order;
     logic [31:0] seed;
     int errors, found;
     bursts = writes.received;
@@ -507,8 +529,16 @@ module reproject_tb;
       return;
     end
     seed = memory.cubemaps[found].seed;
-    errors = check_writes(cfg, seed, $sformatf("%s %0.3f ns: %s", run_name, $realtime, label), bursts, last_stats);
+    errors = check_writes(cfg, seed, $sformatf("%s %0.3f ns: %s", run_name, $realtime, label), bursts, last_stats,
+                          lanes, halves);
     stats_valid = 1'b1;
+    if (read_order_frame) begin
+      errors += check_read_order(cfg, $sformatf("%s %0.3f ns: %s", run_name, $realtime, label), memory.requests,
+                                 bursts, lanes, halves, 5 * clk_period, order);
+      bench_note($sformatf("%s: %0d read bursts, %0d row pairs, %0d for a tile that no waiting pair needs, %0d of them by the oldest job",
+                           label, order.bursts, order.pair_starts, order.unexplained, order.oldest));
+      read_order_frame = 1'b0;
+    end
     error_count += errors;
   endfunction
 
@@ -582,7 +612,10 @@ module reproject_tb;
     cycles = 0;
     if (write_registers)
       write_config(cfg);
+    settle_reads();
+    memory.clear_requests();
     start(ctrl);
+    read_order_frame = 1'b1;
     wait_frame(start_cycle, limit, done);
     if (!done)
       return;
