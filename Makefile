@@ -188,6 +188,7 @@ include tb/bench.mk
 include tests/unit/arith/arith.mk
 include tests/unit/memsys/memsys.mk
 include tools/netlist.mk
+include tools/mutant_proof.mk
 
 .PHONY: model-check unit-control unit signoff-function ci
 model-check:

@@ -271,7 +271,7 @@ Four survive, three drawn over all modules and one in control logic. We found no
 
 All three hold at the start. Where the mark first differs, a frame start has just cleared every tag valid bit. A tag valid bit of slot s is set only by a retag of s (``alloc_valid`` with ``alloc_slot`` = s), and at that edge both designs clear the row count of s and mark every commit of s stale, entry 2 included, because the retag term is not mutated. Entry 2 takes another slot only when a new commit is written into it, which sets its mark alike in both. A commit that completes sets its slot's row count differently only if its marks differ, and by 2 that slot's tag valid bit is then clear. The mark is read only by the row count update, and a row count only by the arbiter's ready term ``src_match & (valid_rows >= needed)``, where ``src_match`` of a slot includes its tag valid bit. Every other next value and every output therefore sees equal values, so 1 to 3 hold in the next cycle, and the ports are equal in every cycle for every input sequence.
 
-**Reset of the third valid bit of the back delay** (``rtl/stage_delay.sv``, line 70, in ``u_back_delay``). Proved with the equivalence checker on the core's reset synchronizer with the back delay behind it, as ``reproject`` connects them, with outputs ``rst``, ``out_valid`` and ``out_data``. The netlist synthesized from the mutated copy is equal to the RTL of that unit in every cycle after a reset of 8 ``clk`` cycles, with registers compared by behaviour rather than one to one, and with ``scan_en`` and ``test_mode`` held low. The unit's wrapper and the job are kept outside the repository. Nothing outside the unit reads its registers, so the whole design is equal at its ports for every input sequence with ``test_mode`` low. With ``test_mode`` free the checker finds a difference: ``test_mode`` drops over one ``clk`` edge a cycle after ``rst_n`` rises, while the synchronizer's own output is still low, which makes a core reset over that single edge, and the mutated bit keeps its value through it. A core reset that short is below the specification's minimum of 8 cycles (section Resets), and ``test_mode`` is high only in shift mode.
+**Reset of the third valid bit of the back delay** (``rtl/stage_delay.sv``, line 70, in ``u_back_delay``). Proved with the equivalence checker on the core's reset synchronizer with the back delay behind it, as ``reproject`` connects them, with outputs ``rst``, ``out_valid`` and ``out_data``. The netlist synthesized from the mutated copy is equal to the RTL of that unit in every cycle after a reset of 8 ``clk`` cycles, with registers compared by behaviour rather than one to one, and with ``scan_en`` and ``test_mode`` held low. ``make mutant-proof`` runs it on the unit ``tests/mutants/back_delay_unit.sv`` in 16 s and passes only when the checker proves the two equal with ``test_mode`` low (exit 0) and finds the difference below with it free (exit 1). With the reset of stage 1 taken out instead, the target fails (not equivalent with ``test_mode`` low). Nothing outside the unit reads its registers, so the whole design is equal at its ports for every input sequence with ``test_mode`` low. With ``test_mode`` free the checker finds a difference: ``test_mode`` drops over one ``clk`` edge a cycle after ``rst_n`` rises, while the synchronizer's own output is still low, which makes a core reset over that single edge, and the mutated bit keeps its value through it. A core reset that short is below the specification's minimum of 8 cycles (section Resets), and ``test_mode`` is high only in shift mode.
 
 **Bit 1 of the walker's probe slot counter** (``rtl/tile_walker.sv``, line 468, stuck at 0 at the register's output). Argued, not proved. With two lanes a block has one or two probe slots, because the probe cursor starts at block 0 of a column and never rests on block 2, so the counter counts 0, or 0 and 1, and returns to 0. It could reach 2 only if the number of slots fell between the two slots of one block. That needs the active configuration (``out_eac``) to change while the walker is active, which only a promote does, and a promote needs ``running_q`` low. The argument thus rests on no frame done coming while the walker is active, that is, on the frame-last mark reaching the packer only with the walker's last pair of the frame. That follows from each stage loading its tag with its valid bit, which we have not checked stage by stage, so this mutant stays argued.
 
