@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at SS with 5% OCV and 20 ps of uncertainty on ``clk`` (666.6 ps). Placement rows use ideal clocks and wires estimated from placement. Route rows give the flow's slack on extracted parasitics after the routed repair, hold at FF, the overflow that global routing left and the router's markers. Hold, overflow and DRC are not measured before the clock tree and routing. Area is standard-cell area at the stage named, taps included, without the 20 macros (14,045 um2).
+One row a run that decided something. Slack is setup at SS with 5% OCV and 20 ps of uncertainty on ``clk`` (666.6 ps). Placement rows use ideal clocks and wires estimated from placement. Route rows give the flow's slack on extracted parasitics after the routed repair, hold at FF, the overflow of the first global route, in tracks, and the router's markers. Hold, overflow and DRC are not measured before the clock tree and routing. Area is standard-cell area at the stage named, taps included, without the 20 macros (14,045 um2).
 
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 Run                                        Commit           Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
@@ -20,6 +20,10 @@ failing-path SLVT, 3 rounds                uncommitted      route  +0.2      0  
 failing-path SLVT, core 275.4 x 220.32     53e5b26          route  +0.6      0         +6.2   202       0    23,221      `signoff_final.rst`_
 job fields off the cancel, 1 um keep-out   58c63f8          route  +1.5      0         +10.2  141       0    22,802      `rtl_freeze.rst`_
 routed setup margin 10 ps                  ef7c145          route  +6.0      0         +10.2  141       0    22,804      `rtl_freeze.rst`_
+demand aim 0.9 (experiment)                dc6880f, hook    route  +6.2      0         +9.9   48        0    22,700      `global_route_overflow.rst`_
+20 um channels (experiment)                dc6880f, hook    route  -1.4      -1.4      +6.4   45        0    22,435      `global_route_overflow.rst`_
+20 um channels, demand aim 0.9             4c89046          route  +7.8      0         +10.0  25        0    22,597      `global_route_overflow.rst`_
+clones folded back (experiment)            4c89046          route  +1.4      0         +9.9   18        0    22,382      `clone_record.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -27,3 +31,4 @@ routed setup margin 10 ps                  ef7c145          route  +6.0      0  
 .. _route_first_full.rst: route_first_full.rst
 .. _signoff_final.rst: signoff_final.rst
 .. _rtl_freeze.rst: rtl_freeze.rst
+.. _global_route_overflow.rst: global_route_overflow.rst
