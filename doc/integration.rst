@@ -4,19 +4,21 @@ Cubemap reprojection engine: integration
 
 ``reproject`` is delivered as one flat hard macro on ASAP7, 279.72 x 224.64 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
 
-Every figure below comes from one layout, the routed layout of commit ef7c145, and from the runs made on it:
+Every figure below comes from one layout, the release layout (the flow of commit 4c89046), and from the runs made on it:
 
-======================  =========================================================================================
-Run                     What it is
-======================  =========================================================================================
-layout ef7c145          ``make gds`` of commit ef7c145, the layout that sign-off passed
-sign-off ef7c145        the whole sign-off run on that layout, both modes (run record *Layouts at RTL freeze*)
-layout checks ef7c145   ``make layout-checks`` on its final database (same record)
-netlist checks ef7c145  ``make netlist-checks`` on its final netlist (same record)
-hand-off ef7c145        ``make handoff`` on that layout (run record *Hand-off views*)
-======================  =========================================================================================
+===============  ==========================================================================================
+Run              What it is
+===============  ==========================================================================================
+layout           ``make gds`` of commit 4c89046, with 20 um bank channels and the placer aiming routing
+                 demand at 90% of capacity (run record *Global-route overflow*)
+layout checks    ``make layout-checks`` on its final database
+netlist checks   ``make netlist-checks`` on its final netlist
+sign-off checks  sign-off's slack, electrical, power and IR checks (``--only ir,power,slack,electrical``),
+                 on a layout whose DEF is byte for byte that of the release layout
+hand-off         ``make handoff`` on the release layout, checked against those sign-off checks
+===============  ==========================================================================================
 
-If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs. The list is at the end.
+The sign-off checks are a partial run, not the whole sign-off run, and the figures taken from them are listed at the end. If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs. That list is at the end as well.
 
 Outline and placement
 =====================
@@ -26,6 +28,8 @@ The die is 279.72 x 224.64 um (62,836.3 um2), fixed at RTL freeze. The core insi
 - The macro is placed in R0 only. The pin edges, the bank rows at the north edge and the phase of the supply straps are set for R0, and a mirrored copy would put its straps off the grid of the level above.
 - The pins sit on the block's M4 tracks (west edge) and M5 tracks (south edge), at 0.012 um plus a multiple of 0.048 um from the block's origin. The origin therefore goes on a multiple of 0.048 um from the origin of the top's M4 and M5 tracks, in x and in y, and on the top's site grid. Where the top's tracks and rows start at its origin as the block's do at its own, that is a multiple of 0.432 um in x and 2.16 um in y.
 - The straps of the top's M9 grid over the block must coincide with the block's M9 straps (section Power), which ties x also to the 20 um pitch of the mesh.
+
+The 20 banks fill the north 86.16 um of the core (y from 136.32 to 222.48 um) in two rows (the specification, section Floorplan). Banks 0 to 9 form the north row from west to east, and the south row holds banks 10, 11, 12, 16, 17, 18, 19, 13, 14 and 15 in that order. The two banks of a pair face each other across a 20 um channel. Banks 0 and 10 start at x = 6.26 um, the pairs repeat every 53.44 um, and the rows leave 4.1 um of the core free at each end *(layout)*.
 
 Routing layers
 --------------
@@ -41,12 +45,12 @@ M9       supply mesh only, vertical, the supply pins      free between the strap
 Pad      nothing                                          free
 =======  ===============================================  ===========================================
 
-The wire lengths at sign-off ef7c145 *(layout)* are 138.7 mm on M2, 260.0 on M3, 184.0 on M4, 167.9 on M5, 163.5 on M6, 114.9 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins, for instance an M4 wire of ``apb_pwdata[7]`` between the pins of ``apb_pwdata[21]`` and ``apb_pwdata[23]``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
+The wire lengths of the release layout *(layout)*, as the router reports them after its last routing step, are 134.9 mm on M2, 248.4 on M3, 190.2 on M4, 155.9 on M5, 180.6 on M6, 120.3 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins *(layout)*, for instance an M4 wire of ``test_mode`` between the pins of ``apb_prdata[14]`` and ``presetn``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
 
 Pins
 ====
 
-All 816 signal pins are on the south edge (M5, 0.024 x 0.084 um) and the west edge (M4, 0.084 x 0.024 um). The clock and the core reset enter at the south-west corner, where the clock tree's trunk starts. The pin placer interleaves the ports of one interface, so the ranges below overlap. They give the pin centres along the edge, from the south-west corner, at layout ef7c145 *(layout)*, and the LEF abstract has the exact place of every bit.
+All 816 signal pins are on the south edge (M5, 0.024 x 0.084 um) and the west edge (M4, 0.084 x 0.024 um). The clock and the core reset enter at the south-west corner, where the clock tree's trunk starts. The pin placer interleaves the ports of one interface, so the ranges below overlap. They give the pin centres along the edge, from the south-west corner, on the release layout *(layout)*, and the LEF abstract has the exact place of every bit.
 
 South edge, M5
 --------------
@@ -56,39 +60,39 @@ Port             Dir  Bits  Range, um
 ===============  ===  ====  ===================
 ``clk``          in   1     1.020
 ``rst_n``        in   1     1.980
-``axr_rdata``    in   256   5.004 to 126.348
-``axr_rid``      in   4     6.540 to 6.828
-``axr_rlast``    in   1     6.924
-``axr_arsize``   out  3     114.924 to 121.452
-``axr_arburst``  out  2     115.404 to 116.460
-``axr_araddr``   out  40    116.268 to 136.812
-``axr_arcache``  out  4     117.036 to 118.860
-``axr_arid``     out  4     117.996 to 120.012
-``axr_arlen``    out  8     118.476 to 133.452
-``axr_arprot``   out  3     120.204 to 123.084
-``axr_rresp``    in   2     126.444 to 126.540
-``axr_rvalid``   in   1     126.636
-``axr_rready``   out  1     127.116
-``axr_arvalid``  out  1     133.068
-``axr_arready``  in   1     133.164
-``axw_awaddr``   out  40    142.860 to 193.836
-``axw_bid``      in   4     145.740 to 146.028
-``axw_awlen``    out  8     151.692 to 196.236
-``axw_bresp``    in   2     154.860 to 154.956
-``axw_awburst``  out  2     155.532 to 194.028
-``axw_awsize``   out  3     155.724 to 196.620
-``axw_bvalid``   in   1     174.636
-``axw_bready``   out  1     174.732
-``axw_awcache``  out  4     194.124 to 194.796
-``axw_awvalid``  out  1     194.220
-``axw_awready``  in   1     194.508
-``axw_awid``     out  4     194.604 to 195.180
-``axw_wvalid``   out  1     194.700
-``axw_wready``   in   1     196.044
-``axw_awprot``   out  3     196.140 to 196.524
-``axw_wdata``    out  256   196.716 to 274.668
-``axw_wstrb``    out  32    206.124 to 209.196
-``axw_wlast``    out  1     210.348
+``axr_rdata``    in   256   5.004 to 136.332
+``axr_arlen``    out  8     89.004 to 110.508
+``axr_araddr``   out  40    91.788 to 113.004
+``axr_rready``   out  1     94.860
+``axr_rvalid``   in   1     94.956
+``axr_rresp``    in   2     104.460 to 104.556
+``axr_arburst``  out  2     106.668 to 134.028
+``axr_arcache``  out  4     107.148 to 107.628
+``axr_arid``     out  4     107.820 to 109.068
+``axr_arprot``   out  3     109.164 to 117.132
+``axr_arready``  in   1     113.964
+``axr_arvalid``  out  1     114.924
+``axr_arsize``   out  3     116.844 to 136.140
+``axr_rid``      in   4     136.428 to 136.716
+``axr_rlast``    in   1     136.812
+``axw_awaddr``   out  40    142.860 to 194.892
+``axw_bid``      in   4     144.108 to 144.396
+``axw_awburst``  out  2     150.924 to 194.988
+``axw_awlen``    out  8     151.020 to 197.100
+``axw_awsize``   out  3     151.500 to 197.580
+``axw_bresp``    in   2     154.380 to 154.476
+``axw_bvalid``   in   1     155.436
+``axw_bready``   out  1     155.532
+``axw_awready``  in   1     156.204
+``axw_awvalid``  out  1     156.396
+``axw_wvalid``   out  1     157.068
+``axw_wready``   in   1     157.836
+``axw_wlast``    out  1     169.836
+``axw_wstrb``    out  32    170.220 to 174.156
+``axw_awcache``  out  4     195.180 to 195.756
+``axw_awid``     out  4     195.564 to 196.044
+``axw_awprot``   out  3     197.292 to 197.484
+``axw_wdata``    out  256   198.348 to 274.668
 ===============  ===  ====  ===================
 
 West edge, M4
@@ -98,20 +102,20 @@ West edge, M4
 Port             Dir  Bits  Range, um
 ===============  ===  ====  ===================
 ``scan_in``      in   16    5.004 to 104.748
-``apb_pwdata``   in   32    52.812 to 63.852
-``pclk``         in   1     57.132
-``apb_prdata``   out  32    57.420 to 71.628
-``apb_paddr``    in   12    57.900 to 104.940
-``apb_pready``   out  1     60.108
-``apb_pwrite``   in   1     60.876
-``apb_penable``  in   1     61.068
-``apb_psel``     in   1     61.164
-``apb_pslverr``  out  1     61.260
-``irq``          out  1     63.180
-``test_mode``    in   1     65.292
-``presetn``      in   1     65.964
-``scan_en``      in   1     70.572
-``scan_out``     out  16    106.188 to 107.916
+``apb_pwdata``   in   32    26.988 to 39.756
+``apb_prdata``   out  32    29.772 to 40.428
+``apb_pready``   out  1     32.748
+``apb_paddr``    in   12    34.668 to 104.940
+``apb_pslverr``  out  1     35.244
+``apb_psel``     in   1     35.628
+``apb_penable``  in   1     35.724
+``apb_pwrite``   in   1     35.820
+``pclk``         in   1     36.780
+``irq``          out  1     39.276
+``presetn``      in   1     42.348
+``test_mode``    in   1     43.116
+``scan_en``      in   1     67.596
+``scan_out``     out  16    106.380 to 107.916
 ===============  ===  ====  ===================
 
 The north and east edges have no pins.
@@ -121,19 +125,23 @@ Clocks
 
 ``clk`` (1.5 GHz, 666.6 ps) and ``pclk`` (100 MHz, 10 ns) are asynchronous. Everything that crosses between them does so inside the block, behind handshakes and synchronizers, so the top needs no timing relation between the two clocks at this block. Each clock has its own tree, built from its pin.
 
-The insertion delay and skew of ``clk`` from the routed database are, at layout checks ef7c145 *(layout)*:
+The insertion delay and skew of ``clk`` from the routed database are, in the layout checks *(layout)*:
 
 ======  ===============  ==============  ==========
 Corner  Insertion delay  Earliest sink   Skew
 ======  ===============  ==============  ==========
-SS      321.8 ps         286.7 ps        35.1 ps
-TT      242.7 ps         218.1 ps        24.6 ps
-FF      202.4 ps         177.4 ps        24.9 ps
+SS      315.5 ps         274.6 ps        40.9 ps
+TT      240.6 ps         211.5 ps        29.1 ps
+FF      199.9 ps         172.9 ps        27.0 ps
 ======  ===============  ==============  ==========
 
-They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself, with no driver and at zero slew, as their clock tree paths: ``clk`` 265.0 to 314.6 ps at SS and 166.4 to 200.2 ps at FF, ``pclk`` 115.4 to 133.1 ps and 74.5 to 89.7 ps (hand-off ef7c145 *(layout)*).
+They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself, with no driver and at zero slew, as their clock tree paths: ``clk`` 256.7 to 312.6 ps at SS and 162.5 to 200.9 ps at FF, ``pclk`` 89.9 to 107.8 ps and 57.0 to 71.0 ps (hand-off *(layout)*).
 
-The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. At sign-off ef7c145 *(layout)* that mean was 295.7, 226.0 and 187.2 ps for ``clk`` at SS, TT and FF, and 153.5, 114.3 and 92.6 ps for ``pclk``, with the SDC's driver on the clock ports. The block's port registers lie within 9.4 ps of the mean at SS (sign-off allows 33.3 ps). The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
+The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 321.3 ps at SS and 205.2 ps at FF, 5.8 and 5.3 ps later than the layout checks and still within the limit (hand-off *(layout)*).
+
+The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on the release layout *(layout)* that mean was 288.9, 220.7 and 182.7 ps for ``clk`` at SS, TT and FF, and 124.3, 92.6 and 74.8 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
+
+Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. That check was not part of the partial run, and the port registers' spread on the release layout is not known yet.
 
 Port budgets
 ============
@@ -156,16 +164,16 @@ scan 15                                      pclk   4000       0          4000  
 - ``rst_n`` and ``presetn`` assert asynchronously. Their wires get a bound of 666.6 ps from the pin (ignoring clock latency) and no hold check. The assertion of ``presetn`` must reach the APB outputs within one ``pclk`` period, of which 4.5 ns lie outside the block.
 - In ``shift`` mode (section Test) every port has 2000 ps against its clock, both ways.
 
-At sign-off ef7c145 *(layout)* the worst port slacks were:
+In sign-off's slack check on the release layout *(layout)* the worst port slacks were:
 
 ======  ============  ===========  =============  ============
 Corner  Input setup   Input hold   Output setup   Output hold
 ======  ============  ===========  =============  ============
-SS      +10.7 ps      +26.7 ps     +97.5 ps       +136.6 ps
-FF      +165.4 ps     +14.3 ps     +205.4 ps      +60.1 ps
+SS      +28.6 ps      +29.9 ps     +117.4 ps      +133.4 ps
+FF      +173.1 ps     +11.5 ps     +215.5 ps      +61.5 ps
 ======  ============  ===========  =============  ============
 
-The worst input setup is ``axr_rdata[218]`` into the tile fetch's skid buffer, and the worst output setup ``irq``. The timing views reproduce these figures (section Views).
+The worst input setup is ``axw_wready`` into the output packer's ``out_ready_q`` at both corners. The worst output setup is ``axr_araddr[38]`` at SS and ``irq`` at FF. The worst input hold is ``apb_pwdata[13]`` at SS and ``scan_in[1]`` at FF. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gives one of them, the path from ``rst_n`` to ``axr_rready``, as its worst output setup at SS, with +94.6 ps of slack under the reset's bound. At FF the timing views reproduce the table to 1 ps (section Views).
 
 Resets
 ======
@@ -203,14 +211,14 @@ M6     0.288      5.4
 M5     0.12       5.4
 =====  =========  =========  ========  ==============================================
 
-The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). The top feeds every M9 strap, either with its own M9 straps on the same places or from above.
+The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). The top feeds every M9 strap, either with its own M9 straps on the same places or from above. East of banks 9 and 15 the 5.4 um pitch leaves 3.1 um of rows without an M5 strap, and there the grid has one more M5 pair off the pitch, VDD at x = 275.916 um and VSS at 276.108 um, over the height of the bank rows *(layout)*. That makes 52 M5 straps of each net, and the 16 M6 straps of each net at the height of the bank rows run on to the extra pair.
 
-At sign-off ef7c145 *(layout)* the static drop was 2.30% on VSS (16.1 mV) and 2.14% on VDD (14.9 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point is at bank 2. The analysis takes each bank at 3 mW, its power at full access as the limits give it. The block's power at TT on the workload test was 205.9 mW, 144.4 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
+In sign-off's IR check on the release layout *(layout)* the static drop was 2.15% on VSS (15.0 mV) and 1.97% on VDD (13.8 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point is on bank 4, at (121.5, 201.264) um, and the worst of VDD on bank 3. The analysis takes each bank at 3 mW, its power at full access as the limits give it. In sign-off's power check the block's power at TT on the workload test was 205.6 mW, 144.3 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
 
 Test
 ====
 
-The 16 chains are stitched by location, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the clocks. ``scan_en`` selects shift and is also the test enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so that the resets act as plain inputs during test. Chain lengths are from the scan flush of netlist checks ef7c145 *(layout)*:
+The 16 chains are stitched by location, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the clocks. ``scan_en`` selects shift and is also the test enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so that the resets act as plain inputs during test. Chain lengths are from the scan flush of the netlist checks *(layout)*:
 
 ==========  ===========  ===============
 Chain       Flip-flops   ``scan_out``
@@ -228,16 +236,20 @@ Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``sc
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. Hand-off ef7c145 passed all 40 of its checks.
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout it was checked against the partial sign-off checks, and 27 of its 39 lines passed *(layout)*. The line that compares the two SPEFs is not written when their own lines fail.
+
+- The lines on the sign-off verdict, the DEF, the GDS and the two SPEFs failed because the run is partial. Its verdict is PARTIAL. It read the DEF from another flow folder, with the same SHA-256 (6b16f13228ba). It read no GDS and gives no wire capacitance. A comparison by hand found both SPEFs equal to that run's parasitics line for line, except ``*DATE``.
+- The SS budget reference failed, and with it the four SS slack comparisons. The check takes sign-off's arrival at its reference register from an input path of ``clk`` in the SS setup and hold reports, and on the release layout those reports hold register paths and ``rst_n`` only. The SS model has therefore not been compared with sign-off.
+- The clock lines failed at SS and FF, 5.8 and 5.3 ps over the layout checks against a bound of 5 ps. The difference is that of the parasitics (section Clocks).
 
 ===============================  ========================================================================
 View                             Contents
 ===============================  ========================================================================
-``reproject.gds``                the layout that sign-off passed, byte for byte
+``reproject.gds``                the GDS of the release layout, byte for byte
 ``reproject.lef``                abstract: size, 816 signal pins, VDD and VSS on M9 and M8, obstructions
                                  on M1 to M7
 ``reproject.v``                  the final netlist, which the equivalence check proved equal to the RTL
-``reproject_SS.spef``            parasitics, equal to sign-off's
+``reproject_SS.spef``            parasitics, equal to those of the sign-off checks
 ``reproject_FF.spef``            the same file, since one set of extraction rules serves both corners
 ``reproject_SS.lib``             timing model at SS, from a session with only the SS libraries
 ``reproject_FF.lib``             timing model at FF, from a session with only the FF libraries
@@ -248,31 +260,46 @@ View                             Contents
 Each SDC is meant to be read alone, on the routed netlist with its SPEF and propagated clocks. It names the reference register of the port budgets at its corner and needs no other file.
 
 - The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
-- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models give every output's slack at sign-off ef7c145 to within 5 ps above and 6.9 ps below. Sign-off keeps only the worst path of each end, and for the inputs that it recorded the models read at most 4.3 ps better. The worst slack of each kind is within 4.3 ps of sign-off's (hand-off ef7c145 *(layout)*). The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
-- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. For ``clk`` it is another register than sign-off's, with the same mean arrival to 0.1 ps.
+- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the FF model gives every output's slack in sign-off's slack check to within 0.1 ps above and 4.6 ps below. Sign-off keeps only the worst path of each end, and for the inputs that it recorded the FF model reads at most 1.5 ps better. The worst slack of each kind is within 1.0 ps of sign-off's (hand-off *(layout)*). The SS model was not compared. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
+- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. It is another register than sign-off's for both clocks at SS and for ``clk`` at FF. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at both corners.
 
 Estimates
 =========
 
 The kit has one view of ``fakeram_256x64``, at typical conditions, and the same view serves at SS and FF. The banks are derated by 10% in the SDC for that reason. These figures rest on it and are estimates:
 
-- both timing models, which the libraries mark as estimates in their comment, and every slack of sign-off ef7c145, since paths into and out of the banks are part of the block's timing;
+- both timing models, which the libraries mark as estimates in their comment, and every slack of sign-off's slack check, since paths into and out of the banks are part of the block's timing;
 - the clock insertion and skew, whose sinks include the 20 bank clock pins;
 - the IR drop and the power, which take 3 mW for each bank.
 
-No port's worst path at sign-off ef7c145 passes through a bank.
+No port's worst path in sign-off's slack check on the release layout starts or ends at a bank.
 
 Figures to refresh after a new layout
 =====================================
 
 The die, the core, the pin layers and edges, the grid's widths and pitches, the budgets and the reset lengths are fixed by the specification and the flow settings. A new layout changes the figures marked *(layout)*:
 
+- the bank positions and the M5 straps off the pitch (from the new DEF),
 - the pin centres in the two pin tables (from the new DEF, or the new LEF abstract),
 - the wire lengths by layer, and the closest wire to the edge between pins,
 - the insertion delay, earliest sink and skew of ``clk`` (new layout checks),
-- the clock tree paths of the timing models and the mean arrivals at the reference register (new hand-off and sign-off runs),
+- the clock tree paths of the timing models, their latest sink against the layout checks, and the mean arrivals at the reference register (new hand-off and sign-off runs),
 - the worst port slacks, and the models' largest difference from them,
 - the IR drop, its worst point and the power (new sign-off run),
-- the chain lengths and polarities (new netlist checks).
+- the chain lengths and polarities (new netlist checks),
+- the hand-off check's result.
 
 Each of these is taken from one run of the new layout, and the runs table at the top names it.
+
+Figures from the partial sign-off run
+-------------------------------------
+
+These figures come from sign-off's slack, electrical, power and IR checks on the release layout, not from the whole sign-off run:
+
+- the mean ``clk`` and ``pclk`` arrivals at the reference register at SS, TT and FF (section Clocks),
+- the worst port slacks, the ports that set them and the ``rst_n`` path to ``axr_rready`` (section Port budgets),
+- the static drop on VSS and VDD, its worst points and the block's power with the banks' share (section Power),
+- the FF model's differences from sign-off's port slacks, the agreement of the reference arrivals and the SPEFs' equality with sign-off's parasitics (section Views),
+- the statement that no port's worst path starts or ends at a bank (section Estimates).
+
+The run gives no figure for the spread of the port registers about the mean arrival, the wire lengths by layer or the wire capacitance, and the wire lengths above are the router's. These figures and the hand-off lines that need the whole sign-off run are still open on the release layout. The comparison of the SS model with sign-off is open as well, because the check cannot find sign-off's SS reference arrival in its reports.
