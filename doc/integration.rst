@@ -4,7 +4,7 @@ Cubemap reprojection engine: integration
 
 ``reproject`` is delivered as one flat hard macro on ASAP7, 279.72 x 224.64 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
 
-Every figure below comes from one layout, the release layout (the flow of commit 4c89046), and from the runs made on it:
+Every figure below comes from one layout, that of release 1.0 (commit c109dce, whose flow rebuilds the layout of commit 4c89046 byte for byte), and from the runs made on it (run record *Release 1.0*):
 
 ===============  ==========================================================================================
 Run              What it is
@@ -13,12 +13,12 @@ layout           ``make gds`` of commit 4c89046, with 20 um bank channels and th
                  demand at 90% of capacity (run record *Global-route overflow*)
 layout checks    ``make layout-checks`` on its final database
 netlist checks   ``make netlist-checks`` on its final netlist
-sign-off checks  sign-off's slack, electrical, power and IR checks (``--only ir,power,slack,electrical``),
-                 on a layout whose DEF is byte for byte that of the release layout
-hand-off         ``make handoff`` on the release layout, checked against those sign-off checks
+sign-off         the whole sign-off run of ``make signoff`` on a clean clone of commit c109dce, both
+                 modes, SIGNOFF PASS
+hand-off         ``make handoff`` after it on the same clone, checked against that sign-off run
 ===============  ==========================================================================================
 
-The sign-off checks are a partial run, not the whole sign-off run, and the figures taken from them are listed at the end. If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs. That list is at the end as well.
+If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs. That list is at the end as well.
 
 Outline and placement
 =====================
@@ -141,7 +141,7 @@ The layout checks extract the parasitics with the router's own rules, and the vi
 
 The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on the release layout *(layout)* that mean was 288.9, 220.7 and 182.7 ps for ``clk`` at SS, TT and FF, and 124.3, 92.6 and 74.8 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
 
-Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. That check was not part of the partial run, and the port registers' spread on the release layout is not known yet.
+Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. On the release layout *(layout)* the 1,350 ``clk`` port registers of the ``func`` mode lie within 9.7 ps of it at SS, 7.7 ps at TT and 7.3 ps at FF, and the 591 ``pclk`` port registers within 4.1 ps.
 
 Port budgets
 ============
@@ -236,11 +236,7 @@ Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``sc
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout it was checked against the partial sign-off checks, and 27 of its 39 lines passed *(layout)*. The line that compares the two SPEFs is not written when their own lines fail.
-
-- The lines on the sign-off verdict, the DEF, the GDS and the two SPEFs failed because the run is partial. Its verdict is PARTIAL. It read the DEF from another flow folder, with the same SHA-256 (6b16f13228ba). It read no GDS and gives no wire capacitance. A comparison by hand found both SPEFs equal to that run's parasitics line for line, except ``*DATE``.
-- The SS budget reference failed, and with it the four SS slack comparisons. The check takes sign-off's arrival at its reference register from an input path of ``clk`` in the SS setup and hold reports, and on the release layout those reports hold register paths and ``rst_n`` only. The SS model has therefore not been compared with sign-off.
-- The clock lines failed at SS and FF, 5.8 and 5.3 ps over the layout checks against a bound of 5 ps. The difference is that of the parasitics (section Clocks).
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout all 40 of its lines passed *(layout)*: the LEF against the DEF, the netlist against the netlist checks, both SPEFs against sign-off's parasitics (157.736 pF of wire), every port's setup and hold slack in both models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, and the SDCs of both modes. At SS sign-off's path reports hold no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (289.0 against 288.9 ps).
 
 ===============================  ========================================================================
 View                             Contents
@@ -283,23 +279,10 @@ The die, the core, the pin layers and edges, the grid's widths and pitches, the 
 - the pin centres in the two pin tables (from the new DEF, or the new LEF abstract),
 - the wire lengths by layer, and the closest wire to the edge between pins,
 - the insertion delay, earliest sink and skew of ``clk`` (new layout checks),
-- the clock tree paths of the timing models, their latest sink against the layout checks, and the mean arrivals at the reference register (new hand-off and sign-off runs),
+- the clock tree paths of the timing models, their latest sink against sign-off's latest clock pin, and the mean arrivals at the reference register (new hand-off and sign-off runs),
 - the worst port slacks, and the models' largest difference from them,
 - the IR drop, its worst point and the power (new sign-off run),
 - the chain lengths and polarities (new netlist checks),
 - the hand-off check's result.
 
 Each of these is taken from one run of the new layout, and the runs table at the top names it.
-
-Figures from the partial sign-off run
--------------------------------------
-
-These figures come from sign-off's slack, electrical, power and IR checks on the release layout, not from the whole sign-off run:
-
-- the mean ``clk`` and ``pclk`` arrivals at the reference register at SS, TT and FF (section Clocks),
-- the worst port slacks, the ports that set them and the ``rst_n`` path to ``axr_rready`` (section Port budgets),
-- the static drop on VSS and VDD, its worst points and the block's power with the banks' share (section Power),
-- the FF model's differences from sign-off's port slacks, the agreement of the reference arrivals and the SPEFs' equality with sign-off's parasitics (section Views),
-- the statement that no port's worst path starts or ends at a bank (section Estimates).
-
-The run gives no figure for the spread of the port registers about the mean arrival, the wire lengths by layer or the wire capacitance, and the wire lengths above are the router's. These figures and the hand-off lines that need the whole sign-off run are still open on the release layout. The comparison of the SS model with sign-off is open as well, because the check cannot find sign-off's SS reference arrival in its reports.

@@ -306,12 +306,11 @@ One branch is still open: in the fetch unit, a new burst that becomes the head o
 Gate-level runs
 ===============
 
-The whole sign-off run at RTL freeze, on the routed layout of commit ef7c145, ran the bench in its gate-level check. All twelve runs passed on the synthesized netlist and on the final netlist, each from four start states (three random, seed1 to seed3, and all ones), 96 runs in 7,215 s. That bench had no read-order check.
+The whole sign-off run at RTL freeze, on the routed layout of commit ef7c145, ran the bench in its gate-level check. All twelve runs passed on the synthesized netlist and on the final netlist, each from four start states (three random, seed1 to seed3, and all ones), 96 runs in 7,215 s. That bench had no read-order check. The whole sign-off run of release 1.0 (commit c109dce, run record *Release 1.0*) ran the bench with it in the same way: 24 of 24 items passed in 6,084 s. Its mutant check caught 27 of 30 and 19 of 20, and its coverage check reached 1,577 of 1,577 lines and 609 of 610 branches.
 
 Not run
 =======
 
-- The read-order check has run on the RTL only, not on a netlist.
 - A one-lane build is not run, because the bench instantiates the default of two lanes.
 
 Running

@@ -21,9 +21,10 @@ failing-path SLVT, core 275.4 x 220.32     53e5b26          route  +0.6      0  
 job fields off the cancel, 1 um keep-out   58c63f8          route  +1.5      0         +10.2  141       0    22,802      `rtl_freeze.rst`_
 routed setup margin 10 ps                  ef7c145          route  +6.0      0         +10.2  141       0    22,804      `rtl_freeze.rst`_
 demand aim 0.9 (experiment)                dc6880f, hook    route  +6.2      0         +9.9   48        0    22,700      `global_route_overflow.rst`_
-20 um channels (experiment)                dc6880f, hook    route  -1.4      -1.4      +6.4   45        0    22,435      `global_route_overflow.rst`_
-20 um channels, demand aim 0.9             4c89046          route  +7.8      0         +10.0  25        0    22,597      `global_route_overflow.rst`_
+20 um channels (experiment)                dc6880f, hook    route  -1.4      -1.4      +6.4   46        0    22,435      `global_route_overflow.rst`_
+20 um channels, demand aim 0.9             4c89046          route  +7.8      0         +10.0  26        0    22,597      `global_route_overflow.rst`_
 clones folded back (experiment)            4c89046          route  +1.4      0         +9.9   18        0    22,382      `clone_record.rst`_
+release 1.0, clean clone                   c109dce          route  +7.8      0         +10.0  26        0    22,597      `release_1_0.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -32,3 +33,4 @@ clones folded back (experiment)            4c89046          route  +1.4      0  
 .. _signoff_final.rst: signoff_final.rst
 .. _rtl_freeze.rst: rtl_freeze.rst
 .. _global_route_overflow.rst: global_route_overflow.rst
+.. _release_1_0.rst: release_1_0.rst

@@ -1,4 +1,4 @@
-Global-route overflow
+Global-route overflow  
 =====================
 
 The routed run of commit ef7c145 left 141 tracks of overflow on 136 gcell edges after the first global route, 106 after its repair, against the capacity that the 0.25 layer adjustment leaves. The router cleared them, with no marker, but the overflow showed where the layout was short of room. This record finds where it lay, and gives the runs that judged the fixes at global route and the layout that was kept.
@@ -20,26 +20,26 @@ Runs
 
 Each run is the whole flow from synthesis with one change, on 6 threads, judged at its first global route. The experiments ran from a copy of the flow of commit dc6880f, with the change passed in by an environment hook. The two partial-blockage runs were stopped after the tree and judged by a probe route of that database with the flow's adjustment.
 
-======  ==========================================  ========  ========  ========  =====  ======  =====
-Run     Change                                      Overflow  Tightest  WNS (ps)  Hold   Util.   SLVT
-======  ==========================================  ========  ========  ========  =====  ======  =====
-ef7c145 none, 10 um channels, full demand aim       141       109%      +6.0      +10.2  60.7%   4.1%
-r1      demand aim 0.9                              48        100%      +6.2      +9.9   60.6%   6.3%
-r4      demand aim 0.85                             12        98%       +3.4      +9.0   60.5%   6.2%
-r5      demand aim 0.8                              45        96%       +1.4      +7.1   60.6%   5.8%
-r2      soft blockage, 45% density, under the band  39 (a)    109%      -14.0 (b) n/a    n/a     n/a
-r3      that blockage and demand aim 0.9            8 (a)     100%      0.0 (b)   n/a    n/a     n/a
-r7      20 um channels                              45        105%      -1.4      +6.4   60.1%   6.9%
-r6      20 um channels, demand aim 0.9              25        102%      +7.8      +10.0  60.4%   6.0%
-r8      20 um channels, demand aim 0.85             14        96%       +4.1      +8.1   60.5%   5.9%
-r9      20 um channels, aim 0.9, density 0.65       69        101%      -33.5     +6.2   60.5%   6.8%
-======  ==========================================  ========  ========  ========  =====  ======  =====
+=======  ==========================================  ========  ========  =========  =====  ======  =====
+Run      Change                                      Overflow  Tightest  WNS (ps)   Hold   Util.   SLVT
+=======  ==========================================  ========  ========  =========  =====  ======  =====
+ef7c145  none, 10 um channels, full demand aim       141       109%      +6.0       +10.2  60.7%   4.1%
+r1       demand aim 0.9                              48        100%      +6.2       +9.9   60.6%   6.3%
+r4       demand aim 0.85                             12        98%       +3.4       +9.0   60.5%   6.2%
+r5       demand aim 0.8                              45        96%       +1.4       +7.1   60.6%   5.8%
+r2       soft blockage, 45% density, under the band  39 (a)    109%      -14.0 (b)  n/a    n/a     n/a
+r3       that blockage and demand aim 0.9            8 (a)     100%      0.0 (b)    n/a    n/a     n/a
+r7       20 um channels                              46        105%      -1.4       +6.4   60.1%   6.9%
+r6       20 um channels, demand aim 0.9              26        102%      +7.8       +10.0  60.4%   6.0%
+r8       20 um channels, demand aim 0.85             14        96%       +4.1       +8.1   60.5%   5.9%
+r9       20 um channels, aim 0.9, density 0.65       69        101%      -33.5      +6.2   60.5%   6.8%
+=======  ==========================================  ========  ========  =========  =====  ======  =====
 
 Overflow is in tracks after the first global route. Tightest is the router's figure for its fullest gcells, against what detailed routing can fill. WNS is the flow's setup slack at SS after the routed repair, and hold its FF slack, both on extracted parasitics. Utilization and SLVT share are those of the final stage. (a) probe route after the tree, (b) slack after the tree; the two blockage runs did not go on.
 
 - Aiming the placer's demand at 90% of capacity left room for the tree's growth: 141 to 48 tracks, with the same slack. Lower aims moved the worst spot into the idle columns beside the banks and cost setup and hold (r4, r5).
 - A partial blockage over the band pushed the band's cells out to its edges, where the tightest spot moved, and raised the routing demand by 7%.
-- 20 um channels emptied the columns beside the banks and spread the nets of each mouth. With the 0.9 aim they gave 25 tracks, the best slack of all the runs, 200 um2 less cell area than ef7c145 and 6 ps less insertion delay at SS. A lower target density spread the logic further from its banks and missed setup (r9).
+- 20 um channels emptied the columns beside the banks and spread the nets of each mouth. With the 0.9 aim they gave 26 tracks, the best slack of all the runs, 200 um2 less cell area than ef7c145 and 6 ps less insertion delay at SS. A lower target density spread the logic further from its banks and missed setup (r9).
 
 What was kept
 -------------
@@ -49,22 +49,22 @@ We kept run r6: 20 um channels (``macro_channel``) and a demand aim of 0.9 (``ro
 .. image:: ../doc/congestion_global_route.png
    :width: 480
 
-The 25 tracks that remain lie on 24 edges, one of them two tracks over, in the band 3 to 25 um below banks 17 to 19. The router's tightest gcells are below the mouth of the channel of banks 19 and 13. 21 of the 25 edges lie within half a gcell (0.45 um) of an M5 supply strap, where about one gcell in five would at random, so we take the straps' via stacks down to the rails, which block M2 and M4 tracks, as the cause of the last track on those edges. The router rates its tightest gcells at 102% of what detailed routing can fill and no share of the die above 100%. Global routing's own repair leaves 21 tracks, and detailed routing ends with no marker. The overflow stays open at 25 tracks: the RTL is frozen, the half-resolution banks stay in the middle of the south row as the floorplan requires, and the M5 straps carry the supply of the rows.
+The 26 tracks that remain lie on 25 edges, one of them two tracks over, in the band 3 to 25 um below banks 17 to 19. The router's tightest gcells are below the mouth of the channel of banks 19 and 13. 21 of the 25 edges lie within half a gcell (0.45 um) of an M5 supply strap, where about one gcell in five would at random, so we take the straps' via stacks down to the rails, which block M2 and M4 tracks, as the cause of the last track on those edges. The router rates its tightest gcells at 102% of what detailed routing can fill and no share of the die above 100%. Global routing's own repair leaves 21 tracks, and detailed routing ends with no marker. The overflow stays open at 26 tracks: the RTL is frozen, the half-resolution banks stay in the middle of the south row as the floorplan requires, and the M5 straps carry the supply of the rows.
 
 Layout of the kept run against ef7c145 (``make check-route`` and ``make layout-checks``):
 
-==========================================  ==================  ==================
-Figure                                      ef7c145             20 um channels
-==========================================  ==================  ==================
-Global-route overflow, first route          141                 25
-Global-route overflow, after its repair     106                 21
-Setup at SS, hold at SS and FF (func)       +6.0, +23.6, +10.2  +7.8, +22.8, +10.0
-``clk`` skew at SS, TT, FF                  35.1, 24.6, 24.9    40.9, 29.1, 27.0
-``clk`` insertion delay at SS, TT, FF       321.8, 242.7, 202.4 315.5, 240.6, 199.9
-Standard-cell area                          22,804 um2          22,597 um2
-Utilization, SLVT share                     60.7%, 4.4%         60.4%, 6.3%
-Router markers                              0                   0
-==========================================  ==================  ==================
+==========================================  ====================  ====================
+Figure                                      ef7c145               20 um channels
+==========================================  ====================  ====================
+Global-route overflow, first route          141                   26
+Global-route overflow, after its repair     106                   21
+Setup at SS, hold at SS and FF (func)       +6.0, +23.6, +10.2    +7.8, +22.8, +10.0
+``clk`` skew at SS, TT, FF                  35.1, 24.6, 24.9      40.9, 29.1, 27.0
+``clk`` insertion delay at SS, TT, FF       321.8, 242.7, 202.4   315.5, 240.6, 199.9
+Standard-cell area                          22,804 um2            22,597 um2
+Utilization, SLVT share                     60.7%, 4.4%           60.4%, 6.3%
+Router markers                              0                     0
+==========================================  ====================  ====================
 
 The sign-off command's slack, electrical, power and IR checks on the layout of run r6 (``signoff run signoff/reproject.toml -D flow=... --only ir,power,slack,electrical``) all passed, against the whole sign-off run on ef7c145:
 
