@@ -2,7 +2,7 @@
 Cubemap reprojection engine: verification
 =========================================
 
-The top-level testbench drives ``reproject`` through its ports only and checks every output word against a reference written from *Cubemap reprojection engine: specification* and *Cubemap reprojection engine: interface*. It was written without reading the RTL below the top's ports. It builds once with Verilator (``--binary --timing``) and runs twelve times, each run selected by ``+test=NAME`` and an optional ``+seed=N``. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of 2 ms of simulated time.
+The top-level testbench drives ``reproject`` through its ports only and checks every output word against a reference written from *Cubemap reprojection engine: specification* and *Cubemap reprojection engine: interface*. It was written without reading the RTL below the top's ports. It builds once with Verilator (``--binary --timing``) and runs fourteen times, each run selected by ``+test=NAME`` and an optional ``+seed=N``. Twelve runs form the bench that ``design.json`` names, and the two directed cases of section Directed cases form a second bench in sign-off's configuration. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of 2 ms of simulated time.
 
 Testbench
 =========
@@ -75,6 +75,7 @@ Read order
 *Cubemap reprojection engine: interface* (section Where requests meet) fixes the order of read bursts where fetch jobs compete. A job keeps the channel for both rows of a row pair and for both parts of a split row. Between row pairs the burst comes from the job that the waiting pixel pair asks for, else from the oldest job. The address of a burst gives its face, tile column and face row, so the bench can tell which tile it reads. The bench cannot see which pair waits, nor when a job was written, so it judges a burst only where the ports settle the question:
 
 - An odd row of a tile column must come right after the even row above it, and the second part of a split row right after the first. A burst must begin at the first beat of a tile's row.
+- A retag of the slot can end a job between the two parts of a split row. Its second part then never comes and the job reads no later row, while a new job for the tile starts again at the tile's first row. A first part alone is therefore accepted. Its second part may not come later unless the first part is read again, and no later row of that tile may follow before the tile column is read again at or above the split row. Only rows 4 to 27 of a tile, which no other tile holds, are judged for a later row.
 - The waiting pair lies after every block row written before the choice, and no later than the first pair in walk order whose rows had not all arrived by then. It asks for the tile of one of its lanes. A row pair whose tile no pair in that window needs cannot have been asked for, so its job was the oldest.
 - A job taken as the oldest stays older than every job written after it. Until it issues a later row of the same tile, with no new start of that tile in between, no other row pair may begin that the window does not explain.
 
@@ -91,6 +92,8 @@ half rotated        10,028  4,880     2,923        2,423
 =================== ======= ========= ============ =======
 
 Unexplained row pairs are those whose tile no waiting pair can have asked for. Oldest counts those of them whose job then issued a later row, each of which opens a span in which the order is judged.
+
+The check also counts split rows, 216 in the workload frame and 236 in the throughput scene, none of them cut by a retag. It used to require the second part right behind every first part. While we set up the ``split_row`` run (section Directed cases), the real RTL left the row split at 0x1007075000 with its first part alone, and a copy of the fetch unit that reports retags showed its slot retagged between the parts. The rule for a first part alone replaced the old one.
 
 Runs
 ====
@@ -144,7 +147,7 @@ registers  register map, unused bits, ``pslverr``, a write waiting for an open c
            to 2^23)
 ========== ====================================================================================== ========= ======
 
-Times are the simulation wall-clock seconds of sign-off's bench check in the run of section Mutants, 22.9 s for all twelve runs against its limit of 40 s. The whole sign-off run at RTL freeze, whose bench had no read-order check, measured 29.5 s, and a first run with the check 26.2 s, so the check costs less than the machine's load moves the figure. Under ``make bench`` on a shared machine the twelve runs took 50 to 62 s of wall-clock time, against 62 s before the read-order check. The review column names the finding of *Cubemap reprojection engine: review* that the run covers.
+Times are the simulation wall-clock seconds of sign-off's bench check in the run of section Mutants, 22.9 s for all twelve runs against its limit of 40 s. The whole sign-off run at RTL freeze, whose bench had no read-order check, measured 29.5 s, and a first run with the check 26.2 s, so the check costs less than the machine's load moves the figure. Under ``make bench`` on a shared machine the twelve runs took 50 to 62 s of wall-clock time, against 62 s before the read-order check. The review column names the finding of *Cubemap reprojection engine: review* that the run covers. The two directed cases are listed in section Directed cases.
 
 The ``presetn`` sweep found every COMMIT completed, in every offset. This follows from the specification: the core sees a request within three ``clk`` cycles, long before the synchronous reset of the ``pclk`` domain can clear it, so a cancelled command cannot be produced from the ports.
 
@@ -217,6 +220,62 @@ The write behind each COMMIT of the sweep moves the window (``WIN_X0`` from 1 to
 
 Before the change, every fall from 60 to 100 cycles after the CTRL write lost the COMMIT, at both lengths. There the core had already taken down its acknowledge when the reset came, and the APB side saw the acknowledge fall before the reset's fresh flag arrived, so the command closed without being raised again.
 
+Directed cases
+==============
+
+Two holes of the runs above need the read memory to answer in a way that no run draws: a waiting pair that asks for another job between the two parts of a split row, and a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends. Each has a run of its own. Both are in ``BENCH_RUNS``, so ``make bench`` runs fourteen. The bench of ``design.json`` takes twelve runs at most, so sign-off's configuration names the two as a second bench (``[[extra_bench]]``). Sign-off's coverage and mutant checks take that bench too, though not in a run with ``--release``, and its bench check runs the twelve alone.
+
+============ ================================================================================= ======
+Run          What it does and checks                                                           Time
+============ ================================================================================= ======
+split_row    EAC from 2560-pixel faces at the workload's orientation, 2 x 2 tiles at (65, 50),   2.0 s
+             200-cycle latency, ``arready`` 300 cycles late for every burst that ends on a
+             4 KB line; fails unless the row pair of some split even row is followed by a row
+             pair of another tile that a waiting pair can ask for
+tracker_head EAC from 192-pixel faces (F_out = 128, yaw 30, pitch 20, roll 10 degrees), one     1.4 s
+             tile at (1, 1), 4-cycle latency, the frame twice from a reset; fails unless the
+             last beat of a lone outstanding burst is taken two cycles before the next
+             ``arvalid`` is seen
+============ ================================================================================= ======
+
+Times are wall-clock seconds under ``make bench`` on a shared machine, where all fourteen runs took 91 s.
+
+Split row
+---------
+
+In the twelve runs a fetch that does not keep the channel for the second part of a split row passes, because no waiting pair asks for another job in the two cycles between the parts. The ``split_row`` run widens that gap. Its read memory raises ``arready`` a cycle after ``arvalid``, and 300 cycles after it for a burst that ends on a 4 KB line, as the first part of a split row does. While the first part waits, no burst issues. The pairs run on with the rows that have arrived and come to wait, often for a tile other than the split row's whose job is still active.
+
+On the real RTL the frame read 1,753 bursts with 44 split rows. In 6 of them the row pair of a split even row was followed by a row pair of another tile that a waiting pair can ask for, and the run fails if there is none. Two first parts were left alone by a retag (section Read order).
+
+We ran the case on a copy of the fetch unit whose choice keeps the job for the odd row of a pair but not for the second part of a split row (``cur_mid`` without ``job_second_q``). It fails with six second parts that come after other bursts, the first of them::
+
+    ERROR split_row 18596.385 ns: split_row: read burst 0x1007084000 at 3295.701 ns: second part of the row split at 0x1007084000, whose first part came at 3229.767 ns with other bursts since
+
+None of its split even rows is followed by a row pair of another tile, so its scene check fails as well. The twelve runs still pass on that copy. The hold decides the case. With holds of 80, 100, 150, 200 and 300 cycles the copy failed with 0, 1, 2, 2 and 6 errors.
+
+The rule for a first part alone failed once on a read memory whose record leaves out the second part of every split row. The ``workload`` run then reports::
+
+    ERROR workload 32940.027 ns: workload: read burst 0x1006fed7e0 at 1529.469 ns: row 1166 of tile column (4, 82) follows the row split at 0x1006feb000, which had its first part only
+
+Head of the burst tracker
+-------------------------
+
+The fetch unit keeps the head of its burst tracker in a register, refilled when a burst ends. The arm that refills it from the burst issued in that same cycle (``rtl/tile_fetch.sv``, line 527) needs a new burst in the cycle in which the last beat of the only tracked burst leaves. Within a job the next burst issues long before the last one ends, so the case comes only after the tracker has drained to one burst. The beat must then reach the engine two cycles before ``arvalid`` rises, which a memory that only reacts cannot arrange.
+
+The ``tracker_head`` run therefore runs its frame twice, each time from a reset. In the first run the read memory holds the last beat of a lone outstanding burst, if no ``arvalid`` is raised, until the next ``arvalid`` is first seen or for 1,000 cycles, and notes each wait. The first wait of three cycles or more is chosen. In the second run the memory holds the beats as before up to the chosen wait, which it ends three cycles before the ``arvalid`` came. The engine starts both frames in the same state and sees the same inputs up to that point, so it runs cycle for cycle as before. That ``arvalid`` came while the beat was held, so giving the beat earlier cannot move it, and the beat is taken two cycles before ``arvalid`` is seen. The run fails unless it is.
+
+In the first run the waits were 1, 121 and 34 cycles, and one at the frame's end that no ``arvalid`` ended. The second run ended the 121-cycle wait after 118 cycles, and the beat was taken at cycle 15,410 of the memory's count and ``arvalid`` seen at 15,412. Sign-off's coverage data show the arm taken once, in this run.
+
+The run's own check failed once with the beat given two cycles before ``arvalid`` instead of three::
+
+    ERROR tracker_head 12900.000 ns: tracker_head: the last beat of wait 1 was taken at cycle 15411 and the next arvalid seen at 15412, not two cycles later
+
+and once with an orientation of yaw 25, pitch 15 and roll 30 degrees, where the only wait came at the frame's end::
+
+    ERROR tracker_head 5090.000 ns: tracker_head: no arvalid came 3 cycles or more into a wait, the run checks nothing
+
+The ports show only that the last beat of the memory's only outstanding burst was taken in the cycle in which the new burst issued. A beat of an earlier burst still in the engine's skid buffer, behind a full write buffer, would leave two bursts tracked, which the ports cannot tell. The coverage data are therefore the evidence that the arm is taken.
+
 Results
 =======
 
@@ -285,23 +344,23 @@ Over the same cycles ``running_q`` stays clear, so the counter only holds its re
 
 We also tried the equivalence checker on the whole design, for the back-delay mutant (with ``test_mode`` held low) and for the counter's reset value. The netlist synthesized from each mutated copy was proved equal to that copy, but against the RTL the search found no relation between the registers within its budget and gave no answer, after 2,326 s and 2,312 s. Those attempts are no proof, and the results above rest on the unit and on the written proofs.
 
-The read-order check was seen to fail once on each of its parts, on copies kept in the build folder: on the job age mutant (above), on a fetch whose job does not keep the channel for the second row of a pair (``row 1289 of tile column (0, 1) does not follow row 1288 of that column``), on a fetch whose rows begin one beat late (``begins inside the row of a tile``), and on a read memory whose record leaves out the second part of every split row (``the row split at 0x1006feb000 had its first part only``). A fetch that does not keep the channel for the second part of a split row passed all twelve runs, because no waiting pair asked for another job between the two parts.
+The read-order check was seen to fail once on each of its parts, on copies kept in the build folder: on the job age mutant (above), on a fetch whose job does not keep the channel for the second row of a pair (``row 1289 of tile column (0, 1) does not follow row 1288 of that column``), on a fetch whose rows begin one beat late (``begins inside the row of a tile``), and on a read memory whose record leaves out the second part of every split row (``the row split at 0x1006feb000 had its first part only``). A fetch that does not keep the channel for the second part of a split row passes all twelve runs and fails the ``split_row`` run (section Directed cases).
 
 Coverage
 ========
 
-Line and branch coverage come from the coverage check of the sign-off command, in the run of section Mutants. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded.
+Line and branch coverage come from the coverage check of the sign-off command. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and the two directed cases, and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded. We ran it on the working tree after commit 7db73b9 with the directed cases (``signoff run signoff/reproject.toml --only design,bench,coverage -j 3``, all three passing). In a run with ``--release`` only the twelve runs count, which give the figures of the run of section Mutants.
 
-========= ============== ======== =====
-Measure   Covered        Share    Bar
-========= ============== ======== =====
-Lines     1,577 of 1,577 100 %    90 %
-Branches  609 of 610     99.84 %  90 %
-========= ============== ======== =====
+========= ============== ======== ================ =====
+Measure   Covered        Share    Twelve runs      Bar
+========= ============== ======== ================ =====
+Lines     1,577 of 1,577 100 %    1,577 of 1,577   90 %
+Branches  610 of 610     100 %    609 of 610       90 %
+========= ============== ======== ================ =====
 
 Eight points in constant functions, or in code that parameters switch off, are not counted. The ``test_mode`` arm of the reset synchronizer's output is now taken in the ``reset_apb`` run, whose first access after ``presetn`` in test mode must wait no longer than any other (3 waits without test mode, none with it).
 
-One branch is still open: in the fetch unit, a new burst that becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 527). Within a job the next burst issues long before the last one ends, so the case needs a retag timed to the cycle at the end of a tile. We tried the drawn frames of the ``registers`` run with a read latency of 1 to 8 cycles, and of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst never issued in the cycle of its last beat (the closest came two cycles later), so we left the run as it was.
+The branch that the twelve runs leave open is in the fetch unit, where a new burst becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 527). The ``tracker_head`` run takes it (section Directed cases). The drawn frames of the ``registers`` run had not, with a read latency of 1 to 8 cycles, nor of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst issued two cycles after the last beat at the closest.
 
 Gate-level runs
 ===============
@@ -312,6 +371,7 @@ Not run
 =======
 
 - A one-lane build is not run, because the bench instantiates the default of two lanes.
+- Sign-off's mutant check has not been run with the directed cases, so the figures of section Mutants are of the twelve runs.
 
 Running
 =======

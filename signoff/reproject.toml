@@ -97,3 +97,10 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "the assertion passes the reset synchronizer's asynchronous clear to the registers that take the synchronized reset; it lasts at least 8 clk or 4 pclk cycles, so a register that samples it a cycle late is still reset, and the release is synchronous"
+
+# BENCH
+# Directed cases beyond the twelve runs that design.json allows.
+[[extra_bench]]
+top = "reproject_tb"
+files = ["tb/bench_pkg.sv", "tb/reproject_ref_pkg.sv", "tb/frame_check_pkg.sv", "tb/apb_driver.sv", "tb/axi_read_memory.sv", "tb/axi_write_slave.sv", "tb/model_vector_check.sv", "tb/reproject_tb.sv"]
+plusargs = ["+test=split_row", "+test=tracker_head"]

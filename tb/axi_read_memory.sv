@@ -40,7 +40,22 @@ module axi_read_memory (
   int unsigned rvalid_percent;
   int unsigned error_permille;     // beats answered SLVERR or DECERR
   int unsigned burst_limit;        // outstanding bursts that the engine may keep
+  int unsigned line_hold;          // if set, arready follows arvalid, this many cycles late for a burst that ends on a 4 KB line
   logic [63:0] random_state;
+
+  // DRAINED CHANNEL
+  // When the only outstanding burst has its last beat left and no new burst is raised, that
+  // beat can wait for the next arvalid. One chosen wait ends after a set count instead.
+  bit          drain_hold;
+  int          drain_target;       // wait that ends after drain_release cycles, -1 for none
+  int unsigned drain_release;
+  int unsigned drain_limit;        // a wait that no arvalid ends lasts this long
+  int          drain_waits[$];     // cycles of each wait, -1 where no arvalid came
+  longint      drain_taken;        // the chosen wait: cycle at which its last beat was taken
+  longint      drain_raised;       // and at which the next arvalid was first seen
+  bit          drain_holding;
+  longint      drain_start;
+  longint      drain_burst;
 
   // STATISTICS
   longint      cycle;
@@ -67,6 +82,7 @@ module axi_read_memory (
   logic        ar_held;
   logic [39:0] ar_held_address;
   logic [7:0]  ar_held_length;
+  int unsigned ar_wait;
 
   initial begin
     cubemaps.delete();
@@ -76,6 +92,13 @@ module axi_read_memory (
     rvalid_percent = 100;
     error_permille = 0;
     burst_limit = 64;
+    line_hold = 0;
+    ar_wait = 0;
+    drain_hold = 1'b0;
+    drain_target = -1;
+    drain_release = 0;
+    drain_limit = 1000;
+    clear_drain();
     random_state = 64'd1;
     clear_statistics();
     pending.delete();
@@ -102,6 +125,14 @@ module axi_read_memory (
     stalled_beats = 0;
     plane_end_bursts = 0;
     most_outstanding = 0;
+  endfunction
+
+  function automatic void clear_drain();
+    drain_waits.delete();
+    drain_taken = -1;
+    drain_raised = -1;
+    drain_holding = 1'b0;
+    drain_burst = -1;
   endfunction
 
   function automatic int unsigned outstanding();
@@ -197,6 +228,7 @@ module axi_read_memory (
       pending.delete();
       beat_index = 0;
       ar_held = 1'b0;
+      drain_holding = 1'b0;
       arready <= 1'b0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
@@ -209,6 +241,8 @@ module axi_read_memory (
         beats++;
         beat_index++;
         if (rlast) begin
+          if (pending[0].logged == drain_burst && drain_waits.size() == drain_target + 1)
+            drain_taken = cycle;
           if (pending[0].logged >= log_base && pending[0].logged - log_base < requests.size())
             requests[pending[0].logged - log_base].delivered = $realtime;
           void'(pending.pop_front());
@@ -219,8 +253,16 @@ module axi_read_memory (
       // address channel
       if (ar_held && (!arvalid || araddr != ar_held_address || arlen != ar_held_length))
         bench_error("read address channel changed or dropped arvalid before arready");
-      if (arvalid && !ar_held)
+      if (arvalid && !ar_held) begin
         raised_at = $realtime;
+        ar_wait = ((araddr + 40'(32 * (int'(arlen) + 1))) % 4096 == 0) ? line_hold : 0;
+        if (drain_holding) begin
+          drain_waits.push_back(int'(cycle - drain_start));
+          drain_holding = 1'b0;
+        end
+        if (drain_taken >= 0 && drain_raised < 0)
+          drain_raised = cycle;
+      end
       if (arvalid && arready) begin
         check_request();
         bursts++;
@@ -237,12 +279,34 @@ module axi_read_memory (
       ar_held = arvalid && !arready;
       ar_held_address = araddr;
       ar_held_length = arlen;
-      arready <= random_below(random_state, 100) < arready_percent;
+      if (line_hold == 0) begin
+        arready <= random_below(random_state, 100) < arready_percent;
+      end else if (arvalid && !arready && ar_wait > 0) begin
+        ar_wait--;
+        arready <= 1'b0;
+      end else begin
+        arready <= arvalid && !arready;
+      end
+
+      // drained channel
+      if (drain_hold && !(rvalid && !rready) && pending.size() == 1 && pending[0].due <= cycle
+          && beat_index + 1 == pending[0].length && pending[0].logged != drain_burst && !arvalid) begin
+        drain_holding = 1'b1;
+        drain_start = cycle;
+        drain_burst = pending[0].logged;
+      end
+      if (drain_holding && drain_waits.size() == drain_target && cycle - drain_start >= drain_release) begin
+        drain_waits.push_back(int'(drain_release));
+        drain_holding = 1'b0;
+      end else if (drain_holding && cycle - drain_start >= drain_limit) begin
+        drain_waits.push_back(-1);
+        drain_holding = 1'b0;
+      end
 
       // data channel, in order, one beat a cycle at most
       if (rvalid && !rready) begin
         stalled_beats++;
-      end else if (pending.size() > 0 && pending[0].due <= cycle
+      end else if (pending.size() > 0 && pending[0].due <= cycle && !drain_holding
                    && random_below(random_state, 100) < rvalid_percent) begin
         rvalid <= 1'b1;
         rid <= '0;

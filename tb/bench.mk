@@ -19,6 +19,8 @@ BENCH_INCLUDES ?= $(addprefix -I,$(call bench_json,inc))
 # RUNS
 # A run's plusargs are +test=NAME and whatever BENCH_ARGS_NAME adds.
 BENCH_RUNS := workload erp_edges eac_corner half axi_errors reset_core reset_apb reset_both stale row_group bounds registers
+# Directed cases beyond the twelve runs that design.json allows, which sign-off takes as a second bench.
+BENCH_RUNS += split_row tracker_head
 BENCH_ARGS_axi_errors := +seed=11
 BENCH_ARGS_reset_both := +seed=5 +verilator+rand+reset+2 +verilator+seed+7
 BENCH_ARGS_stale := +seed=3
@@ -47,7 +49,7 @@ BENCH_RUN_ONE = \
   figures=$$(grep '^FIGURE ' $(BENCH_DIR)/$$name.log | cut -d' ' -f2- | paste -sd' ' - || true); \
   if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; \
   then result=PASS; else result=FAIL; fi; \
-  printf '%-11s %s %6.1f s  %s\n' $$name $$result $$seconds "$$figures"; \
+  printf '%-12s %s %6.1f s  %s\n' $$name $$result $$seconds "$$figures"; \
   if [ $$result = FAIL ]; then { grep -m 5 '^ERROR\|%Error' $(BENCH_DIR)/$$name.log || tail -n 3 $(BENCH_DIR)/$$name.log; } | sed 's/^/    /'; \
     echo $$name >> $(BENCH_DIR)/failed; fi
 

@@ -172,6 +172,9 @@ package frame_check_pkg;
     longint pair_starts;   // bursts that begin a row pair
     longint unexplained;   // of these, for a tile that no waiting pair can have asked for
     longint oldest;        // of these, whose job issues a later row, so that it was the oldest
+    longint splits;        // rows split at a 4 KB line, both parts read
+    longint split_handed;  // even rows of these, whose pair the job of another tile follows, as a waiting pair can ask
+    longint split_cut;     // first parts whose job was retagged before the second
   } read_order_stats_t;
 
   // The tile of a lane's quad as (face * columns + i) * columns + j, and the rows of its tile
@@ -201,14 +204,14 @@ package frame_check_pkg;
   endfunction
 
   // Holds a frame's read bursts to the job order of the tile fetch. A job keeps the channel
-  // for both rows of a row pair, and a split row for both parts. Between row pairs the job
-  // taken is the one that the waiting pair asks for, else the oldest. The bench sees no wait,
-  // so a row pair is judged only where no pair that can be waiting needs its tile. The
-  // waiting pair lies after every block row written before the choice and no later than the
-  // first pair whose rows had not all arrived, and it asks for the tile of one of its lanes.
-  // A job that begins an unexplained row pair was the oldest, and stays older than every job
-  // written after it, so until it issues a later row every other unexplained row pair is out
-  // of order.
+  // for both rows of a row pair, and a split row for both parts, unless a retag ends it
+  // between them. Between row pairs the job taken is the one that the waiting pair asks for,
+  // else the oldest. The bench sees no wait, so a row pair is judged only where no pair that
+  // can be waiting needs its tile. The waiting pair lies after every block row written before
+  // the choice and no later than the first pair whose rows had not all arrived, and it asks
+  // for the tile of one of its lanes. A job that begins an unexplained row pair was the
+  // oldest, and stays older than every job written after it, so until it issues a later row
+  // every other unexplained row pair is out of order.
   function automatic int check_read_order(frame_config_t cfg, string label, ref read_request_t requests[$],
                                           ref write_burst_t bursts[$], const ref lane_result_t lanes[],
                                           const ref bit halves[], input realtime margin,
@@ -224,6 +227,8 @@ package frame_check_pkg;
     longint column[], row[], first_tile[], second_tile[], next_in_column[];
     bit waitable[];
     longint last_of_column[longint];
+    longint cut_at[longint];    // first part alone, by the address of its second part
+    longint cut_in[longint];    // first part alone, by tile column
     longint interval_start[$], interval_end[$], interval_tile[$];
     longint lo, hi, added, removed, rows_written, arrived, last_column, last_row, open_split, b_prev;
     int errors;
@@ -321,19 +326,43 @@ package frame_check_pkg;
         continue;
       end
 
-      // second part of a row split at a 4 KB line
-      if (open_split >= 0) begin
-        if (requests[b].address == requests[open_split].address + 40'(32 * requests[open_split].length)) begin
-          kind[b] = 2;
-          column[b] = column[open_split];
-          row[b] = row[open_split];
-          open_split = -1;
-          b_prev = b;
-          continue;
-        end
-        report(errors, $sformatf("%s: the row split at 0x%010h had its first part only", where,
-                                 requests[open_split].address + 40'(32 * requests[open_split].length)));
+      // second part of a row split at a 4 KB line, right behind the first
+      if (open_split >= 0 && requests[b].address == requests[open_split].address + 40'(32 * requests[open_split].length)) begin
+        kind[b] = 2;
+        column[b] = column[open_split];
+        row[b] = row[open_split];
+        stats.splits++;
+        cut_at.delete(longint'(requests[b].address));
         open_split = -1;
+        b_prev = b;
+        continue;
+      end
+
+      // A first part alone belongs to a job retagged between the parts. Its second part never
+      // comes and the job reads no later row, while a new job for the tile starts again at the
+      // tile's first row. Only rows 4 to 27 of a tile, which no other tile holds, are judged
+      // for a later row.
+      if (open_split >= 0) begin
+        cut_at[longint'(requests[open_split].address + 40'(32 * requests[open_split].length))] = open_split;
+        cut_in[column[open_split]] = open_split;
+        stats.split_cut++;
+        open_split = -1;
+      end
+      if (cut_at.exists(longint'(requests[b].address))) begin
+        longint first_part;
+        first_part = cut_at[longint'(requests[b].address)];
+        report(errors, $sformatf("%s: second part of the row split at 0x%010h, whose first part came at %0.3f ns with other bursts since",
+                                 where, requests[b].address, requests[first_part].at));
+        kind[b] = 2;
+        column[b] = column[first_part];
+        row[b] = row[first_part];
+        stats.split_cut--;
+        cut_at.delete(longint'(requests[b].address));
+        cut_in.delete(column[b]);
+        last_column = column[b];
+        last_row = row[b];
+        b_prev = b;
+        continue;
       end
 
       i = (2 * beat + 6) / 7;
@@ -345,6 +374,19 @@ package frame_check_pkg;
       kind[b] = 1;
       column[b] = face * columns + i;
       row[b] = y;
+      if (cut_in.exists(column[b])) begin
+        longint cut_row, cut_tile;
+        cut_row = row[cut_in[column[b]]];
+        cut_tile = (cut_row + 2) / 28;
+        if (y <= cut_row) begin
+          cut_in.delete(column[b]);
+        end else if (y <= 28 * cut_tile + 25 && cut_row + 2 - 28 * cut_tile >= 4) begin
+          report(errors, $sformatf("%s: row %0d of tile column (%0d, %0d) follows the row split at 0x%010h, which had its first part only",
+                                   where, y, face, i, requests[cut_in[column[b]]].address
+                                   + 40'(32 * requests[cut_in[column[b]]].length)));
+          cut_in.delete(column[b]);
+        end
+      end
       last_column_px = (28 * i + 31 < f_in + 3) ? 28 * i + 31 : f_in + 3;
       beats = ((last_column_px + 8) >> 3) - first_beat;
       if (requests[b].length < beats) begin
@@ -352,6 +394,7 @@ package frame_check_pkg;
           report(errors, $sformatf("%s: %0d of the row's %0d beats, short of a 4 KB line", where,
                                    requests[b].length, beats));
         open_split = b;
+        cut_at.delete(longint'(requests[b].address + 40'(32 * requests[b].length)));
       end
       j = (y + 2) / 28;
       local_row = y + 2 - 28 * j;
@@ -385,7 +428,19 @@ package frame_check_pkg;
       b_prev = b;
     end
     if (open_split >= 0)
-      report(errors, $sformatf("%s: the last read burst, a split row, had its first part only", label));
+      stats.split_cut++;
+
+    // split even rows whose row pair hands the channel to another tile's job
+    for (longint b = 1; b < count; b++) begin
+      if (kind[b] != 2 || kind[b - 1] != 1 || row[b] % 2 != 0 || row[b - 1] != row[b])
+        continue;
+      for (longint c = b + 1; c < count; c++)
+        if (kind[c] == 1 && row[c] % 2 == 0) begin
+          if (waitable[c] && first_tile[c] != first_tile[b - 1] && first_tile[c] != second_tile[b - 1])
+            stats.split_handed++;
+          break;
+        end
+    end
 
     // jobs that took the channel as the oldest, up to a later row of the same job; a burst at
     // the tile's first row may begin a new job for it, and ends the search

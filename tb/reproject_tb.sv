@@ -233,6 +233,7 @@ module reproject_tb;
   frame_stats_t last_stats;
   bit           stats_valid;        // last_stats belong to the frame started last
   bit           read_order_frame;   // the memory's request log holds this frame's reads alone
+  read_order_stats_t last_order;
 
   initial begin
     clk = 1'b0;
@@ -252,6 +253,7 @@ module reproject_tb;
     last_stats = '{default: 0};
     stats_valid = 1'b0;
     read_order_frame = 1'b0;
+    last_order = '{default: 0};
   end
 
   always @(posedge clk)
@@ -537,6 +539,9 @@ module reproject_tb;
                                  bursts, lanes, halves, 5 * clk_period, order);
       bench_note($sformatf("%s: %0d read bursts, %0d row pairs, %0d for a tile that no waiting pair needs, %0d of them by the oldest job",
                            label, order.bursts, order.pair_starts, order.unexplained, order.oldest));
+      bench_note($sformatf("%s: %0d split rows, %0d of them even rows whose pair another tile's job follows for a pair that can wait, %0d first parts cut by a retag",
+                           label, order.splits, order.split_handed, order.split_cut));
+      last_order = order;
       read_order_frame = 1'b0;
     end
     error_count += errors;
@@ -1351,6 +1356,79 @@ module reproject_tb;
     bench_note($sformatf("bounds: %0d of %0d read bursts reach the end of a plane", memory.plane_end_bursts, memory.bursts));
   endtask
 
+  // SPLIT ROW
+  // The read memory holds arready low for 300 cycles on each burst that ends on a 4 KB line,
+  // as the first part of a split row does. The pairs run on meanwhile and come to wait, often
+  // for a tile other than the split row's, and that tile's job must still not take the
+  // channel before the second part.
+  localparam int SPLIT_HOLD = 300;
+
+  task automatic run_split_row();
+    frame_config_t cfg;
+    longint cycles;
+    cfg = eac_frame(2560, 40, 30.0, 20.0, 10.0, 65, 50, 2, 2);
+    prepare(cfg);
+    memory.line_hold = SPLIT_HOLD;
+    run_frame(cfg, "split_row", cycles);
+    print_counters("split_row");
+    if (stats_valid && last_order.split_handed == 0)
+      bench_error($sformatf("split_row: of %0d split rows, no even row's pair was followed by another tile's job that a waiting pair can ask for, the run checks nothing",
+                            last_order.splits));
+  endtask
+
+  // HEAD OF THE BURST TRACKER
+  // A new burst becomes the tracker's head in the cycle in which the only tracked burst ends
+  // when the last beat of that burst is given three cycles before the new burst's arvalid is
+  // first seen. The memory cannot know that in advance, so the frame runs twice, each time
+  // from a reset. In the first run the last beat of a lone outstanding burst waits for the next
+  // arvalid, and the memory notes each wait. The second run repeats the first cycle for cycle
+  // up to the chosen wait, which it ends three cycles before that arvalid. The arvalid came
+  // while the beat was held, so giving the beat earlier cannot move it.
+  localparam int DRAIN_LEAD = 3;
+
+  task automatic run_tracker_head();
+    frame_config_t cfg;
+    longint cycles;
+    int waits[$];
+    int chosen;
+    string listed;
+    cfg = eac_frame(192, 2, 30.0, 20.0, 10.0, 1, 1, 1, 1);
+    prepare(cfg);
+    memory.latency_min = 4;
+    memory.latency_max = 4;
+    memory.drain_hold = 1'b1;
+    memory.clear_drain();
+    run_frame(cfg, "tracker_head, first run", cycles);
+    waits = memory.drain_waits;
+    chosen = -1;
+    listed = "";
+    foreach (waits[k]) begin
+      if (chosen < 0 && waits[k] >= DRAIN_LEAD)
+        chosen = k;
+      listed = {listed, (k == 0) ? "" : ", ", (waits[k] < 0) ? "none" : $sformatf("%0d", waits[k])};
+    end
+    bench_note($sformatf("tracker_head, first run: a lone last beat waited %s cycles for the next arvalid", listed));
+    if (chosen < 0) begin
+      bench_error($sformatf("tracker_head: no arvalid came %0d cycles or more into a wait, the run checks nothing",
+                            DRAIN_LEAD));
+      return;
+    end
+
+    @(negedge clk);
+    reset_core(8);
+    command(IRQ_ENABLE, 32'h7);
+    memory.clear_drain();
+    memory.drain_target = chosen;
+    memory.drain_release = waits[chosen] - DRAIN_LEAD;
+    run_frame(cfg, "tracker_head, second run", cycles);
+    if (memory.drain_taken < 0 || memory.drain_raised != memory.drain_taken + 2)
+      bench_error($sformatf("tracker_head: the last beat of wait %0d was taken at cycle %0d and the next arvalid seen at %0d, not two cycles later",
+                            chosen, memory.drain_taken, memory.drain_raised));
+    else
+      bench_note($sformatf("tracker_head, second run: wait %0d ended after %0d cycles, its last beat taken at cycle %0d and the next arvalid seen at %0d",
+                           chosen, memory.drain_release, memory.drain_taken, memory.drain_raised));
+  endtask
+
   // REGISTERS AND FRAME SEQUENCE
   task automatic run_registers();
     frame_config_t config_a, config_b;
@@ -1559,6 +1637,8 @@ module reproject_tb;
       "row_group":  run_row_group();
       "bounds":     run_bounds();
       "registers":  run_registers();
+      "split_row":  run_split_row();
+      "tracker_head": run_tracker_head();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();
