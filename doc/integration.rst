@@ -135,9 +135,21 @@ TT      240.6 ps         211.5 ps        29.1 ps
 FF      199.9 ps         172.9 ps        27.0 ps
 ======  ===============  ==============  ==========
 
-They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself, with no driver and at zero slew, as their clock tree paths: ``clk`` 256.7 to 312.6 ps at SS and 162.5 to 200.9 ps at FF, ``pclk`` 89.9 to 107.8 ps and 57.0 to 71.0 ps (hand-off *(layout)*).
+They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself as their clock tree paths, with no driver, at zero slew and without OCV derates. From the earliest to the latest sink, rising, they are (hand-off *(layout)*):
 
-The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 321.3 ps at SS and 205.2 ps at FF, 5.8 and 5.3 ps later than the layout checks and still within the limit (hand-off *(layout)*).
+======  ==============  ==============  ===========================
+Corner  ``clk``, ps     ``pclk``, ps    ``pclk`` pins at sign-off
+======  ==============  ==============  ===========================
+SS      256.7 to 312.6  89.9 to 107.8   119.5 to 126.9 ps
+TT      197.6 to 240.7  68.8 to 84.3    87.5 to 95.3 ps
+FF      162.5 to 200.9  57.0 to 71.0    69.6 to 77.5 ps
+======  ==============  ==============  ===========================
+
+The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms, and the clock tree paths of both clocks agree with it to 0.01 ps, rising and falling. The ``pclk`` tree is judged there, within 2 ps. With the SDC's 5% derates the ``pclk`` sinks spread from 85.4 to 120.1 ps at SS, 65.3 to 92.3 ps at TT and 54.1 to 77.2 ps at FF, over both edges.
+
+Sign-off lists each clock pin at the mean of its early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_L`` on the port. On ``pclk`` that driver adds about 24 ps at SS, which is why sign-off's figures lie some 20 ps above those of the views. On ``clk`` it adds 8 ps. The top times the pins with its own driver and tree in its place.
+
+The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 321.3 ps at SS, 246.7 ps at TT and 205.2 ps at FF, 5.8, 6.1 and 5.3 ps later than the layout checks and still within the limit (hand-off *(layout)*).
 
 The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on the release layout *(layout)* that mean was 288.9, 220.7 and 182.7 ps for ``clk`` at SS, TT and FF, and 124.3, 92.6 and 74.8 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
 
@@ -236,7 +248,7 @@ Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``sc
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout all 40 of its lines passed *(layout)*: the LEF against the DEF, the netlist against the netlist checks, both SPEFs against sign-off's parasitics (157.736 pF of wire), every port's setup and hold slack in both models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, and the SDCs of both modes. At SS sign-off's path reports hold no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (289.0 against 288.9 ps).
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout all 56 of its lines passed *(layout)*: the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (157.736 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes. The TT model and the clock tree figures come from a run of the hand-off on the release layout and its sign-off run after release 1.0 (run record *Hand-off views*), whose SS and FF views are those of the release but for the models' comment. At SS sign-off's path reports hold no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (289.0 against 288.9 ps).
 
 ===============================  ========================================================================
 View                             Contents
@@ -246,25 +258,39 @@ View                             Contents
                                  on M1 to M7
 ``reproject.v``                  the final netlist, which the equivalence check proved equal to the RTL
 ``reproject_SS.spef``            parasitics, equal to those of the sign-off checks
-``reproject_FF.spef``            the same file, since one set of extraction rules serves both corners
+``reproject_TT.spef``            the same file as at SS and FF, since one set of extraction rules serves
+``reproject_FF.spef``            every corner
 ``reproject_SS.lib``             timing model at SS, from a session with only the SS libraries
+``reproject_TT.lib``             timing model at TT, from a session with only the TT libraries
 ``reproject_FF.lib``             timing model at FF, from a session with only the FF libraries
-``reproject_func_SS.sdc``        the ``func`` SDC as read at SS, and at FF in ``reproject_func_FF.sdc``
-``reproject_shift_SS.sdc``       the ``shift`` SDC as read at SS, and at FF in ``reproject_shift_FF.sdc``
+``reproject_func_SS.sdc``        the ``func`` SDC as read at SS, and likewise ``reproject_func_TT.sdc``
+                                 and ``reproject_func_FF.sdc``
+``reproject_shift_SS.sdc``       the ``shift`` SDC as read at SS, and likewise ``reproject_shift_TT.sdc``
+                                 and ``reproject_shift_FF.sdc``
 ===============================  ========================================================================
 
 Each SDC is meant to be read alone, on the routed netlist with its SPEF and propagated clocks. It names the reference register of the port budgets at its corner and needs no other file.
 
-- The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
-- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the FF model gives every output's slack in sign-off's slack check to within 0.1 ps above and 4.6 ps below. Sign-off keeps only the worst path of each end, and for the inputs that it recorded the FF model reads at most 1.5 ps better. The worst slack of each kind is within 1.0 ps of sign-off's (hand-off *(layout)*). The SS model was not compared. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
-- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. It is another register than sign-off's for both clocks at SS and for ``clk`` at FF. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at both corners.
+- The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their clock tree paths have no derates. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
+- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models give the slacks of sign-off's slack check as in the table below (hand-off *(layout)*). Sign-off keeps only the worst path of each end, so an input is compared where sign-off recorded it, and a model may read it worse. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
+- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. It is another register than sign-off's for both clocks at SS and TT and for ``clk`` at FF. The register in a model's comment is picked without the driving cells, and at TT and for ``pclk`` at FF it is another than the SDC's. The budgets refer to the SDC's. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at every corner.
+
+======  =============================  ============================  ========================
+Corner  Outputs, model minus sign-off  Inputs, most above sign-off   Worst slack of each kind
+======  =============================  ============================  ========================
+SS      -9.5 to +1.0 ps                +3.8 ps                       within 2.9 ps
+TT      -6.3 to +0.1 ps                +2.4 ps                       within 1.6 ps
+FF      -4.6 to +0.1 ps                +1.5 ps                       within 1.0 ps
+======  =============================  ============================  ========================
+
+Sign-off's worst port slacks at TT, which the section Port budgets leaves out, are +122.6 ps for input setup, +21.9 ps for input hold, +182.2 ps for output setup and +88.6 ps for output hold.
 
 Estimates
 =========
 
-The kit has one view of ``fakeram_256x64``, at typical conditions, and the same view serves at SS and FF. The banks are derated by 10% in the SDC for that reason. These figures rest on it and are estimates:
+The kit has one view of ``fakeram_256x64``, at typical conditions, and the same view serves at SS, TT and FF. The banks are derated by 10% in the SDC for that reason. These figures rest on it and are estimates:
 
-- both timing models, which the libraries mark as estimates in their comment, and every slack of sign-off's slack check, since paths into and out of the banks are part of the block's timing;
+- the three timing models, which the libraries mark as estimates in their comment, and every slack of sign-off's slack check, since paths into and out of the banks are part of the block's timing;
 - the clock insertion and skew, whose sinks include the 20 bank clock pins;
 - the IR drop and the power, which take 3 mW for each bank.
 
@@ -279,7 +305,7 @@ The die, the core, the pin layers and edges, the grid's widths and pitches, the 
 - the pin centres in the two pin tables (from the new DEF, or the new LEF abstract),
 - the wire lengths by layer, and the closest wire to the edge between pins,
 - the insertion delay, earliest sink and skew of ``clk`` (new layout checks),
-- the clock tree paths of the timing models, their latest sink against sign-off's latest clock pin, and the mean arrivals at the reference register (new hand-off and sign-off runs),
+- the clock tree paths of the timing models, their latest sink against sign-off's latest clock pin, the ``pclk`` pins at sign-off, and the mean arrivals at the reference register (new hand-off and sign-off runs),
 - the worst port slacks, and the models' largest difference from them,
 - the IR drop, its worst point and the power (new sign-off run),
 - the chain lengths and polarities (new netlist checks),

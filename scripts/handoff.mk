@@ -6,7 +6,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_DEF ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
 HANDOFF_GDS ?= $(FLOW_DIR)/final/$(DESIGN_TOP).gds
 HANDOFF_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
-HANDOFF_CORNERS := SS FF
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func=constraints/reproject_func.sdc shift=constraints/reproject_shift.sdc
 # The models are written from the func SDC less its driving cells, which are read back later
 # only to compare the budget reference with sign-off's.
@@ -15,11 +15,15 @@ HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/run/$(DESIGN_TOP)_model.sdc
 HANDOFF_DRIVERS = $(HANDOFF_DIR)/run/$(DESIGN_TOP)_drivers.sdc
 # The whole sign-off run of this layout, whose port slacks the models must reproduce
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
+# Parasitics on which each corner's clock trees are timed for the check: sign-off's own
+# extraction of the corner, or the flow's where sign-off has none
+handoff_parasitics = $(or $(wildcard $(HANDOFF_SIGNOFF)/parasitics/$(1).spef),$(FLOW_DIR)/final/$(DESIGN_TOP).spef)
 
 export HANDOFF_DIR HANDOFF_DEF HANDOFF_CORNERS HANDOFF_MODES HANDOFF_MODEL_SDC HANDOFF_DRIVERS
 
 handoff_corner = echo "== timing model and SDCs at $(1)"; \
   HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call corner_libs,$(1)) $(LAYOUT_MACRO_LIBS)" \
+  HANDOFF_LATENCY_SPEF=$(call handoff_parasitics,$(1)) \
   $(PNR_RUN) -log $(HANDOFF_DIR)/run/corner_$(1).log scripts/handoff_corner.tcl > /dev/null;
 
 HANDOFF_CHECK_ARGS = --folder $(HANDOFF_DIR) --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \

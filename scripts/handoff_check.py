@@ -17,6 +17,11 @@ SLACK_TOLERANCE_PS = 5.0
 PESSIMISM_TOLERANCE_PS = 10.0
 # Clock insertion of the model against sign-off's latest clock sink, in ps
 INSERTION_TOLERANCE_PS = 5.0
+# Clock tree paths of the model against the routed database timed at the corner, in ps. Both
+# come from the router's timer, on the same database, libraries, SDC and (on sign-off's SPEF)
+# parasitics, so they part only by the model's rounding. The flow's extraction, which stands in
+# where sign-off has no SPEF of the corner, can move a sink of a short tree by a ps or so.
+LATENCY_TOLERANCE_PS = 2.0
 # Total wire capacitance of a SPEF against sign-off's figure, as a share
 CAPACITANCE_TOLERANCE = 0.001
 
@@ -34,6 +39,22 @@ def read_text(path):
     opener = gzip.open if path.suffix == ".gz" else open
     with opener(path, "rt") as file:
         return file.read()
+
+
+def same_file(path, name, roots):
+    """Whether PATH is the file that another run recorded as NAME, relative to one of ROOTS."""
+    if not Path(path).exists():
+        return False
+    for root in roots:
+        candidate = Path(root) / name
+        if candidate.exists() and candidate.samefile(path):
+            return True
+    return False
+
+
+def run_roots(folder):
+    """Folders that a run's relative paths may start from: this one and those above the run's folder."""
+    return [Path.cwd(), *Path(folder).resolve().parents]
 
 
 def sha256(path):
@@ -504,6 +525,24 @@ def signoff_sink_arrivals(path, clock):
     return arrivals
 
 
+def read_latency(path):
+    """Earliest and latest sink arrival of each clock, in ps, as a corner's session timed the routed database."""
+    timed = {"sinks": {}, "count": {}}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] in ("database", "parasitics") and len(fields) == 2:
+            timed[fields[0]] = fields[1]
+        elif fields[0] == "sink" and len(fields) == 8:
+            _, clock, count, derates, side, edge, arrival, pin = fields
+            timed["sinks"][(clock, derates, side, edge)] = (float(arrival), pin)
+            timed["count"][clock] = int(count)
+        else:
+            raise CheckFailed(f"{Path(path).name} line {number} is not understood: {line[:80]}")
+    if "database" not in timed or "parasitics" not in timed or not timed["sinks"]:
+        raise CheckFailed(f"{Path(path).name} names no database, no parasitics or no sink")
+    return timed
+
+
 def signoff_reference_arrivals(folder, clock, mean):
     """Late and early arrival in ps at sign-off's reference register, from the input paths it reported,
     or None where its reports hold no input path of the clock."""
@@ -547,13 +586,15 @@ class Report:
 
 def check_layout_files(report, args, top, signoff):
     inputs = signoff["inputs"]
+    roots = run_roots(args.signoff)
 
     def same_as_signoff(name, path, copy):
         def check():
             digest = sha256(path)
-            if str(path) not in inputs:
+            recorded = next((entry for entry in inputs if same_file(path, entry, roots)), None)
+            if recorded is None:
                 raise CheckFailed(f"sign-off's inputs have no {path}")
-            if inputs[str(path)] != digest:
+            if inputs[recorded] != digest:
                 raise CheckFailed(f"{path} is not the file that sign-off read")
             if copy is not None and sha256(copy) != digest:
                 raise CheckFailed(f"{copy} differs from {path}")
@@ -915,15 +956,17 @@ def check_liberty(report, args, top, corner, ports, design, signoff_folder, layo
             if len(tree) < 2:
                 continue
             notes.append(f"{clock} {tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f} ps")
-            # Sign-off's clock pins, on the same parasitics as the model. Only the clock of the
-            # layout limits is judged: pclk's weak driving cell gives its pins at sign-off a slow
-            # slew that the model's zero-slew figure leaves out (about 20 ps at SS).
+            # Sign-off's clock pins, on the same parasitics as the model, each at the mean of its
+            # early and late arrival with the SDC's driving cell on the port. Only the clock of
+            # the layout limits is judged here: on pclk that driver adds some 20 ps at SS, which
+            # the model's zero-slew figure leaves out. The other clocks are judged in the latency
+            # line.
             latest = max(signoff_sink_arrivals(mode_folder / "sta.tsv", clock))
             judged = clock == layout_clock["clock"]
             if judged and abs(tree["max_clock_tree_path"] - latest) > INSERTION_TOLERANCE_PS:
                 wrong.append(f"{clock} latest {tree['max_clock_tree_path']:.1f} ps, sign-off's latest clock pin "
                              f"{latest:.1f} ps")
-            notes.append(f"latest clock pin at sign-off {latest:.1f} ps{'' if judged else ', not judged'}")
+            notes.append(f"latest clock pin at sign-off {latest:.1f} ps{'' if judged else ', not judged here'}")
             if clock == layout_clock["clock"] and corner in layout_clock["latest"]:
                 # The layout check drives the clock port as the SDC does, on the router's own
                 # extraction, so it is shown beside the model and not judged.
@@ -937,6 +980,60 @@ def check_liberty(report, args, top, corner, ports, design, signoff_folder, layo
                     f"insertion delay at zero slew, rise: {'; '.join(notes)} {ESTIMATE}"
                     + (f"; {'; '.join(wrong)}" if wrong else ""))
     report.run(f"liberty/{corner}/clocks", clock_pins)
+
+    # The corner's session timed the routed database before it wrote the model. Every clock
+    # but the layout clock, which the clocks line judges against sign-off, is judged here.
+    def latency():
+        timed = read_latency(args.folder / "run" / f"latency_{corner}.tsv")
+        if not same_file(args.database, timed["database"], [Path.cwd()]):
+            raise CheckFailed(f"the clock trees were timed on {timed['database']}, not on {args.database}")
+        own = Path(signoff_folder) / "parasitics" / f"{corner}.spef"
+        if own.exists() and not same_file(own, timed["parasitics"], [Path.cwd()]):
+            raise CheckFailed(f"the clock trees were timed on {timed['parasitics']}, not on sign-off's {own}")
+        source = f"sign-off's {corner} parasitics" if own.exists() else \
+            f"the flow's extraction {timed['parasitics']}, since sign-off has no {own.name}"
+        notes = []
+        wrong = []
+        worst = 0.0
+        for clock in clocks:
+            pin = state["pins"].get(clock)
+            if pin is None:
+                raise CheckFailed(f"the model has no pin {clock}")
+            pairs = {}
+            for side, kind in (("min", "min_clock_tree_path"), ("max", "max_clock_tree_path")):
+                for edge in ("rise", "fall"):
+                    tables = [table for timing in arcs(pin, kind) for table in timing.groups
+                              if table.kind == f"cell_{edge}"]
+                    if not tables:
+                        raise CheckFailed(f"{clock} has no {kind} for a {edge}")
+                    key = (clock, "none", side, edge)
+                    if key not in timed["sinks"]:
+                        raise CheckFailed(f"the routed database gives no {side} {edge} arrival of {clock}")
+                    pairs[(side, edge)] = (state["tables"].value(tables[0]), timed["sinks"][key][0])
+            judged = clock != layout_clock["clock"]
+            for (side, edge), (model, database) in pairs.items():
+                if judged:
+                    worst = max(worst, abs(model - database))
+                    if abs(model - database) > LATENCY_TOLERANCE_PS:
+                        wrong.append(f"{clock} {'earliest' if side == 'min' else 'latest'} {edge} {model:.1f} ps, "
+                                     f"database {database:.1f} ps")
+            derated = [timed["sinks"].get((clock, "sdc", side, edge), (None,))[0]
+                       for side in ("min", "max") for edge in ("rise", "fall")]
+            if None in derated:
+                raise CheckFailed(f"the routed database gives no derated arrival of {clock}")
+            figures = {(side, column): "/".join(f"{pairs[(side, edge)][column]:.1f}" for edge in ("rise", "fall"))
+                       for side in ("min", "max") for column in (0, 1)}
+            notes.append(f"{clock} ({timed['count'][clock]} sinks) earliest {figures['min', 0]}, database "
+                         f"{figures['min', 1]}, latest {figures['max', 0]}, database {figures['max', 1]}, with the "
+                         f"SDC's derates {min(derated[:2]):.1f} to {max(derated[2:]):.1f}"
+                         + ("" if judged else ", not judged here"))
+        if all(clock == layout_clock["clock"] for clock in clocks):
+            raise CheckFailed("the SDC has no clock but the layout clock, so nothing is judged")
+        report.line(f"liberty/{corner}/latency", not wrong,
+                    f"clock tree paths at zero slew without derates against the routed database on {source}, "
+                    f"rise/fall in ps: {'; '.join(notes)}; largest difference {worst:.2f} ps {ESTIMATE}"
+                    + (f"; {'; '.join(wrong)}" if wrong else ""))
+    report.run(f"liberty/{corner}/latency", latency)
     if not arrivals:
         for kind in comparisons:
             report.line(f"liberty/{corner}/{kind}", False, "no budget reference, so the slacks were not compared")
@@ -1022,29 +1119,40 @@ def check_liberty(report, args, top, corner, ports, design, signoff_folder, layo
     return state
 
 
+def corner_pair(slow, fast, slow_name, fast_name):
+    """Clock-to-output arcs of the faster corner that are not faster, and how many were compared."""
+    wrong = []
+    compared = 0
+    for port, pin in slow["pins"].items():
+        if pin.attributes.get("direction") != "output" or port not in fast["pins"]:
+            continue
+        for early in (False, True):
+            for kind in ("cell_rise", "cell_fall"):
+                values = []
+                for state in (slow, fast):
+                    tables = [table for arc in arcs(state["pins"][port], "rising_edge", early=early)
+                              for table in arc.groups if table.kind == kind]
+                    values.append(max(state["tables"].value(table, 0.0, 4.0) for table in tables) if tables else None)
+                if None in values:
+                    continue
+                compared += 1
+                if values[1] >= values[0]:
+                    wrong.append(f"{port} {kind} {'early' if early else 'late'} {values[1]:.1f} at "
+                                 f"{fast_name}, {values[0]:.1f} at {slow_name}")
+    return wrong, compared
+
+
 def check_corner_order(report, states, corners):
     def check():
-        slow, fast = states[corners[0]], states[corners[-1]]
         wrong = []
         compared = 0
-        for port, pin in slow["pins"].items():
-            if pin.attributes.get("direction") != "output" or port not in fast["pins"]:
-                continue
-            for early in (False, True):
-                for kind in ("cell_rise", "cell_fall"):
-                    values = []
-                    for state, name in ((slow, port), (fast, port)):
-                        tables = [table for arc in arcs(state["pins"][name], "rising_edge", early=early)
-                                  for table in arc.groups if table.kind == kind]
-                        values.append(max(state["tables"].value(table, 0.0, 4.0) for table in tables) if tables else None)
-                    if None in values:
-                        continue
-                    compared += 1
-                    if values[1] >= values[0]:
-                        wrong.append(f"{port} {kind} {'early' if early else 'late'} {values[1]:.1f} at "
-                                     f"{corners[-1]}, {values[0]:.1f} at {corners[0]}")
+        for slower, faster in zip(corners, corners[1:]):
+            wrong_pair, compared_pair = corner_pair(states[slower], states[faster], slower, faster)
+            wrong += wrong_pair
+            compared += compared_pair
+        pairs = " and ".join(f"at {faster} than at {slower}" for slower, faster in zip(corners, corners[1:]))
         report.line("liberty/corners", compared > 0 and not wrong,
-                    f"{compared} output arcs are faster at {corners[-1]} than at {corners[0]}"
+                    f"{compared} output arcs are faster {pairs}"
                     + (f"; {len(wrong)} are not, first {wrong[0]}" if wrong else ""))
     report.run("liberty/corners", check)
 
@@ -1095,7 +1203,8 @@ def layout_clock_figures(folder, database, clock):
         name = re.search(r"^(\S+) clock tree at", text, flags=re.M)
         source = re.search(r"^database\s+(\S+)", text, flags=re.M)
         latest = re.search(r"^latest\s+([\d.]+)", text, flags=re.M)
-        if name and name.group(1) == clock and source and source.group(1) == database and latest:
+        if name and name.group(1) == clock and source and same_file(database, source.group(1), run_roots(folder)) \
+                and latest:
             figures["latest"][corner] = float(latest.group(1))
     return figures
 

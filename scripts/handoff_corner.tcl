@@ -7,14 +7,64 @@ foreach file $::env(HANDOFF_LIBS) {
   read_liberty $file
 }
 
+# CLOCK LATENCY
+# The clock trees are timed first, on the corner's extracted parasitics and the model's SDC,
+# so at zero slew on the clock ports. The model's clock tree paths leave the OCV derates out,
+# so the sinks are timed with and without them. A fall at a sink counts from the clock's
+# falling edge.
+set ::clock_tree_built 1
+read_spef $::env(HANDOFF_LATENCY_SPEF)
+read_sdc $::env(HANDOFF_MODEL_SDC)
+set_propagated_clock [all_clocks]
+
+proc sink_extremes {clock} {
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  set pins [all_registers -clock $clock -clock_pins]
+  set extremes {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach pin $pins {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          error "no $edge arrival of [get_name $clock] at [get_full_name $pin]"
+        }
+        if {$edge eq "fall"} {
+          set arrival [expr {$arrival - $fall_edge}]
+        }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+      }
+      set arrivals [lsort -real -index 0 $arrivals]
+      lappend extremes $side $edge {*}[lindex $arrivals [expr {$side eq "min" ? 0 : "end"}]]
+    }
+  }
+  list [llength $pins] $extremes
+}
+
+set latency [open $folder/run/latency_$corner.tsv w]
+puts $latency "database\t$::env(LAYOUT_DB)"
+puts $latency "parasitics\t$::env(HANDOFF_LATENCY_SPEF)"
+foreach derates {sdc none} {
+  if {$derates eq "none"} {
+    unset_timing_derate
+  }
+  foreach clock [all_clocks] {
+    lassign [sink_extremes $clock] count extremes
+    foreach {side edge arrival pin} $extremes {
+      puts $latency [join [list sink [get_name $clock] $count $derates $side $edge [format %.2f $arrival] $pin] \t]
+    }
+  }
+}
+close $latency
+
 # PARASITICS
+# The handed SPEF takes the place of every net read above, and the model rests on it.
 read_spef $folder/${top}_$corner.spef
 
 # CONSTRAINTS
 # The SDC copy has no set_driving_cell, because a driving cell on the clock port would be
-# counted into every arc of the model. Uncertainty is set to zero, since the level above
-# applies its own.
-set ::clock_tree_built 1
+# counted into every arc of the model. It is read again to bring back the derates that the
+# latency timing took off. Uncertainty is set to zero, since the level above applies its own.
 read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
@@ -183,8 +233,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [format %.4f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
-set note "Estimate: fakeram_256x64 has one typical view, used at $corner as well.\
-  Setup, hold and clock-to-output arcs carry the SDC's OCV derates and no clock uncertainty."
+set note "Estimate: fakeram_256x64 has one typical view, used at every corner.\
+  Setup, hold and clock-to-output arcs carry the SDC's OCV derates and no clock uncertainty,\
+  the clock tree paths no derates."
 set header "  comment : \"$note\";"
 foreach {name reference} $references {
   lassign $reference object pin_name early late

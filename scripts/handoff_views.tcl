@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # The kit's LEF gives the cuts no resistance. The platform's RC script has them, in kohm, so
-# they are set on the cut layers before extraction. One set of rules serves both corners, as
+# they are set on the cut layers before extraction. One set of rules serves every corner, as
 # at sign-off, so the corners' files are the same.
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_script [read $file]
