@@ -80,3 +80,36 @@ Power                                       205.9 mW              205.6 mW
 ==========================================  ====================  ====================
 
 Setup and IR drop are better. Hold is 0.4 to 2.0 ps lower at each corner and stays at +9.7 ps or more, on top of the 8 ps of hold uncertainty in the constraints. The worst hold is where the flow's repair stops, at its 10 ps margin, so it moves by a few tenths from layout to layout; we did not raise the margin. Timing that touches the banks and the power and IR figures are estimates, on the typical-only SRAM view and the limits' SRAM power.
+
+Attempts at the grid
+--------------------
+
+The runs above changed the channels and the placer's aim. The next five changed the supply grid, because 21 of the 26 overflowed edges lie beside an M5 strap. Each M5 strap meets every rail of its net with a stack of V2, V3 and V4, one every 0.54 um along the strap, whose M2 and M4 pads take horizontal tracks from the gcells that hold them. On the release layout a gcell edge beside a strap pair had a capacity of 14 to 16 tracks, against 21 or 22 away from the straps. The router's gcells are 0.57 um, counted from the die's origin, and the 5.4 um pitch is 9.47 gcells, so the pairs fall on gcell edges in some columns and inside a gcell in others.
+
+Each run is the flow of commit 7db73b9 from synthesis, on 6 threads, with one change to the grid (the straps' pitch and offset in the flow's settings, GRID, or a step after the grid generator that takes out stacks in the band 105 to 200 um in x and 100 to 136.3 um in y, below the south row). A thinned strap keeps the stacks of alternate rails, or two rails in three, with the pattern shifted from strap to strap, so that each rail still meets a strap of its net every 10.8 or 16.2 um.
+
+=====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
+Run    Change                                      Overflow  Repaired  Tightest  WNS (ps)  Hold   Util.   Static drop
+=====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
+r6     release 1.0: M5 pairs every 5.4 um          26        21        102%      +7.8      +10.0  60.4%   2.15% (2.17%)
+g1     pitch 5.7 um (10 gcells), each pair inside  13        3         100%      +10.3     +10.0  60.2%   2.21% (2.38%)
+       one gcell
+g2     5.4 um, alternate stacks out in the band    12        3         104%      +4.0      +9.7   60.7%   (2.26%)
+g3     g1 and g2 together                          9         8         102%      +0.5 (a)  n/a    n/a     n/a
+g4     pitch 5.13 um (9 gcells), each pair inside  34        n/a       101%      n/a       n/a    n/a     n/a
+       one gcell
+g5     5.4 um, one stack in three out in the band  11        5         102%      -22.8     +9.9   60.6%   (2.16%)
+=====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
+
+Overflow is in tracks after the first global route and after its repair; WNS and hold are as in the first table. Static drop is the worst rail of sign-off's ir check (``signoff run signoff/reproject.toml --only ir`` on g1, and the release run on r6), and in parentheses the router's own static analysis of the final database at SS, with one switching activity on every net. That analysis is the same for every run and serves only to compare them. (a) after the tree; g3 and g4 were stopped after global routing.
+
+.. image:: congestion_m5_pitch_5p7.png
+   :width: 480
+
+The map of g1 (above, drawn like the one of the release layout) keeps the band below banks 16 to 19, with 13 single-track edges in it.
+
+- The overflow follows the number of stacks in the band. Pairs on every ninth gcell (g4), which adds three pairs of each net, took it to 34 tracks; pairs on every tenth (g1), three fewer, to 13; a third or a half of the stacks out in the band took it to 11 or 12, and both changes together to 9. Keeping each pair inside one gcell did not by itself cut the overflow (g4).
+- Every cut in the stacks raises the static drop. At 5.7 um sign-off reads 2.21% on VSS, at a leaf clock buffer at the top of the channel of banks 4 and 5, and 2.05% on VDD at bank 2, against 2.15% and 1.97% on the release layout. With alternate stacks out, the band's rails carry their current twice as far, and its worst drop rose from 1.49% to 2.26% in the router's analysis, above the release layout's worst.
+- Any change to the grid moves the placement, and the routed repair's result moves with it by tens of ps (g5, g2). A grid change must therefore be judged after the routed repair.
+
+We kept the grid of release 1.0, since no attempt held setup, hold, static drop and utilization at once. g1 came closest: half the overflow, 2.5 ps more setup, the same hold and 0.2 points less utilization, but 0.06 points more static drop. The best figure of these runs is 9 tracks after the first global route (g3) and 3 after its repair (g1, g2). What limits it is that the stacks that block the band's tracks are the ones that feed its rails. Zero overflow needs a band with fewer stacks and a grid that brings back the lost drop elsewhere, for example more M5 straps over the banks, whose rails hold the worst drop of g1. A first try of that was stopped at the grid stage: M5 straps of the bank grid at a 4 um pitch with g1's core grid put a VDD strap of bank 0 37 nm from a VSS strap of the core grid, below the layer's spacing of 72 nm, so the two grids' straps over a bank would need one pattern.
