@@ -1,6 +1,47 @@
-# Timing repair on the routed design, sourced by the detailed-route stage. The router's own
-# command repairs on extracted parasitics, reroutes what it changed and takes back a round
-# that loses.
-repair_routed_timing -rounds 3 -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules] \
-  -route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
+# JUDGED CHANGE
+# The change runs in a trial. The refresh script brings the parasitics up to date after it,
+# as the caller has before it, and every scene of both modes is timed again. A change that
+# loses by slack_losses (flow/corners.tcl) is taken back with its wiring. The repair commands
+# already weigh every scene of the session, and this catches what they trade away between rounds
+# or outside a scope.
+proc judged_change {folder label setup_margin hold_margin strict refresh change} {
+  set before [scene_slacks $setup_margin $hold_margin]
+  set masters_before [cell_masters]
+
+  begin_trial
+  uplevel #0 $change
+  uplevel #0 $refresh
+  set after [scene_slacks $setup_margin $hold_margin]
+  set losses [slack_losses $before $after $strict]
+  set verdict [expr {[llength $losses] ? "taken back" : "kept"}]
+  write_cell_changes $folder/changes.txt "$label, $verdict" $masters_before [cell_masters]
+  write_judgement $folder/judgement.txt $label $before $after $losses
+  if {[llength $losses]} {
+    end_trial -undo
+    puts "$label taken back: [lindex $losses 0]"
+  } else {
+    end_trial -keep
+    puts "$label kept"
+  }
+}
+
+# ROUTED REPAIR
+# The router's own command repairs on extracted parasitics, reroutes what it changed and takes
+# back a round that loses. It ends on parasitics of its own, so timing is extracted again.
+proc extract_for_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+}
+
+proc repair_routed {args} {
+  repair_routed_timing -rounds 3 -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin {*}$args \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules] \
+    -route_args [list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]]
+}
+
+# The shift-mode ECO repairs hold alone. Its setup pass gets a margin far under any slack,
+# which ends that pass at once. Under the ECO's hold scope, setup moves are blind to the hold
+# checks outside it. On the release layout they took a scan input from 10.0 to 8.1 ps of hold
+# at FF, and the ECO was taken back. Hold repair still keeps the routed setup margin.
+proc repair_routed_hold {} {
+  repair_routed -repair_args {-setup_margin -1000}
+}
