@@ -49,6 +49,7 @@ export SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 export SYNTH_DONT_USE SYNTH_SDC SYNTH_PARAMETERS RTL_FILES RTL_INCLUDES
 export LIB_FILES := $(SLOW_LIBS)
 export FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export TYPICAL_LIB_FILES := $(call corner_libs,TT) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF CELL_LEFS MACRO_LEFS
 export FLOW_SDC := constraints/reproject_func.sdc
 export SHIFT_SDC := constraints/reproject_shift.sdc
@@ -98,13 +99,15 @@ $(eval $(call layout_stage,grid,pins,COMMON GRID))
 $(eval $(call layout_stage,scan,grid,COMMON SCAN))
 $(eval $(call layout_stage,global_place,scan,COMMON GLOBAL PLACEMENT SCAN CHAINS))
 $(eval $(call layout_stage,place,global_place,COMMON DETAILED PLACEMENT))
-# Stages after placement time both corners and share flow/corners.tcl.
+# Stages after placement time SS and FF and share flow/corners.tcl. The repair stages time
+# both modes at TT too, and judge each change with the routed repair's hook.
 ROUTE_SCRIPTS := flow/corners.tcl
+MODE_SCRIPTS := $(ROUTE_SCRIPTS) $(TYPICAL_LIB_FILES) $(SHIFT_SDC) flow/shift_mode.tcl $(ROUTED_REPAIR_HOOK)
 $(eval $(call layout_stage,cts,place,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS)))
-$(eval $(call layout_stage,shift_hold,cts,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS) $(SHIFT_SDC) flow/shift_mode.tcl))
+$(eval $(call layout_stage,shift_hold,cts,COMMON DETAILED PLACEMENT CLOCK TREE,$(MODE_SCRIPTS)))
 $(eval $(call layout_stage,global_route,shift_hold,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS)))
-$(eval $(call layout_stage,detailed_route,global_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(ROUTE_SCRIPTS) $(ROUTED_REPAIR_HOOK)))
-$(eval $(call layout_stage,shift_eco,detailed_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(ROUTE_SCRIPTS) $(SHIFT_SDC) flow/shift_mode.tcl $(ROUTED_REPAIR_HOOK)))
+$(eval $(call layout_stage,detailed_route,global_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(MODE_SCRIPTS)))
+$(eval $(call layout_stage,shift_eco,detailed_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(MODE_SCRIPTS)))
 $(eval $(call layout_stage,final,shift_eco,COMMON DETAILED ROUTE FINISH,$(ROUTE_SCRIPTS)))
 
 $(FLOW_DIR)/%/$(DESIGN_TOP).odb: $(FLOW_DIR)/%/inputs.sha

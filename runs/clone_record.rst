@@ -6,11 +6,11 @@ Registers that fan out to every pipeline stage of both lanes are cloned in the R
 Runs
 ----
 
-The layout with clones is the flow of commit 4c89046 (20 um bank channels), built by ``make gds FLOW_DIR=build/f1``. The layout without clones is the same flow, run again from that layout's scan database with every group folded. Both ran on 6 threads:
+The layout with clones is the flow of commit 4c89046 (20 um bank channels) with the repair stages that time both modes (the run record Both modes in the repair stages), built by ``make gds FLOW_DIR=build/f2``. The layout without clones is the same flow, run again from that layout's scan database with every group folded. Both ran on 6 threads:
 
 .. code-block:: text
 
-   make clone-record CLONE_WITH=build/f1 CLONE_DIR=build/clone_flow_f1 CLONE_RECORD_DIR=build/clone_rec_f1
+   make clone-record CLONE_WITH=build/f2 CLONE_DIR=build/clone_flow_new CLONE_RECORD_DIR=build/clone_rec_new
 
 The target ``clone-record`` does the following:
 
@@ -21,7 +21,7 @@ The target ``clone-record`` does the following:
 
 "From" is the worst setup slack of the paths that start at the group's registers. "Into" is the worst slack of the paths from registers to the group's data pins, without the two reset synchronizers. With them, the worst path into most groups started at ``rst_n`` or at the core reset synchronizer, which hid the path from the pending set. "Buffers" counts the buffers and inverters between the group's registers and the cells that they feed. Slack is in ps.
 
-The run took 19 minutes, nearly all of it the flow without clones. A rerun on the same layouts takes about a minute.
+The run took 14 minutes, nearly all of it the flow without clones. A rerun on the same layouts takes about a minute. The tables after placement and after the tree are also those of the first run of this record, whose repair stages timed one mode at a time: the stages that changed come after the tree, and both runs gave the same databases up to it.
 
 Slack after the clock tree
 --------------------------
@@ -46,15 +46,15 @@ Slack on the routed design
 =============  ====  =========  ==========  =============  ==========  =============  =========
 Group          Bits  Registers  From, with  From, without  Into, with  Into, without  Buffers
 =============  ====  =========  ==========  =============  ==========  =============  =========
-stall          1     5 / 1      +23.9       +15.2          +34.7       +36.3          75 / 91
-orientation    162   324 / 162  +335.8      +310.7         +318.0      +375.5         697 / 316
-phase step x   24    48 / 24    +20.8       +13.4          +385.9      +397.9         99 / 129
-phase start x  24    48 / 24    +40.3       +15.1          +378.6      +397.3         46 / 21
-phase step y   24    48 / 24    +25.5       +13.1          +362.2      +371.1         83 / 124
-phase start y  24    48 / 24    +29.4       +18.3          +385.4      +417.9         32 / 19
-face size      13    26 / 13    +17.3       +13.5          +211.3      +258.4         79 / 95
-output EAC     1     2 / 1      +118.4      +50.9          +389.8      +358.6         18 / 24
-level select   1     2 / 1      +58.7       +43.5          +433.5      +417.6         0 / 0
+stall          1     5 / 1      +26.4       +15.1          +34.7       +36.3          75 / 91
+orientation    162   324 / 162  +325.7      +310.6         +318.9      +375.5         680 / 316
+phase step x   24    48 / 24    +21.0       +13.4          +388.6      +397.8         99 / 129
+phase start x  24    48 / 24    +17.7       +15.1          +377.2      +397.2         45 / 21
+phase step y   24    48 / 24    +26.3       +13.1          +375.8      +371.1         81 / 124
+phase start y  24    48 / 24    +22.4       +18.3          +377.2      +417.8         29 / 19
+face size      13    26 / 13    +13.5       +13.5          +211.0      +258.4         78 / 95
+output EAC     1     2 / 1      +112.9      +50.9          +386.8      +358.6         18 / 24
+level select   1     2 / 1      +88.7       +43.5          +433.8      +417.6         0 / 0
 =============  ====  =========  ==========  =============  ==========  =============  =========
 
 The stall copies on the routed design, against the one stall register without clones:
@@ -62,12 +62,12 @@ The stall copies on the routed design, against the one stall register without cl
 =====================================  ==========  ==========  =======  =====
 Register                               From        Into        Buffers  Loads
 =====================================  ==========  ==========  =======  =====
-``u_bank_arbiter.stall_pair_q``        +150.2      +40.9       0        4
-``u_bank_arbiter.stall_lane0_q``       +141.2      +34.7       0        3
-``u_bank_arbiter.stall_lane1_q``       +172.7      +35.0       0        2
-``u_bank_arbiter.stall_tags_q``        +287.4      +62.9       0        2
-``u_bank_arbiter.stall_select_q``      +23.9       +42.2       75       341
-``stall_pair_q``, without clones       +15.2       +36.3       91       341
+``u_bank_arbiter.stall_pair_q``        +147.4      +34.7       0        4
+``u_bank_arbiter.stall_lane0_q``       +142.9      +35.0       0        3
+``u_bank_arbiter.stall_lane1_q``       +169.3      +37.4       0        2
+``u_bank_arbiter.stall_tags_q``        +294.5      +65.2       0        2
+``u_bank_arbiter.stall_select_q``      +26.4       +45.0       75       341
+``stall_pair_q``, without clones       +15.1       +36.3       91       341
 =====================================  ==========  ==========  =======  =====
 
 Slack after placement
@@ -95,42 +95,42 @@ Stage     WNS (ps)         TNS (ps)         Standard cells       SLVT
 ========  ===============  ===============  ===================  ===============
 place     +6.5 / +9.7      0 / 0            145,311 / 144,209    8.4% / 7.8%
 cts       +2.3 / -7.8      0 / -9.0         157,612 / 154,436    6.2% / 6.7%
-routed    +7.8 / +1.4      0 / 0            163,714 / 161,623    6.0% / 7.0%
+routed    +6.2 / +1.4      0 / 0            163,746 / 161,629    6.0% / 7.0%
 ========  ===============  ===============  ===================  ===============
 
-Each cell gives the layout with clones first. The tree stage took 109 s with clones and 267 s without, and global routing 41 s and 161 s.
+Each cell gives the layout with clones first. The tree stage took 150 s with clones and 337 s without, and global routing 37 s and 167 s, on a machine that other layout runs shared. In the first run of this record the tree stage took 109 s and 267 s.
 
 What the clones buy
 -------------------
 
 - After the tree, every group but the orientation, the output EAC flag and the level select is within 7 ps of zero without its clones (+2.2 to +6.7 ps), and the layout misses setup by 7.8 ps. With the clones the same groups keep +5.9 to +31.7 ps and the layout meets.
-- On the routed design the repair closes both layouts, so the clones show as slack kept rather than met or missed: 3.8 to 25.2 ps more for the stall, the phase registers and the face size, 67.5 ps more for the output EAC flag, and 15.2 ps more for the level select. The routed WNS is +7.8 ps with clones and +1.4 ps without.
-- Without clones the repair works harder where it matters for the tree: the tree stage took two and a half times as long, and the phase step registers drive up to 129 buffers and inverters against 99. With clones the layout has 2,091 more standard cells, because the copies and their own buffer trees stand in both lanes; SLVT is lower (6.0% against 7.0%).
+- On the routed design the repair closes both layouts, so the clones show as slack kept rather than met or missed: 2.6 to 13.2 ps more for the stall and the phase registers, the same for the face size, 62.0 ps more for the output EAC flag, and 45.2 ps more for the level select. The routed WNS is +6.2 ps with clones and +1.4 ps without. The first run of this record, whose routed repair timed ``func`` alone, gave +7.8 ps with clones and 3.8 to 25.2 ps more for the stall, the phase registers and the face size. One buffer chosen differently in the shift-mode hold stage set the layout with clones on another path from there.
+- Without clones the repair works harder where it matters for the tree: the tree stage took more than twice as long, and the phase step registers drive up to 129 buffers and inverters against 99. With clones the layout has 2,117 more standard cells, because the copies and their own buffer trees stand in both lanes; SLVT is lower (6.0% against 7.0%).
 - After placement, with ideal clocks, the clones buy nothing: several groups read better without them, the phase step x by 13.3 ps. Their gain comes from the tree and the repair after it, where one register must reach both lanes' skewed clock branches.
 - The orientation keeps more than 300 ps in either layout. Its loads are the local copies (``rot_copy``) in each ray generator. It stays cloned, as the specification asks.
-- Of the stall copies, ``stall_select_q`` carries 341 of the 352 loads through 75 buffers and inverters and sets the group's slack (+23.9 ps). The other four keep 141 ps or more. If the stall becomes critical again, the copy of the candidate multiplexer is the one to split.
+- Of the stall copies, ``stall_select_q`` carries 341 of the 352 loads through 75 buffers and inverters and sets the group's slack (+26.4 ps). The other four keep 142 ps or more. If the stall becomes critical again, the copy of the candidate multiplexer is the one to split.
 
 Buffered registers left uncloned
 --------------------------------
 
-We walked the output of every register of the routed layout with clones through buffers and inverters to the cells that it feeds. These are the uncloned registers with the most buffers and inverters (``build/clone_rec_f1/buffered.txt``; ``stall_select_q``, a clone, heads that list). Spread is the size of the box around the loads.
+We walked the output of every register of the routed layout with clones through buffers and inverters to the cells that it feeds. These are the uncloned registers with the most buffers and inverters (``build/clone_rec_new/buffered.txt``; ``stall_select_q``, a clone, heads that list). Spread is the size of the box around the loads.
 
 ====================================================  =======  =====  ================  =======  ===========================
 Register                                              Buffers  Loads  Spread (um)       Slack    Left uncloned because
 ====================================================  =======  =====  ================  =======  ===========================
-``u_config_crossing.frame_start_q``                   46       345    161.0 x 67.0      +137.3   slack positive, by far
-``u_tile_fetch.head_q[0]``                            34       819    61.6 x 25.9       +67.0    loads in the tile fetch
-``gen_lane[0].u_ray_generator.value_6[56]``           24       101    14.7 x 24.8       +13.1    loads in one multiplier
-``gen_lane[0].u_ray_generator.value_6[55]``           17       96     14.8 x 22.9       +33.6    loads in one multiplier
-``gen_lane[0].u_ray_generator.value_6[66]``           17       96     22.8 x 24.6       +14.7    loads in one multiplier
-``gen_lane[1].u_ray_generator.value_6[55]``           17       65     13.6 x 17.8       +15.8    loads in one multiplier
-``u_tile_buffer.s28_upper_q[7]``                      17       61     46.0 x 24.3       +66.8    slack positive, by far
-``u_tile_tags.demand_valid_q``                        16       63     14.1 x 11.1       +21.2    loads in the tag stages
-``gen_lane[0].u_ray_generator.value_6[61]``           15       101    13.6 x 23.2       +13.9    loads in one multiplier
-``gen_lane[0].u_ray_generator.d_z_8[7]``              15       82     99.2 x 70.5       +50.4    slack positive, by far
+``u_config_crossing.frame_start_q``                   46       345    161.0 x 67.0      +132.1   slack positive, by far
+``u_tile_fetch.head_q[0]``                            34       819    61.6 x 25.9       +66.1    loads in the tile fetch
+``gen_lane[0].u_ray_generator.value_6[56]``           24       101    14.7 x 24.8       +13.8    loads in one multiplier
+``gen_lane[0].u_ray_generator.value_6[55]``           17       96     14.8 x 22.9       +33.5    loads in one multiplier
+``gen_lane[0].u_ray_generator.value_6[66]``           17       96     22.8 x 24.6       +14.0    loads in one multiplier
+``gen_lane[1].u_ray_generator.value_6[55]``           17       65     13.6 x 17.8       +12.3    loads in one multiplier
+``u_tile_buffer.s28_upper_q[7]``                      17       61     46.0 x 24.3       +59.8    slack positive, by far
+``u_tile_tags.demand_valid_q``                        16       63     14.1 x 11.1       +13.7    loads in the tag stages
+``gen_lane[0].u_ray_generator.value_6[61]``           15       101    13.6 x 23.2       +13.1    loads in one multiplier
+``gen_lane[0].u_ray_generator.d_z_8[7]``              15       82     99.2 x 70.5       +39.7    slack positive, by far
 ====================================================  =======  =====  ================  =======  ===========================
 
-Every one keeps positive slack. Those with loads spread over more than 40 um keep 50 ps or more. The ``value_6`` registers feed one multiplier each, where a copy would stand beside the original and share its loads; they sit near the routed repair's 10 ps margin.
+Every one keeps positive slack. Those with loads spread over more than 40 um keep 39 ps or more. The ``value_6`` registers feed one multiplier each, where a copy would stand beside the original and share its loads; they sit near the routed repair's 10 ps margin.
 
 Earlier run on the layout of commit ef7c145
 -------------------------------------------
@@ -145,7 +145,7 @@ The same target on the layout of commit ef7c145 (10 um channels, the layout of t
     35.4  118.8 ^ hold233402/Y (HB1xp67_ASAP7_75t_R)
          -62.9   slack (VIOLATED)
 
-That stage times the ``shift`` mode alone, and no stage after it repairs ``func`` setup. The final stage's report and the routed-layout gate read ``func`` setup after it, so such a miss stops the flow at the gate, but the ECO does not avoid it. This is a weakness of the flow, not of the clones, and it can reach the layout with clones whenever the removal of the core clears misses after routing. In the layouts of commits ef7c145 and 4c89046 with clones the ECO inserted nothing on those paths.
+That stage timed the ``shift`` mode alone, and no stage after it repairs ``func`` setup. This was a weakness of the flow, not of the clones. The routed repair and the two shift-mode stages now time both modes at SS, TT and FF and take back a change that costs a check of either mode (the run record Both modes in the repair stages). We rebuilt this layout from commit 7db73b9 with the settings of ef7c145 and ran this target on it with the old stages, which gave the -62.9 ps again, and with the new ones. The routed repair then mended the removal of the clears itself, with one hold buffer on the branch that feeds the clears alone, and left ``func`` setup at +4.1 ps. The ECO found nothing to do, and the final stage reads +4.0 ps without clones and +5.9 ps with them (+6.0 ps before). In the layouts of commits ef7c145 and 4c89046 with clones the old ECO inserted nothing on those paths either.
 
 Not checked
 -----------
