@@ -320,7 +320,7 @@ The job age mutant inverts bit 2 of the slot in the compare that marks job 3 as 
 
 On a copy of the RTL with the change, five of the twelve runs fail (``workload``, ``erp_edges``, ``eac_corner``, ``half`` and ``axi_errors``).
 
-Four survive, three drawn over all modules and one in control logic. We found no input that shows any of them at the ports. One is proved with the equivalence checker, two by the proofs below, and one stays argued.
+Four survive, three drawn over all modules and one in control logic. We found no input that shows any of them at the ports. One is proved with the equivalence checker on a unit, one with the model checker and two by the written proofs below.
 
 **Stale mark of commit entry 2 at a frame start** (``rtl/tile_fetch.sv``, line 825, ``frame_start`` stuck at 0 for entry 2). Proved as follows. Call the RTL G and the mutated copy M, started from one state, and let s2 be the slot held in commit entry 2. M differs from G only in the next value of ``commit_stale_q[2]``, and only at a frame start. We show that in every cycle:
 
@@ -332,7 +332,16 @@ All three hold at the start. Where the mark first differs, a frame start has jus
 
 **Reset of the third valid bit of the back delay** (``rtl/stage_delay.sv``, line 70, in ``u_back_delay``). Proved with the equivalence checker on the core's reset synchronizer with the back delay behind it, as ``reproject`` connects them, with outputs ``rst``, ``out_valid`` and ``out_data``. The netlist synthesized from the mutated copy is equal to the RTL of that unit in every cycle after a reset of 8 ``clk`` cycles, with registers compared by behaviour rather than one to one, and with ``scan_en`` and ``test_mode`` held low. ``make mutant-proof`` runs it on the unit ``tests/mutants/back_delay_unit.sv`` in 16 s and passes only when the checker proves the two equal with ``test_mode`` low (exit 0) and finds the difference below with it free (exit 1). With the reset of stage 1 taken out instead, the target fails (not equivalent with ``test_mode`` low). Nothing outside the unit reads its registers, so the whole design is equal at its ports for every input sequence with ``test_mode`` low. With ``test_mode`` free the checker finds a difference: ``test_mode`` drops over one ``clk`` edge a cycle after ``rst_n`` rises, while the synchronizer's own output is still low, which makes a core reset over that single edge, and the mutated bit keeps its value through it. A core reset that short is below the specification's minimum of 8 cycles (section Resets), and ``test_mode`` is high only in shift mode.
 
-**Bit 1 of the walker's probe slot counter** (``rtl/tile_walker.sv``, line 468, stuck at 0 at the register's output). Argued, not proved. With two lanes a block has one or two probe slots, because the probe cursor starts at block 0 of a column and never rests on block 2, so the counter counts 0, or 0 and 1, and returns to 0. It could reach 2 only if the number of slots fell between the two slots of one block. That needs the active configuration (``out_eac``) to change while the walker is active, which only a promote does, and a promote needs ``running_q`` low. The argument thus rests on no frame done coming while the walker is active, that is, on the frame-last mark reaching the packer only with the walker's last pair of the frame. That follows from each stage loading its tag with its valid bit, which we have not checked stage by stage, so this mutant stays argued.
+**Bit 1 of the walker's probe slot counter** (``rtl/tile_walker.sv``, line 468, stuck at 0 at the register's output). Proved by induction with the model checker, in two checks. With two lanes a block has one or two probe slots, because the probe cursor starts at block 0 of a column and never rests on block 2, so the counter counts 0, or 0 and 1, and returns to 0. It could reach 2 only if the number of slots fell between the two slots of one block, which needs ``out_eac`` to change while the walker is active. The checks show that this never happens in the design:
+
+- The walker check (``tests/mutants/probe_slot_walker_check.sv``) runs the RTL walker beside the mutated copy with free inputs, except that a promote loads the active configuration and a frame start is taken only while ``walk_done`` is high. The RTL powers up in the mutant's state, with its counter holding what the mutant's counter reads, and the reset is held over the first two edges. All outputs are equal in every cycle. The induction adds that every register but bit 1 of the counter is equal, and that while the walker is active this bit is clear and the counter holds 1 only in a block with two slots.
+- The frame check (``tests/mutants/probe_slot_frame_check.sv``) proves of the RTL that a promote and a frame start come only while ``walk_done`` is high. It holds the frame control of ``config_crossing``, the walker and every stage that carries the tag to the frame done: stages 1 to 23, the tag stages 24 to 27 with the candidate multiplexer, the arbiter's read stage, stages 28 and 29, the back delay, and the packer's stages 34 to 37 with its gradient word and frame queue. What the lanes, the tags' lookups, the fetch, the SRAMs and the write port give these modules is free, so the arbiter may stall or pass any pair. Its induction is the stage-by-stage check that the earlier argument lacked. At most one stage holds a valid tag with ``frame_last`` set (stage 27 counts only while the stall selects it, since it keeps a copy of a pair that has gone on), such a tag is held only after the walk has ended and while ``running_q`` is set, the walk runs only while ``running_q`` is set, the clones of the stall register are equal, and a read stage that is done has a lane.
+
+Both checks hold ``scan_en`` low, model the kit's clock gate as a latch that is open while the clock is low (``tests/mutants/cell_models.sv``), and leave the core and APB clocks free against each other. Together they show that every run of the design with the mutant is a run of the RTL from a power-up state that differs only in the bit that the mutant never reads. Matching power-up states are needed, because a reset edge can load the coordinate register from the power-up state, so from one and the same state the two designs may differ in ``crd_tag`` before the first slot, while ``crd_valid`` is low.
+
+``make mutant-proof-probe-slot`` runs both checks and passes only when each is proved (exit 0) and when a bounded run of the walker check with bit 0 stuck instead finds a difference at the ports (exit 2). That run shows the RTL's second probe slot of the first block (``crd_tag`` 0x80530000) against the mutant's repeat of the first (0x80220000), 13 steps after power-up. The target took 44 s and 36 s in two runs, of which the walker check took 14 s and 10 s, the bounded run 14 s and 11 s, and the frame check 3 s and 2 s. With ``PROBE_SLOT_BIT=0`` the walker check fails on bit 0 and the target fails. A copy of the tile buffer whose stage 29 loads its tag on ``rd_done``, a cycle early, fails the frame check's induction on the rule of one mark.
+
+The equivalence checker gave no answer on this mutant (exit 2), on the walker with free inputs after 350 s, on the walker behind a configuration loaded only with ``walk_done`` after 450 s, and with that configuration held at its reset value after 270 s. Each time it found no relation between the registers. Those netlists kept every register, because the usual synthesis ties 13 bits of the coordinate register, which no reset sets, to the only value that they load, and the RTL's power-up then differs from the netlist's at the ports. The proof needs bit 1 of the counter to be clear only while the walker is active, which is no relation between registers of the two designs.
 
 **Reset value of ``CNT_DEMAND_MISSES``** (bit 21 set), in control logic (``rtl/perf_counters.sv``, line 46). Proved as follows. G and M, started from one state, differ only in the value that a core reset loads into the counter. The counter is read only by its own update and by the snapshot register of the status crossing, which loads only when ``capture`` is high. We show that ``capture`` stays low from a cycle with ``rst`` high until the next frame start with ``rst`` low:
 
