@@ -119,6 +119,9 @@ set hold_margin 10
 # GLOBAL ROUTE
 set routing_adjustment 0.25
 set routing_iterations 100
+# Band below the south row whose straps drop every third stack to the rails: x0 y0 x1 y1 in um
+set strap_thin_band {105.0 100.0 200.0 136.3}
+set strap_thin_period 3
 
 # DETAILED ROUTE
 set extraction_rules rcx_patterns.rules

@@ -112,4 +112,20 @@ The map of g1 (above, drawn like the one of the release layout) keeps the band b
 - Every cut in the stacks raises the static drop. At 5.7 um sign-off reads 2.21% on VSS, at a leaf clock buffer at the top of the channel of banks 4 and 5, and 2.05% on VDD at bank 2, against 2.15% and 1.97% on the release layout. With alternate stacks out, the band's rails carry their current twice as far, and its worst drop rose from 1.49% to 2.26% in the router's analysis, above the release layout's worst.
 - Any change to the grid moves the placement, and the routed repair's result moves with it by tens of ps (g5, g2). A grid change must therefore be judged after the routed repair.
 
-We kept the grid of release 1.0, since no attempt held setup, hold, static drop and utilization at once. g1 came closest: half the overflow, 2.5 ps more setup, the same hold and 0.2 points less utilization, but 0.06 points more static drop. The best figure of these runs is 9 tracks after the first global route (g3) and 3 after its repair (g1, g2). What limits it is that the stacks that block the band's tracks are the ones that feed its rails. Zero overflow needs a band with fewer stacks and a grid that brings back the lost drop elsewhere, for example more M5 straps over the banks, whose rails hold the worst drop of g1. A first try of that was stopped at the grid stage: M5 straps of the bank grid at a 4 um pitch with g1's core grid put a VDD strap of bank 0 37 nm from a VSS strap of the core grid, below the layer's spacing of 72 nm, so the two grids' straps over a bank would need one pattern.
+Of the attempts at the grid stage, none held setup, hold, static drop and utilization at once. g1 came closest: half the overflow, 2.5 ps more setup, the same hold and 0.2 points less utilization, but 0.06 points more static drop. The best figure of these runs is 9 tracks after the first global route (g3) and 3 after its repair (g1, g2). What limits it is that the stacks that block the band's tracks are the ones that feed its rails. Zero overflow needs a band with fewer stacks and a grid that brings back the lost drop elsewhere, for example more M5 straps over the banks, whose rails hold the worst drop of g1. A first try of that was stopped at the grid stage: M5 straps of the bank grid at a 4 um pitch with g1's core grid put a VDD strap of bank 0 37 nm from a VSS strap of the core grid, below the layer's spacing of 72 nm, so the two grids' straps over a bank would need one pattern.
+
+The attempts at the grid stage also moved the placement, because the placer's routability mode reads the grid's blockages. Two more runs therefore took stacks out only at the start of global routing, after the tree, so that placement and the tree are those of the whole grid:
+
+=====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
+Run    Change                                      Overflow  Repaired  Tightest  WNS (ps)  Hold   Util.   Static drop
+=====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
+g6     one stack in three out in the band, at      8         8         102%      +8.2      +9.9   60.5%   2.15% (2.17%)
+       global route; stages of commit 7db73b9
+g7     as g6, with the repair stages that time     16        5         105%      +8.4      +10.1  60.4%   (b)
+       both modes (commit 0a2e6a7)
+f2     those repair stages, no stacks out          21        n/a       n/a       +6.2      +10.0  60.4%   n/a
+=====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
+
+(b) in the release run. Sign-off's slack and ir checks (``--only ir,slack``) on g6 read setup +11.0 / +116.1 / +166.0 ps and hold +23.1 / +15.3 / +9.3 ps at SS / TT / FF, and 1.9723% (VDD, bank 3) and 2.1487% (VSS, bank 4) of static drop, equal to the release layout's to the last digit. Its slack check on g7 read setup +12.0 / +122.1 / +171.8 ps and hold +23.2 / +14.7 / +9.6 ps. On f2, which differs from g7 only in the stacks, it read +9.2 ps of setup at SS and +9.5 ps of hold at FF (the run record *Both modes in the repair stages*).
+
+We keep g7's thinning for release 1.1 (``thin_strap_stacks`` in ``flow/global_route.tcl``, with the band and period in the flow's settings, GLOBAL ROUTE). With the same repair stages it took the first route from 21 to 16 tracks, and setup at sign-off from +9.2 to +12.0 ps and FF hold from +9.5 to +9.6 ps, with the same utilization. Against release 1.0 setup at SS is 0.5 ps lower and FF hold 0.1 ps lower. That difference comes from the repair stages, whose layout parts from release 1.0 at the shift-mode hold stage, and not from the thinning, which gained 2.8 ps of setup over the same stages without it. The worst static drop lies at banks 3 and 4, outside the band, and did not move. Zero overflow was not reached.
