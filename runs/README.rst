@@ -25,6 +25,10 @@ demand aim 0.9 (experiment)                dc6880f, hook    route  +6.2      0  
 20 um channels, demand aim 0.9             4c89046          route  +7.8      0         +10.0  26        0    22,597      `global_route_overflow.rst`_
 clones folded back (experiment)            4c89046          route  +1.4      0         +9.9   18        0    22,382      `clone_record.rst`_
 release 1.0, clean clone                   c109dce          route  +7.8      0         +10.0  26        0    22,597      `release_1_0.rst`_
+M5 straps every 5.7 um (experiment)        7db73b9, grid    route  +10.3     0         +10.0  13        0    22,482      `global_route_overflow.rst`_
+stacks thinned at global route (exp.)      7db73b9, edit    route  +8.2      0         +9.9   8         0    22,674      `global_route_overflow.rst`_
+repair stages time both modes (exp.)       0a2e6a7          route  +6.2      0         +10.0  21        0    22,593      `both_mode_eco.rst`_
+release 1.1, clean clone                   1a0f5a1          route  +8.4      0         +10.1  16        0    22,606      `release_1_1.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -34,3 +38,5 @@ release 1.0, clean clone                   c109dce          route  +7.8      0  
 .. _rtl_freeze.rst: rtl_freeze.rst
 .. _global_route_overflow.rst: global_route_overflow.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _both_mode_eco.rst: both_mode_eco.rst
+.. _release_1_1.rst: release_1_1.rst

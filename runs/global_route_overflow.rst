@@ -121,11 +121,11 @@ Run    Change                                      Overflow  Repaired  Tightest 
 =====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
 g6     one stack in three out in the band, at      8         8         102%      +8.2      +9.9   60.5%   2.15% (2.17%)
        global route; stages of commit 7db73b9
-g7     as g6, with the repair stages that time     16        5         105%      +8.4      +10.1  60.4%   (b)
+g7     as g6, with the repair stages that time     16        5         105%      +8.4      +10.1  60.4%   2.15% (a)
        both modes (commit 0a2e6a7)
 f2     those repair stages, no stacks out          21        n/a       n/a       +6.2      +10.0  60.4%   n/a
 =====  ==========================================  ========  ========  ========  ========  =====  ======  ==================
 
-(b) in the release run. Sign-off's slack and ir checks (``--only ir,slack``) on g6 read setup +11.0 / +116.1 / +166.0 ps and hold +23.1 / +15.3 / +9.3 ps at SS / TT / FF, and 1.9723% (VDD, bank 3) and 2.1487% (VSS, bank 4) of static drop, equal to the release layout's to the last digit. Its slack check on g7 read setup +12.0 / +122.1 / +171.8 ps and hold +23.2 / +14.7 / +9.6 ps. On f2, which differs from g7 only in the stacks, it read +9.2 ps of setup at SS and +9.5 ps of hold at FF (the run record *Both modes in the repair stages*).
+(a) 2.1489% on VSS and 1.9729% on VDD at banks 4 and 3 in the release run of commit 1a0f5a1, which built g7's DEF byte for byte. Sign-off's slack and ir checks (``--only ir,slack``) on g6 read setup +11.0 / +116.1 / +166.0 ps and hold +23.1 / +15.3 / +9.3 ps at SS / TT / FF, and 1.9723% (VDD, bank 3) and 2.1487% (VSS, bank 4) of static drop, against 1.9727% and 2.1487% on the release layout. Its slack check on g7 read setup +12.0 / +122.1 / +171.8 ps and hold +23.2 / +14.7 / +9.6 ps. On f2, which differs from g7 only in the stacks, it read +9.2 ps of setup at SS and +9.5 ps of hold at FF (the run record *Both modes in the repair stages*).
 
-We keep g7's thinning for release 1.1 (``thin_strap_stacks`` in ``flow/global_route.tcl``, with the band and period in the flow's settings, GLOBAL ROUTE). With the same repair stages it took the first route from 21 to 16 tracks, and setup at sign-off from +9.2 to +12.0 ps and FF hold from +9.5 to +9.6 ps, with the same utilization. Against release 1.0 setup at SS is 0.5 ps lower and FF hold 0.1 ps lower. That difference comes from the repair stages, whose layout parts from release 1.0 at the shift-mode hold stage, and not from the thinning, which gained 2.8 ps of setup over the same stages without it. The worst static drop lies at banks 3 and 4, outside the band, and did not move. Zero overflow was not reached.
+We keep g7's thinning for release 1.1 (``thin_strap_stacks`` in ``flow/global_route.tcl``, with the band and period in the flow's settings, GLOBAL ROUTE). With the same repair stages it took the first route from 21 to 16 tracks, and setup at sign-off from +9.2 to +12.0 ps and FF hold from +9.5 to +9.6 ps, with the same utilization. Against release 1.0 setup at SS is 0.5 ps lower and FF hold 0.1 ps lower. That difference comes from the repair stages, whose layout parts from release 1.0 at the shift-mode hold stage, and not from the thinning, which gained 2.8 ps of setup over the same stages without it. The worst static drop lies at banks 3 and 4, outside the band, and rose by 0.0002 points on each rail (2.1489% on VSS). Zero overflow was not reached.
