@@ -4,17 +4,20 @@ Cubemap reprojection engine: integration
 
 ``reproject`` is delivered as one flat hard macro on ASAP7, 279.72 x 224.64 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
 
-Every figure below comes from one layout, that of release 1.0 (commit c109dce, whose flow rebuilds the layout of commit 4c89046 byte for byte), and from the runs made on it (run record *Release 1.0*):
+Every figure below comes from one layout, that of release 1.1 (commit 1a0f5a1), and from the runs made on it in a clean clone of that commit:
 
 ===============  ==========================================================================================
 Run              What it is
 ===============  ==========================================================================================
-layout           ``make gds`` of commit 4c89046, with 20 um bank channels and the placer aiming routing
-                 demand at 90% of capacity (run record *Global-route overflow*)
+layout           the flow of commit 1a0f5a1, whose placed DEF is byte for byte that of release 1.0
+                 (commit c109dce). From the shift-mode hold stage on, the repair stages time both
+                 modes at SS, TT and FF (run record *Both modes in the repair stages*), and global
+                 routing thins the M5 strap stacks below the south row (run record *Global-route
+                 overflow*)
 layout checks    ``make layout-checks`` on its final database
 netlist checks   ``make netlist-checks`` on its final netlist
-sign-off         the whole sign-off run of ``make signoff`` on a clean clone of commit c109dce, both
-                 modes, SIGNOFF PASS
+sign-off         the whole sign-off run of ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=5`` on
+                 the clean clone, both modes, SIGNOFF PASS
 hand-off         ``make handoff`` after it on the same clone, checked against that sign-off run
 ===============  ==========================================================================================
 
@@ -45,7 +48,7 @@ M9       supply mesh only, vertical, the supply pins      free between the strap
 Pad      nothing                                          free
 =======  ===============================================  ===========================================
 
-The wire lengths of the release layout *(layout)*, as the router reports them after its last routing step, are 134.9 mm on M2, 248.4 on M3, 190.2 on M4, 155.9 on M5, 180.6 on M6, 120.3 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins *(layout)*, for instance an M4 wire of ``test_mode`` between the pins of ``apb_prdata[14]`` and ``presetn``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
+The wire lengths of the release layout *(layout)*, as the router reports them after its last routing step, are 137.4 mm on M2, 253.3 on M3, 192.5 on M4, 157.2 on M5, 175.8 on M6, 114.6 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins *(layout)*, for instance an M4 wire of ``test_mode`` between the pins of ``apb_prdata[14]`` and ``presetn``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
 
 Pins
 ====
@@ -130,9 +133,9 @@ The insertion delay and skew of ``clk`` from the routed database are, in the lay
 ======  ===============  ==============  ==========
 Corner  Insertion delay  Earliest sink   Skew
 ======  ===============  ==============  ==========
-SS      315.5 ps         274.6 ps        40.9 ps
-TT      240.6 ps         211.5 ps        29.1 ps
-FF      199.9 ps         172.9 ps        27.0 ps
+SS      313.2 ps         276.2 ps        37.1 ps
+TT      239.3 ps         212.7 ps        26.6 ps
+FF      200.3 ps         173.0 ps        27.3 ps
 ======  ===============  ==============  ==========
 
 They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself as their clock tree paths, with no driver, at zero slew and without OCV derates. From the earliest to the latest sink, rising, they are (hand-off *(layout)*):
@@ -140,20 +143,20 @@ They are measured from the ``clk`` port driven as the SDC drives it, without OCV
 ======  ==============  ==============  ===========================
 Corner  ``clk``, ps     ``pclk``, ps    ``pclk`` pins at sign-off
 ======  ==============  ==============  ===========================
-SS      256.7 to 312.6  89.9 to 107.8   119.5 to 126.9 ps
-TT      197.6 to 240.7  68.8 to 84.3    87.5 to 95.3 ps
-FF      162.5 to 200.9  57.0 to 71.0    69.6 to 77.5 ps
+SS      258.0 to 309.3  90.0 to 108.0   118.9 to 126.3 ps
+TT      198.3 to 238.8  68.9 to 84.3    87.2 to 94.9 ps
+FF      162.6 to 200.6  57.0 to 70.8    69.4 to 77.2 ps
 ======  ==============  ==============  ===========================
 
-The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms, and the clock tree paths of both clocks agree with it to 0.01 ps, rising and falling. The ``pclk`` tree is judged there, within 2 ps. With the SDC's 5% derates the ``pclk`` sinks spread from 85.4 to 120.1 ps at SS, 65.3 to 92.3 ps at TT and 54.1 to 77.2 ps at FF, over both edges.
+The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms, and the clock tree paths of both clocks agree with it to 0.01 ps, rising and falling. The ``pclk`` tree is judged there, within 2 ps. With the SDC's 5% derates the ``pclk`` sinks spread from 85.5 to 120.2 ps at SS, 65.4 to 92.2 ps at TT and 54.2 to 77.1 ps at FF, over both edges.
 
 Sign-off lists each clock pin at the mean of its early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_L`` on the port. On ``pclk`` that driver adds about 24 ps at SS, which is why sign-off's figures lie some 20 ps above those of the views. On ``clk`` it adds 8 ps. The top times the pins with its own driver and tree in its place.
 
-The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 321.3 ps at SS, 246.7 ps at TT and 205.2 ps at FF, 5.8, 6.1 and 5.3 ps later than the layout checks and still within the limit (hand-off *(layout)*).
+The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 318.0 ps at SS, 244.8 ps at TT and 204.9 ps at FF, 4.8, 5.5 and 4.6 ps later than the layout checks and still within the limit (hand-off *(layout)*).
 
-The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on the release layout *(layout)* that mean was 288.9, 220.7 and 182.7 ps for ``clk`` at SS, TT and FF, and 124.3, 92.6 and 74.8 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
+The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on the release layout *(layout)* that mean was 290.0, 221.6 and 183.5 ps for ``clk`` at SS, TT and FF, and 123.5, 92.1 and 74.4 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
 
-Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. On the release layout *(layout)* the 1,350 ``clk`` port registers of the ``func`` mode lie within 9.7 ps of it at SS, 7.7 ps at TT and 7.3 ps at FF, and the 591 ``pclk`` port registers within 4.1 ps.
+Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. On the release layout *(layout)* the 1,350 ``clk`` port registers of the ``func`` mode lie within 9.1 ps of it at SS, 7.7 ps at TT and 7.5 ps at FF, and the 591 ``pclk`` port registers within 4.2 ps.
 
 Port budgets
 ============
@@ -181,11 +184,11 @@ In sign-off's slack check on the release layout *(layout)* the worst port slacks
 ======  ============  ===========  =============  ============
 Corner  Input setup   Input hold   Output setup   Output hold
 ======  ============  ===========  =============  ============
-SS      +28.6 ps      +29.9 ps     +117.4 ps      +133.4 ps
-FF      +173.1 ps     +11.5 ps     +215.5 ps      +61.5 ps
+SS      +24.1 ps      +28.4 ps     +120.0 ps      +133.4 ps
+FF      +171.8 ps     +11.0 ps     +218.2 ps      +62.5 ps
 ======  ============  ===========  =============  ============
 
-The worst input setup is ``axw_wready`` into the output packer's ``out_ready_q`` at both corners. The worst output setup is ``axr_araddr[38]`` at SS and ``irq`` at FF. The worst input hold is ``apb_pwdata[13]`` at SS and ``scan_in[1]`` at FF. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gives one of them, the path from ``rst_n`` to ``axr_rready``, as its worst output setup at SS, with +94.6 ps of slack under the reset's bound. At FF the timing views reproduce the table to 1 ps (section Views).
+The worst input setup is ``axr_rdata[25]`` into a skid entry of the fetch unit at SS and ``axw_wready`` into the output packer's ``out_ready_q`` at FF. The worst output setup is ``axw_awaddr[12]`` at SS and ``irq`` at FF. The worst input hold is ``apb_pwdata[13]`` at SS and ``scan_in[1]`` at FF. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gives one of them, the path from ``rst_n`` to ``axw_awvalid``, as its worst output setup at SS, with +104.9 ps of slack under the reset's bound. At FF the timing views reproduce the table to 1.1 ps (section Views).
 
 Resets
 ======
@@ -225,7 +228,9 @@ M5     0.12       5.4
 
 The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). The top feeds every M9 strap, either with its own M9 straps on the same places or from above. East of banks 9 and 15 the 5.4 um pitch leaves 3.1 um of rows without an M5 strap, and there the grid has one more M5 pair off the pitch, VDD at x = 275.916 um and VSS at 276.108 um, over the height of the bank rows *(layout)*. That makes 52 M5 straps of each net, and the 16 M6 straps of each net at the height of the bank rows run on to the extra pair.
 
-In sign-off's IR check on the release layout *(layout)* the static drop was 2.15% on VSS (15.0 mV) and 1.97% on VDD (13.8 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point is on bank 4, at (121.5, 201.264) um, and the worst of VDD on bank 3. The analysis takes each bank at 3 mW, its power at full access as the limits give it. In sign-off's power check the block's power at TT on the workload test was 205.6 mW, 144.3 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
+The bottom of the grid is thinner below the south bank row *(layout)*. In the band from x = 105 to 200 um and y = 100 to 136.3 um, each M5 strap joins only two rails of its net in three, and the stacks of V2 to V4 to the third rail are left out, with the pattern shifted from strap to strap. The flow takes these stacks out at the start of global routing to free M2 and M4 tracks in that band, and 778 of the 2,335 stacks there are gone. The pins and the M9 and M8 straps do not change, and neither do the M5 straps themselves, so the level above sees the same block.
+
+In sign-off's IR check on the release layout *(layout)* the static drop was 2.15% on VSS (15.0 mV) and 1.97% on VDD (13.8 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point is on bank 4, at (121.5, 201.264) um, and the worst of VDD on bank 3, both well north of the thinned band. Inside the band the worst drop is 9.2 mV on VSS and 6.9 mV on VDD (8.7 and 7.2 mV on release 1.0). The analysis takes each bank at 3 mW, its power at full access as the limits give it. In sign-off's power check the block's power at TT on the workload test was 205.5 mW, 144.3 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
 
 Test
 ====
@@ -248,7 +253,7 @@ Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``sc
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout all 56 of its lines passed *(layout)*: the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (157.736 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes. The TT model and the clock tree figures come from a run of the hand-off on the release layout and its sign-off run after release 1.0 (run record *Hand-off views*), whose SS and FF views are those of the release but for the models' comment. At SS sign-off's path reports hold no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (289.0 against 288.9 ps).
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout all 56 of its lines passed *(layout)*: the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (156.902 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes. At SS sign-off's path reports hold no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (290.1 against 290.0 ps).
 
 ===============================  ========================================================================
 View                             Contents
@@ -273,17 +278,17 @@ Each SDC is meant to be read alone, on the routed netlist with its SPEF and prop
 
 - The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their clock tree paths have no derates. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
 - Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models give the slacks of sign-off's slack check as in the table below (hand-off *(layout)*). Sign-off keeps only the worst path of each end, so an input is compared where sign-off recorded it, and a model may read it worse. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
-- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. It is another register than sign-off's for both clocks at SS and TT and for ``clk`` at FF. The register in a model's comment is picked without the driving cells, and at TT and for ``pclk`` at FF it is another than the SDC's. The budgets refer to the SDC's. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at every corner.
+- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. It is another register than sign-off's for both clocks at every corner. The register in a model's comment is picked without the driving cells, and for ``pclk`` it is another than the SDC's at every corner. The budgets refer to the SDC's. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at every corner.
 
 ======  =============================  ============================  ========================
 Corner  Outputs, model minus sign-off  Inputs, most above sign-off   Worst slack of each kind
 ======  =============================  ============================  ========================
-SS      -9.5 to +1.0 ps                +3.8 ps                       within 2.9 ps
-TT      -6.3 to +0.1 ps                +2.4 ps                       within 1.6 ps
-FF      -4.6 to +0.1 ps                +1.5 ps                       within 1.0 ps
+SS      -9.8 to +0.1 ps                +3.7 ps                       within 3.7 ps
+TT      -6.4 to +0.1 ps                +2.4 ps                       within 2.3 ps
+FF      -4.6 to +0.1 ps                +1.6 ps                       within 1.1 ps
 ======  =============================  ============================  ========================
 
-Sign-off's worst port slacks at TT, which the section Port budgets leaves out, are +122.6 ps for input setup, +21.9 ps for input hold, +182.2 ps for output setup and +88.6 ps for output hold.
+Sign-off's worst port slacks at TT, which the section Port budgets leaves out, are +122.1 ps for input setup, +20.2 ps for input hold, +183.5 ps for output setup and +87.7 ps for output hold.
 
 Estimates
 =========
@@ -301,13 +306,13 @@ Figures to refresh after a new layout
 
 The die, the core, the pin layers and edges, the grid's widths and pitches, the budgets and the reset lengths are fixed by the specification and the flow settings. A new layout changes the figures marked *(layout)*:
 
-- the bank positions and the M5 straps off the pitch (from the new DEF),
+- the bank positions, the M5 straps off the pitch and the thinned stacks below the south row (from the new DEF and the global route log),
 - the pin centres in the two pin tables (from the new DEF, or the new LEF abstract),
 - the wire lengths by layer, and the closest wire to the edge between pins,
 - the insertion delay, earliest sink and skew of ``clk`` (new layout checks),
 - the clock tree paths of the timing models, their latest sink against sign-off's latest clock pin, the ``pclk`` pins at sign-off, and the mean arrivals at the reference register (new hand-off and sign-off runs),
 - the worst port slacks, and the models' largest difference from them,
-- the IR drop, its worst point and the power (new sign-off run),
+- the IR drop, its worst point, the drop in the thinned band and the power (new sign-off run),
 - the chain lengths and polarities (new netlist checks),
 - the hand-off check's result.
 
