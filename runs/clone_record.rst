@@ -6,11 +6,11 @@ Registers that fan out to every pipeline stage of both lanes are cloned in the R
 Runs
 ----
 
-The layout with clones is the flow of commit 4c89046 (20 um bank channels) with the repair stages that time both modes (the run record Both modes in the repair stages), built by ``make gds FLOW_DIR=build/f2``. The layout without clones is the same flow, run again from that layout's scan database with every group folded. Both ran on 6 threads:
+The layout with clones is that of release 1.1, the flow of commit 1a0f5a1 in the clean clone of the release run (run record *Release 1.1*), whose repair stages time both modes. The layout without clones is the same flow, run again from that layout's scan database with every group folded. Both ran on 6 threads, the second from the project's checkout with ``CLONE_WITH`` naming the clone's flow folder:
 
 .. code-block:: text
 
-   make clone-record CLONE_WITH=build/f2 CLONE_DIR=build/clone_flow_new CLONE_RECORD_DIR=build/clone_rec_new
+   make clone-record CLONE_WITH=RELEASE/build/flow CLONE_DIR=build/clone_flow_r11 CLONE_RECORD_DIR=build/clone_rec_r11
 
 The target ``clone-record`` does the following:
 
@@ -46,15 +46,15 @@ Slack on the routed design
 =============  ====  =========  ==========  =============  ==========  =============  =========
 Group          Bits  Registers  From, with  From, without  Into, with  Into, without  Buffers
 =============  ====  =========  ==========  =============  ==========  =============  =========
-stall          1     5 / 1      +26.4       +15.1          +34.7       +36.3          75 / 91
-orientation    162   324 / 162  +325.7      +310.6         +318.9      +375.5         680 / 316
-phase step x   24    48 / 24    +21.0       +13.4          +388.6      +397.8         99 / 129
-phase start x  24    48 / 24    +17.7       +15.1          +377.2      +397.2         45 / 21
-phase step y   24    48 / 24    +26.3       +13.1          +375.8      +371.1         81 / 124
-phase start y  24    48 / 24    +22.4       +18.3          +377.2      +417.8         29 / 19
-face size      13    26 / 13    +13.5       +13.5          +211.0      +258.4         78 / 95
-output EAC     1     2 / 1      +112.9      +50.9          +386.8      +358.6         18 / 24
-level select   1     2 / 1      +88.7       +43.5          +433.8      +417.6         0 / 0
+stall          1     5 / 1      +28.7       +8.5           +37.3       +34.3          75 / 88
+orientation    162   324 / 162  +339.5      +324.2         +322.1      +375.8         703 / 308
+phase step x   24    48 / 24    +19.9       +10.7          +391.9      +404.0         98 / 128
+phase start x  24    48 / 24    +40.2       +14.5          +373.6      +411.4         43 / 22
+phase step y   24    48 / 24    +23.9       +14.0          +374.7      +372.9         84 / 122
+phase start y  24    48 / 24    +26.6       +14.4          +388.4      +413.5         31 / 17
+face size      13    26 / 13    +22.9       +12.7          +228.4      +262.9         79 / 92
+output EAC     1     2 / 1      +117.9      +52.1          +395.4      +360.7         18 / 24
+level select   1     2 / 1      +57.2       +43.7          +432.9      +421.5         0 / 0
 =============  ====  =========  ==========  =============  ==========  =============  =========
 
 The stall copies on the routed design, against the one stall register without clones:
@@ -62,12 +62,12 @@ The stall copies on the routed design, against the one stall register without cl
 =====================================  ==========  ==========  =======  =====
 Register                               From        Into        Buffers  Loads
 =====================================  ==========  ==========  =======  =====
-``u_bank_arbiter.stall_pair_q``        +147.4      +34.7       0        4
-``u_bank_arbiter.stall_lane0_q``       +142.9      +35.0       0        3
-``u_bank_arbiter.stall_lane1_q``       +169.3      +37.4       0        2
-``u_bank_arbiter.stall_tags_q``        +294.5      +65.2       0        2
-``u_bank_arbiter.stall_select_q``      +26.4       +45.0       75       341
-``stall_pair_q``, without clones       +15.1       +36.3       91       341
+``u_bank_arbiter.stall_pair_q``        +156.0      +43.3       0        4
+``u_bank_arbiter.stall_lane0_q``       +140.9      +37.3       0        3
+``u_bank_arbiter.stall_lane1_q``       +166.9      +37.3       0        2
+``u_bank_arbiter.stall_tags_q``        +287.0      +65.3       0        2
+``u_bank_arbiter.stall_select_q``      +28.7       +44.6       75       341
+``stall_pair_q``, without clones       +8.5        +34.3       88       341
 =====================================  ==========  ==========  =======  =====
 
 Slack after placement
@@ -95,42 +95,42 @@ Stage     WNS (ps)         TNS (ps)         Standard cells       SLVT
 ========  ===============  ===============  ===================  ===============
 place     +6.5 / +9.7      0 / 0            145,311 / 144,209    8.4% / 7.8%
 cts       +2.3 / -7.8      0 / -9.0         157,612 / 154,436    6.2% / 6.7%
-routed    +6.2 / +1.4      0 / 0            163,746 / 161,629    6.0% / 7.0%
+routed    +8.4 / +2.0      0 / 0            163,829 / 160,492    6.0% / 6.4%
 ========  ===============  ===============  ===================  ===============
 
-Each cell gives the layout with clones first. The tree stage took 150 s with clones and 337 s without, and global routing 37 s and 167 s, on a machine that other layout runs shared. In the first run of this record the tree stage took 109 s and 267 s.
+Each cell gives the layout with clones first. The tree stage took 120 s with clones and 282 s without, and global routing 31 s and 151 s, on a machine that other runs shared.
 
 What the clones buy
 -------------------
 
 - After the tree, every group but the orientation, the output EAC flag and the level select is within 7 ps of zero without its clones (+2.2 to +6.7 ps), and the layout misses setup by 7.8 ps. With the clones the same groups keep +5.9 to +31.7 ps and the layout meets.
-- On the routed design the repair closes both layouts, so the clones show as slack kept rather than met or missed: 2.6 to 13.2 ps more for the stall and the phase registers, the same for the face size, 62.0 ps more for the output EAC flag, and 45.2 ps more for the level select. The routed WNS is +6.2 ps with clones and +1.4 ps without. The first run of this record, whose routed repair timed ``func`` alone, gave +7.8 ps with clones and 3.8 to 25.2 ps more for the stall, the phase registers and the face size. One buffer chosen differently in the shift-mode hold stage set the layout with clones on another path from there.
-- Without clones the repair works harder where it matters for the tree: the tree stage took more than twice as long, and the phase step registers drive up to 129 buffers and inverters against 99. With clones the layout has 2,117 more standard cells, because the copies and their own buffer trees stand in both lanes; SLVT is lower (6.0% against 7.0%).
+- On the routed design the repair closes both layouts, so the clones show as slack kept rather than met or missed: 9.2 to 25.7 ps more for the stall, the phase registers and the face size, 65.8 ps more for the output EAC flag, and 13.5 ps more for the level select. The routed WNS is +8.4 ps with clones and +2.0 ps without. On the layout with the new repair stages before the stacks under the south row were thinned, the same target gave +6.2 and +1.4 ps and 0 to 13.2 ps more for those groups, and the first run of this record, whose routed repair timed ``func`` alone, +7.8 and +1.4 ps and 3.8 to 25.2 ps more. Each of these layouts parts from the last at one stage, so the group figures move by a few ps between them.
+- Without clones the repair works harder where it matters for the tree: the tree stage took more than twice as long, and the phase step registers drive up to 128 buffers and inverters against 98. With clones the layout has 3,337 more standard cells, because the copies and their own buffer trees stand in both lanes; SLVT is lower (6.0% against 6.4%).
 - After placement, with ideal clocks, the clones buy nothing: several groups read better without them, the phase step x by 13.3 ps. Their gain comes from the tree and the repair after it, where one register must reach both lanes' skewed clock branches.
 - The orientation keeps more than 300 ps in either layout. Its loads are the local copies (``rot_copy``) in each ray generator. It stays cloned, as the specification asks.
-- Of the stall copies, ``stall_select_q`` carries 341 of the 352 loads through 75 buffers and inverters and sets the group's slack (+26.4 ps). The other four keep 142 ps or more. If the stall becomes critical again, the copy of the candidate multiplexer is the one to split.
+- Of the stall copies, ``stall_select_q`` carries 341 of the 352 loads through 75 buffers and inverters and sets the group's slack (+28.7 ps). The other four keep 140 ps or more. If the stall becomes critical again, the copy of the candidate multiplexer is the one to split.
 
 Buffered registers left uncloned
 --------------------------------
 
-We walked the output of every register of the routed layout with clones through buffers and inverters to the cells that it feeds. These are the uncloned registers with the most buffers and inverters (``build/clone_rec_new/buffered.txt``; ``stall_select_q``, a clone, heads that list). Spread is the size of the box around the loads.
+We walked the output of every register of the routed layout with clones through buffers and inverters to the cells that it feeds. These are the uncloned registers with the most buffers and inverters (``build/clone_rec_r11/buffered.txt``; ``stall_select_q``, a clone, heads that list). Spread is the size of the box around the loads.
 
 ====================================================  =======  =====  ================  =======  ===========================
 Register                                              Buffers  Loads  Spread (um)       Slack    Left uncloned because
 ====================================================  =======  =====  ================  =======  ===========================
-``u_config_crossing.frame_start_q``                   46       345    161.0 x 67.0      +132.1   slack positive, by far
-``u_tile_fetch.head_q[0]``                            34       819    61.6 x 25.9       +66.1    loads in the tile fetch
-``gen_lane[0].u_ray_generator.value_6[56]``           24       101    14.7 x 24.8       +13.8    loads in one multiplier
-``gen_lane[0].u_ray_generator.value_6[55]``           17       96     14.8 x 22.9       +33.5    loads in one multiplier
-``gen_lane[0].u_ray_generator.value_6[66]``           17       96     22.8 x 24.6       +14.0    loads in one multiplier
-``gen_lane[1].u_ray_generator.value_6[55]``           17       65     13.6 x 17.8       +12.3    loads in one multiplier
-``u_tile_buffer.s28_upper_q[7]``                      17       61     46.0 x 24.3       +59.8    slack positive, by far
-``u_tile_tags.demand_valid_q``                        16       63     14.1 x 11.1       +13.7    loads in the tag stages
-``gen_lane[0].u_ray_generator.value_6[61]``           15       101    13.6 x 23.2       +13.1    loads in one multiplier
-``gen_lane[0].u_ray_generator.d_z_8[7]``              15       82     99.2 x 70.5       +39.7    slack positive, by far
+``u_config_crossing.frame_start_q``                   46       345    161.0 x 67.0      +142.7   slack positive, by far
+``u_tile_fetch.head_q[0]``                            34       819    61.6 x 25.9       +65.8    loads in the tile fetch
+``gen_lane[0].u_ray_generator.value_6[56]``           24       101    14.7 x 24.8       +12.6    loads in one multiplier
+``gen_lane[0].u_ray_generator.value_6[55]``           17       96     14.8 x 22.9       +33.7    loads in one multiplier
+``gen_lane[0].u_ray_generator.value_6[66]``           17       96     22.8 x 24.6       +13.5    loads in one multiplier
+``gen_lane[1].u_ray_generator.value_6[55]``           17       65     13.6 x 17.8       +17.4    loads in one multiplier
+``u_tile_buffer.s28_upper_q[7]``                      17       61     46.0 x 24.3       +73.9    slack positive, by far
+``u_tile_tags.demand_valid_q``                        16       63     14.1 x 11.1       +11.7    loads in the tag stages
+``gen_lane[0].u_ray_generator.value_6[61]``           15       101    13.6 x 23.2       +13.0    loads in one multiplier
+``gen_lane[0].u_ray_generator.d_z_8[7]``              15       82     99.2 x 70.5       +48.4    slack positive, by far
 ====================================================  =======  =====  ================  =======  ===========================
 
-Every one keeps positive slack. Those with loads spread over more than 40 um keep 39 ps or more. The ``value_6`` registers feed one multiplier each, where a copy would stand beside the original and share its loads; they sit near the routed repair's 10 ps margin.
+Every one keeps positive slack. Those with loads spread over more than 40 um keep 48 ps or more. The ``value_6`` registers feed one multiplier each, where a copy would stand beside the original and share its loads; they sit near the routed repair's 10 ps margin.
 
 Earlier run on the layout of commit ef7c145
 -------------------------------------------
@@ -145,7 +145,7 @@ The same target on the layout of commit ef7c145 (10 um channels, the layout of t
     35.4  118.8 ^ hold233402/Y (HB1xp67_ASAP7_75t_R)
          -62.9   slack (VIOLATED)
 
-That stage timed the ``shift`` mode alone, and no stage after it repairs ``func`` setup. This was a weakness of the flow, not of the clones. The routed repair and the two shift-mode stages now time both modes at SS, TT and FF and take back a change that costs a check of either mode (the run record Both modes in the repair stages). We rebuilt this layout from commit 7db73b9 with the settings of ef7c145 and ran this target on it with the old stages, which gave the -62.9 ps again, and with the new ones. The routed repair then mended the removal of the clears itself, with one hold buffer on the branch that feeds the clears alone, and left ``func`` setup at +4.1 ps. The ECO found nothing to do, and the final stage reads +4.0 ps without clones and +5.9 ps with them (+6.0 ps before). In the layouts of commits ef7c145 and 4c89046 with clones the old ECO inserted nothing on those paths either.
+That stage timed the ``shift`` mode alone, and no stage after it repairs ``func`` setup. This was a weakness of the flow, not of the clones. The routed repair and the two shift-mode stages now time both modes at SS, TT and FF and take back a change that costs a check of either mode (the run record Both modes in the repair stages). We rebuilt this layout from commit 7db73b9 with the settings of ef7c145 and ran this target on it with the old stages, which gave the -62.9 ps again, and with the new ones. The routed repair then mended the removal of the clears itself, with one hold buffer on the branch that feeds the clears alone, and left ``func`` setup at +4.1 ps. The ECO found nothing to do, and the final stage reads +4.0 ps without clones and +5.9 ps with them (+6.0 ps before). In the layouts of commits ef7c145 and 4c89046 with clones the old ECO inserted nothing on those paths either. On the release 1.1 layout without clones the routed repair left the clears over the ECO's margin, the ECO changed nothing, and ``shift`` hold stood at +21.9 / +15.4 / +9.9 ps at SS, TT and FF.
 
 Not checked
 -----------

@@ -96,6 +96,11 @@ The check of the views passed all 56 of its lines against this layout and this s
    PASS  liberty/TT/output_setup 406 ports, model minus sign-off -6.4 (apb_prdata[10]) to +0.0 ps (scan_out[15]), 377 within 5 ps; ...
    PASS  liberty/corners        3248 output arcs are faster at TT than at SS and at FF than at TT
 
+Clone record
+------------
+
+After the release run, ``make clone-record`` folded every clone group of this layout and ran the flow again (``runs/clone_record.rst``, 745 s). The routed WNS is +8.4 ps with clones and +2.0 ps without, and the shift-mode ECO changed nothing on the layout without clones.
+
 CI
 --
 
@@ -105,6 +110,5 @@ Not checked
 -----------
 
 - Sign-off's DRC ran the deck on 129 of the die's 644 windows, as the command draws them.
-- The clone record (``runs/clone_record.rst``) ran on the layout with the new repair stages before the stack thinning, not on this layout.
 - No view was read by a tool of the level above.
 - Commits after 1a0f5a1 change documents and run records only. Sign-off was not run again on them.
