@@ -153,6 +153,21 @@ include scripts/route.mk
 include scripts/checks.mk
 include scripts/clone_record.mk
 
+# AREA ACCOUNT
+# Cells, registers and area by unit, kind and origin, of the synthesized netlist and of the
+# final one, as tables under AREA_DIR named AREA_NAME_synthesis.rst and AREA_NAME_routed.rst.
+AREA_DIR ?= $(FLOW_DIR)/area
+AREA_NAME ?= $(DESIGN_TOP)
+AREA_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+.PHONY: area-account
+area-account: $(SYNTH_NETLIST) $(call stage_database,final)
+	@mkdir -p $(AREA_DIR)
+	python3 scripts/area_account.py --netlist $(SYNTH_NETLIST) --lef $(AREA_LEFS) --label synthesis \
+	  > $(AREA_DIR)/$(AREA_NAME)_synthesis.rst
+	python3 scripts/area_account.py --netlist $(FLOW_DIR)/final/$(DESIGN_TOP).v --synthesis $(SYNTH_NETLIST) \
+	  --lef $(AREA_LEFS) --label routed > $(AREA_DIR)/$(AREA_NAME)_routed.rst
+	@sed -n 3p $(AREA_DIR)/$(AREA_NAME)_synthesis.rst; sed -n 3p $(AREA_DIR)/$(AREA_NAME)_routed.rst
+
 # PICTURES
 # One of the placed design and one of the routed design, from their DEF files, and a map of
 # global-route congestion.

@@ -40,3 +40,7 @@ release 1.1, clean clone                   1a0f5a1          route  +8.4      0  
 .. _release_1_0.rst: release_1_0.rst
 .. _both_mode_eco.rst: both_mode_eco.rst
 .. _release_1_1.rst: release_1_1.rst
+
+Where the standard-cell area of release 1.1 goes, by unit, kind and origin: `area_account.rst`_.
+
+.. _area_account.rst: area_account.rst
