@@ -103,7 +103,7 @@ $(eval $(call layout_stage,place,global_place,COMMON DETAILED PLACEMENT))
 # both modes at TT too, and judge each change with the routed repair's hook.
 ROUTE_SCRIPTS := flow/corners.tcl
 MODE_SCRIPTS := $(ROUTE_SCRIPTS) $(TYPICAL_LIB_FILES) $(SHIFT_SDC) flow/shift_mode.tcl $(ROUTED_REPAIR_HOOK)
-$(eval $(call layout_stage,cts,place,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS)))
+$(eval $(call layout_stage,cts,place,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS) flow/scan_order.tcl))
 $(eval $(call layout_stage,shift_hold,cts,COMMON DETAILED PLACEMENT CLOCK TREE,$(MODE_SCRIPTS)))
 $(eval $(call layout_stage,global_route,shift_hold,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS)))
 $(eval $(call layout_stage,detailed_route,global_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(MODE_SCRIPTS)))

@@ -9,6 +9,7 @@ set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -useful_skew $clock_useful_skew -max_slew $clock_max_slew
 detailed_placement
+source flow/scan_order.tcl
 
 # PORT BUDGETS
 set ::clock_tree_built 1

@@ -20,4 +20,4 @@ report_stage final
 
 save_stage final
 write_verilog -remove_cells $netlist_removed_cells $folder/reproject.v
-file copy -force $::env(FLOW_DIR)/global_place/scan_chains.txt $folder/scan_chains.txt
+file copy -force $::env(FLOW_DIR)/cts/scan_chains.txt $folder/scan_chains.txt
