@@ -352,18 +352,29 @@ The SRAM inputs come from registers through one multiplexer. For each bank the a
 Buffer sizes
 ------------
 
-==========================  ========  ===========================================================================
+Every buffer is built of flip-flops, since the banks are the only SRAM. Each size is the smallest that keeps the workload at 1.6 pixels per clock with margin in the performance model (``--vary`` sweeps one size) and passes the testbench's throughput bound, unless the basis says otherwise. The model's figures are pixels per clock for the workload and the half-resolution scene.
+
+==========================  ========  ==================================================================================
 Buffer                      Entries   Basis
-==========================  ========  ===========================================================================
-skid buffer                 4 beats   the specification's figure
-write buffer, full banks    4 words   model: 1.594 pixels per clock with 3, 1.671 with 4
-write buffer, half banks    2 words   model: half-resolution scene 0.195 with 2, 0.198 with 4
-row commits                 8         model: no beat held for a commit at 8
-outstanding bursts          64        the specification's figure
+==========================  ========  ==================================================================================
+skid buffer                 2 beats   a beat leaves one cycle after it arrives, so two keep ``RREADY`` high at a beat a
+                                      cycle; model 1.056 with 1, 1.670 with 2 to 4; every bench frame takes the same
+                                      cycles with 2 as with 4
+write buffer, full banks    4 words   model 1.594 with 3, 1.671 with 4; with 3 the bench's throughput scene misses its
+                                      cycle bound (1.5737)
+write buffer, half banks    2 words   a word is written two cycles after its push; with 1 the workload falls to 1.4606
+row commits                 4         model 1.595 with 1, 1.666 with 2, 1.671 with 4; bench scene 1.6404 with 2,
+                                      1.6566 with 4
+outstanding bursts          64        model 1.641 with 48 and 1.665 with 56; with 48 the model holds 1.6 only up to
+                                      about 215 cycles of read latency, against 250 with 64
 box requests                4         two can arrive a cycle at a frame start
-box queue                   8         model: 24 boxes dropped in the half-resolution scene at 4, none at 8
+box queue                   8         model, half-resolution scene: 0.157 with 4, 0.185 with 6, 0.195 with 8
+output W queue              8 beats   with 7 the packer drops ``out_ready`` several times as often under the bench's
+                                      write back-pressure
+output AW queue             6         the reserve of two block rows and two gradient words, plus two; every bench run
+                                      writes the same bursts in the same cycles as with 8
 probe distance              3 blocks  model: 1.507 at 2, 1.671 at 3, 1.663 at 4
-==========================  ========  ===========================================================================
+==========================  ========  ==================================================================================
 
 Events
 ------
@@ -401,6 +412,8 @@ Cycles     Unit                              Stages
 
 The footprint runs beside the ray generator and the face projector, from the latitude cosine in cycle 6 to the level in cycle 23.
 
+The orientation takes cycles 8 to 11, with its registers where the data are narrow. Cycle 8 registers the radix-4 Booth digits of d_x, d_y and d_z (a plus-or-minus-one, a plus-or-minus-two and a negative flag for each of nine digits, 81 registers a lane). Cycle 9 selects the 27 partial-product rows of each e_r from the digits and the lane's coefficients, adds one constant row (2^18 for the inverted sign bits, the rounding constant 2^15 and the negations of the top digits), and reduces the 28 rows through four levels of carry-save adders to six vectors. These are registered only in the columns that they occupy, and the three lowest columns, which never carry into bit 16, are dropped (426 registers a lane). Cycle 10 completes the reduction and the carry-propagate add and registers bits 35:16 (60 registers), and cycle 11 holds the result.
+
 Stalls
 ------
 
@@ -412,7 +425,7 @@ A stall freezes cycles 0 to 27 together. It is computed in the arbiter and leave
 
 A fill write that takes a bank whose write buffer is full also sends one bubble down.
 
-Registers that fan out to every pipeline stage of both lanes are cloned by region: the stall register, the orientation coefficients and the level select. The clone record in the run records lists each with its slack before and after.
+Registers that fan out to every pipeline stage of both lanes are cloned by region: the stall register, the orientation coefficients and the level select. The clone record in the run records lists each with its slack before and after. Cycle 9 reads the lane's clone of the coefficients directly. The clone loads only at a frame start, and the first slot of a frame reaches cycle 9 twelve cycles later, after the previous frame has drained.
 
 Clock gates
 -----------
@@ -510,7 +523,7 @@ Run              Scene                                                         P
 
 The bench's workload window and its measure (window pixels over the cycles from the START write to the frame-done interrupt) differ from the model's, so the two figures are close but not equal.
 
-The workload is limited by the read bandwidth. It needs about 0.45 beats per output pixel, because a rotated 64 x 64 tile touches 12 to 17 input tiles and slot capacity refetches about a fifth of them within a tile row, and misses come from prefetches that return late rather than from tiles never prefetched. The memory-system testbench measures 49,411 cycles for the same 40,960 pairs in the RTL (1.658 pixels per clock with 28 cycles of pipeline added).
+The workload is limited by the read bandwidth. It needs about 0.45 beats per output pixel, because a rotated 64 x 64 tile touches 12 to 17 input tiles and slot capacity refetches about a fifth of them within a tile row, and misses come from prefetches that return late rather than from tiles never prefetched. The memory-system testbench measures 49,413 cycles for the same 40,960 pairs in the RTL (1.658 pixels per clock with 28 cycles of pipeline added).
 
 At half resolution the engine is limited by the tile format. A block at 2.5 input pixels per output pixel touches 4 to 10 tiles, so the eight slots cannot hold two neighbouring block columns, and every tile is fetched at full resolution. The scene reads 4 beats per output pixel at 77% of the read port, about 0.2 pixels per clock. Lane conflicts, which the half banks make frequent, cost far less than the fetches here. A faster half-resolution mode would need a tile whose half-resolution copy covers a larger area, or a smaller fetch for half-resolution tiles.
 
@@ -581,6 +594,11 @@ RTL freeze
 ==========
 
 The RTL is frozen. The last changes that the layout runs called for are in, each with its reason in its commit: the output packer resets the register behind ``axw_wlast`` (commit ac76787), and the tile fetch writes a job's fields whenever its stage B holds one, which takes the tag lookup's cancel off the job table's enables (commit 3e01479). Any later change to ``rtl/`` is a functional ECO: it passes the bench, coverage, mutants and equivalence again, and a whole sign-off run on the layout that it gives.
+
+Two functional ECOs recover area that the area account of release 1.1 (in the run records) found. Neither changes a pixel, gradient word, AXI transfer or register value that the bench reads, nor the latency. Performance counters read the cycles that a frame takes, which moved by two cycles in one bench scene.
+
+- The orientation registers its partial products in carry-save form after four levels of reduction, in place of 27 resolved digit products, and the ray generator's own copy of the coefficients is gone (section Pipeline and latency). Each lane has 531 registers fewer.
+- The skid buffer holds two beats in place of four, the row commits four in place of eight, and the output packer's address queue six in place of eight (section Buffer sizes). Together 769 registers fewer.
 
 Layout limits
 =============

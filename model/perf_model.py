@@ -19,6 +19,15 @@ BOX_REACH = 2             # tiles a box may grow past its corners toward a share
 
 IN_BASE = 0x10_0000_0000
 
+# Sizes that the command line can change. A beat can leave the skid buffer in the cycle that
+# it arrives here, one cycle later in the RTL.
+SIZE_DEFAULTS = dict(slots=SLOTS, outstanding=MAX_OUTSTANDING, skid=SKID_BEATS, skid_latency=0,
+                     read_latency=LATENCY_READ, box_reach=BOX_REACH)
+
+
+def option(args, name):
+    return getattr(args, name, SIZE_DEFAULTS[name])
+
 
 # ORIENTATION
 
@@ -278,10 +287,18 @@ class Model:
         self.plane_stride = self.stride * (size + 4)
         self.last_tile = (size + 1) // 28
 
-        self.tags = [None] * SLOTS
-        self.valid_rows = [0] * SLOTS
-        self.claim = [None] * SLOTS
-        self.lru = list(range(SLOTS))           # least recent first
+        # Sizes that a caller's options may leave out take the defaults of the command line.
+        self.slots_count = option(args, 'slots')
+        self.tracks = option(args, 'outstanding')
+        self.skid_beats = option(args, 'skid')
+        self.skid_latency = option(args, 'skid_latency')
+        self.read_latency = option(args, 'read_latency')
+        self.box_reach = option(args, 'box_reach')
+
+        self.tags = [None] * self.slots_count
+        self.valid_rows = [0] * self.slots_count
+        self.claim = [None] * self.slots_count
+        self.lru = list(range(self.slots_count))   # least recent first
         self.jobs = {}
         self.job_order = collections.deque()
         self.current_job = None
@@ -380,13 +397,13 @@ class Model:
             for other, _, _ in corners:
                 side = SIDE[face][other] if other != face else None
                 if side == 'left':
-                    limits[0] = max(0, imin - BOX_REACH)
+                    limits[0] = max(0, imin - self.box_reach)
                 elif side == 'right':
-                    limits[1] = min(self.last_tile, imax + BOX_REACH)
+                    limits[1] = min(self.last_tile, imax + self.box_reach)
                 elif side == 'top':
-                    limits[2] = max(0, jmin - BOX_REACH)
+                    limits[2] = max(0, jmin - self.box_reach)
                 elif side == 'bottom':
-                    limits[3] = min(self.last_tile, jmax + BOX_REACH)
+                    limits[3] = min(self.last_tile, jmax + self.box_reach)
             if len(self.box_queue) >= self.args.box_queue:
                 self.stats['boxes_dropped'] += 1
                 continue
@@ -419,7 +436,7 @@ class Model:
 
     def issue(self, now):
         # One burst at most every other cycle: the address register takes a burst only when empty.
-        if len(self.outstanding) >= MAX_OUTSTANDING or now < self.next_issue:
+        if len(self.outstanding) >= self.tracks or now < self.next_issue:
             return
         job = None
         current = self.current_job
@@ -448,12 +465,12 @@ class Model:
         record = [job.slot, row, beats, first, row_end, False, job.tile[1]]
         self.outstanding.append(record)
         for beat in range(beats):
-            self.r_channel.append(now + LATENCY_READ + beat)
+            self.r_channel.append(now + self.read_latency + beat)
         self.stats['bursts'] += 1
         self.stats['beats'] += beats
 
     def accept(self, now):
-        ready = len(self.skid) < SKID_BEATS
+        ready = len(self.skid) < self.skid_beats
         if ready and self.r_channel and self.r_channel[0] <= now:
             self.r_channel.popleft()
             self.skid.append(now)
@@ -461,8 +478,8 @@ class Model:
         elif self.r_channel and self.r_channel[0] <= now:
             self.stats['rready_low'] += 1
 
-    def fill(self):
-        if not self.skid:
+    def fill(self, now):
+        if not self.skid or self.skid[0] + self.skid_latency > now:
             return
         record = self.outstanding[0]
         slot, row, beats, first, row_end, stale, tile_i = record
@@ -604,7 +621,7 @@ class Model:
 
             self.issue(now)
             self.accept(now)
-            self.fill()
+            self.fill(now)
             self.commit()
             occupancy += len(self.outstanding)
             now += 1
@@ -627,6 +644,8 @@ def report(name, regs, order, slots, stats, args):
         regs['win_x0'], regs['win_y0'], stats['pixels'], blocks_count))
     print('  walk %s, probe distance %d blocks, write buffers %d words (full) and %d (half), commit queue %d, box queue %d' % (
         args.walk, args.distance, args.write_buffer, args.half_buffer, args.commit_queue, args.box_queue))
+    print('  %d slots, %d bursts outstanding, skid buffer %d beats (hold %d), read latency %d, box reach %d' % (
+        args.slots, args.outstanding, args.skid, args.skid_latency, args.read_latency, args.box_reach))
     print('  pixels per clock        %.3f  (%d pixels in %d cycles)' % (stats['pixels'] / cycles, stats['pixels'], cycles))
     print('  demand misses per block %.3f  (%d misses, %d tiles fetched, %d prefetched)' % (
         stats['demand_misses'] / blocks_count, stats['demand_misses'], stats['fetches'], stats['prefetches']))
@@ -652,7 +671,16 @@ def main(argv):
     parser.add_argument('--box-queue', type=int, default=8)
     parser.add_argument('--allocate-delay', type=int, default=2)
     parser.add_argument('--lanes', type=int, choices=[1, 2], default=2)
+    parser.add_argument('--slots', type=int, default=SLOTS, help='tile buffer slots')
+    parser.add_argument('--outstanding', type=int, default=MAX_OUTSTANDING, help='bursts that the tracker holds')
+    parser.add_argument('--skid', type=int, default=SKID_BEATS, help='skid buffer beats')
+    parser.add_argument('--skid-latency', type=int, default=0,
+                        help='cycles before the fill can take a beat that entered the skid buffer (1 in the RTL)')
+    parser.add_argument('--read-latency', type=int, default=LATENCY_READ, help='cycles from a burst to its first beat')
+    parser.add_argument('--box-reach', type=int, default=BOX_REACH, help='tiles a box grows toward a shared face edge')
     parser.add_argument('--sweep', action='store_true', help='pixels per clock over probe distance and write buffer depth')
+    parser.add_argument('--vary', nargs='+', metavar='OPTION VALUE',
+                        help='one line per value of a numeric option, the other options as given')
     args = parser.parse_args(argv[1:])
 
     matrix, coefficients = orientation(30, 20, 10)
@@ -664,6 +692,8 @@ def main(argv):
     if args.sweep:
         sweep(regs, args)
         return 0
+    if args.vary:
+        return vary(regs, args, args.vary[0], args.vary[1:])
     order, slots = stream(regs, args.walk, args.distance, args.lanes)
     stats = Model(regs, slots, order, args).run()
     report(args.scene, regs, order, slots, stats, args)
@@ -683,6 +713,35 @@ def sweep(regs, args):
             stats = Model(regs, slots, order, args).run()
             figures.append('%8.3f' % (stats['pixels'] / stats['cycles']))
         print('  %8d  %s' % (distance, '  '.join(figures)))
+
+
+def vary(regs, args, name, values):
+    name = name.lstrip('-').replace('-', '_')
+    if name in ('walk', 'lanes', 'scene', 'sweep', 'vary') or not isinstance(getattr(args, name, None), int):
+        print('--vary: %s is not a numeric option of the model' % name, file=sys.stderr)
+        return 2
+    try:
+        values = [int(v) for v in values]
+    except ValueError:
+        print('--vary: values must be integers', file=sys.stderr)
+        return 2
+    if not values:
+        print('--vary: no values for %s' % name, file=sys.stderr)
+        return 2
+    print('scene %s, walk %s, %s varied' % (args.scene, args.walk, name))
+    print('  %12s  %8s  %7s  %6s  %9s  %8s  %9s  %10s  %11s' % (
+        name, 'px/clk', 'cycles', 'miss', 'full wb', 'fill held', 'commit held', 'skid full', 'outstanding'))
+    streams = {}
+    for value in values:
+        setattr(args, name, value)
+        if args.distance not in streams:
+            streams[args.distance] = stream(regs, args.walk, args.distance, args.lanes)
+        order, slots = streams[args.distance]
+        stats = Model(regs, slots, order, args).run()
+        print('  %12d  %8.3f  %7d  %6d  %9d  %8d  %9d  %10d  %11.1f' % (
+            value, stats['pixels'] / stats['cycles'], stats['cycles'], stats['stall_miss'], stats['stall_fill'],
+            stats['fill_blocked'], stats['commit_blocked'], stats['rready_low'], stats['outstanding_sum'] / stats['cycles']))
+    return 0
 
 
 if __name__ == '__main__':

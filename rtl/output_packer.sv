@@ -46,7 +46,7 @@ module output_packer
   localparam int SLOTS        = 8 / LANES;   // pixel slots of a beat, in lane groups
   localparam int GROUPS       = 16 / LANES;  // lane groups of a block row
   localparam int W_DEPTH      = 8;
-  localparam int AW_DEPTH     = 8;
+  localparam int AW_DEPTH     = 6;           // pointers wrap at entry 5
   localparam int DATA_W       = 30;          // pixel bits 31:30 are written as zero
   localparam int MAX_BURSTS   = 62;
 
@@ -380,12 +380,12 @@ module output_packer
   logic [3:0]             w_count_next;
   logic [2:0]             aw_write_q;
   logic [2:0]             aw_read_q;
-  logic [3:0]             aw_count_q;
-  logic [3:0]             aw_count_next;
+  logic [2:0]             aw_count_q;
+  logic [2:0]             aw_count_next;
 
   assign beat_push = valid34_q & (x34_q[2:0] == 3'(8 - LANES));
   assign row_push  = beat_push & ~x34_q[3];
-  assign word_push = word_pending_q & ~row_open_q & ~beat_push & (w_count_q < 4'(W_DEPTH)) & (aw_count_q < 4'(AW_DEPTH));
+  assign word_push = word_pending_q & ~row_open_q & ~beat_push & (w_count_q < 4'(W_DEPTH)) & (aw_count_q < 3'(AW_DEPTH));
   assign w_push    = beat_push | word_push;
   assign aw_push   = row_push | word_push;
 
@@ -467,7 +467,7 @@ module output_packer
   end
 
   assign w_count_next  = w_count_q + 4'(w_push) - 4'(w_pop);
-  assign aw_count_next = aw_count_q + 4'(aw_push) - 4'(aw_pop);
+  assign aw_count_next = aw_count_q + 3'(aw_push) - 3'(aw_pop);
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
@@ -481,8 +481,8 @@ module output_packer
       w_write_q  <= w_write_q + 3'(w_push);
       w_read_q   <= w_read_q + 3'(w_pop);
       w_count_q  <= w_count_next;
-      aw_write_q <= aw_write_q + 3'(aw_push);
-      aw_read_q  <= aw_read_q + 3'(aw_pop);
+      aw_write_q <= (aw_push && aw_write_q == 3'(AW_DEPTH - 1)) ? 3'd0 : aw_write_q + 3'(aw_push);
+      aw_read_q  <= (aw_pop && aw_read_q == 3'(AW_DEPTH - 1)) ? 3'd0 : aw_read_q + 3'(aw_pop);
       aw_count_q <= aw_count_next;
     end
   end
@@ -495,7 +495,7 @@ module output_packer
       out_ready_q <= 1'b0;
     end else begin
       out_ready_q <= (w_count_next <= 4'(W_DEPTH - RESERVE_BEATS - RESERVE_WORDS))
-                   & (aw_count_next <= 4'(AW_DEPTH - RESERVE_ROWS - RESERVE_WORDS));
+                   & (aw_count_next <= 3'(AW_DEPTH - RESERVE_ROWS - RESERVE_WORDS));
     end
   end
 
@@ -513,7 +513,7 @@ module output_packer
 
   assign aw_accept = awvalid_q & axw_awready;
   assign b_accept  = axw_bvalid & bready_q;
-  assign aw_pop    = (~awvalid_q | axw_awready) & (aw_count_q != 4'd0) & (outstanding_q < 6'(MAX_BURSTS));
+  assign aw_pop    = (~awvalid_q | axw_awready) & (aw_count_q != 3'd0) & (outstanding_q < 6'(MAX_BURSTS));
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
@@ -611,7 +611,7 @@ module output_packer
   logic write_error_q;
   logic frame_empty;
 
-  assign frame_empty = frame_queued_q & (w_count_q == 4'd0) & (aw_count_q == 4'd0) & ~wvalid_q & ~awvalid_q
+  assign frame_empty = frame_queued_q & (w_count_q == 4'd0) & (aw_count_q == 3'd0) & ~wvalid_q & ~awvalid_q
                      & (outstanding_q == 6'd0);
 
   always_ff @(posedge control_clk) begin

@@ -39,7 +39,6 @@ module ray_generator
   // CLOCK GATES
   logic        advance;
   logic [11:1] stage_clk;
-  logic        copy_clk;
 
   assign advance = ~stall | rst;
 
@@ -51,14 +50,6 @@ module ray_generator
       .gated_clk  (stage_clk[stage])
     );
   end
-
-  // The orientation copy loads every cycle, because the coefficients only change between frames.
-  clock_gate u_copy_gate (
-    .clk        (clk),
-    .enable     (1'b1),
-    .test_enable(scan_en),
-    .gated_clk  (copy_clk)
-  );
 
   // STAGE 1: PHASE PRODUCTS
   logic [PHASE_W-1:0] phase_x_low_1;
@@ -239,7 +230,7 @@ module ray_generator
     face_7 <= face_6;
   end
 
-  // STAGE 8: DIRECTION
+  // STAGE 8: DIRECTION AND BOOTH DIGITS
   logic signed [33:0]       across_sum;
   logic signed [33:0]       depth_sum;
   logic signed [UNIT_W-1:0] tangent_a_negated;
@@ -247,9 +238,6 @@ module ray_generator
   logic signed [UNIT_W-1:0] face_x;
   logic signed [UNIT_W-1:0] face_y;
   logic signed [UNIT_W-1:0] face_z;
-  logic signed [UNIT_W-1:0] d_x_8;
-  logic signed [UNIT_W-1:0] d_y_8;
-  logic signed [UNIT_W-1:0] d_z_8;
 
   assign across_sum = 34'(across_low_7) + (34'(across_high_7) <<< 9) + 34'sd32768;
   assign depth_sum = 34'(depth_low_7) + (34'(depth_high_7) <<< 9) + 34'sd32768;
@@ -293,135 +281,200 @@ module ray_generator
     endcase
   end
 
-  always_ff @(posedge stage_clk[8]) begin
-    d_x_8 <= out_eac ? face_x : across_sum[33:16];
-    d_y_8 <= out_eac ? face_y : up_7;
-    d_z_8 <= out_eac ? face_z : depth_sum[33:16];
-  end
+  // Booth digits of d_c, digit k from bits 2k+1, 2k and 2k-1
+  logic signed [2:0][UNIT_W-1:0] direction;
+  logic [2:0][8:0][2:0]          digit_bits;
+  logic [2:0][8:0]               digit_one;
+  logic [2:0][8:0]               digit_two;
+  logic [2:0][8:0]               digit_negative;
 
-  // ORIENTATION COPY
-  logic signed [8:0][ROT_W-1:0] rot_copy;
-
-  always_ff @(posedge copy_clk) begin
-    rot_copy <= rot;
-  end
-
-  // STAGE 9: ORIENTATION PRODUCTS
-  // d is cut into three 6-bit digits and every coefficient-digit product gets a register of
-  // its own. The sum of three products and its carry chain did not fit in one cycle at the
-  // slow corner, so the reduction moves to stage 10 and the carry chain to stage 11.
-  logic signed [2:0][UNIT_W-1:0]      d_8;
-  logic signed [2:0][2:0][24:0]       part_low_9;     // R_rc d_c[5:0]
-  logic signed [2:0][2:0][24:0]       part_middle_9;  // R_rc d_c[11:6], weight 2^6
-  logic signed [2:0][2:0][24:0]       part_high_9;    // R_rc d_c[17:12], weight 2^12
-
-  assign d_8[0] = d_x_8;
-  assign d_8[1] = d_y_8;
-  assign d_8[2] = d_z_8;
-
-  always_ff @(posedge stage_clk[9]) begin
-    for (int r = 0; r < 3; r++) begin
-      for (int c = 0; c < 3; c++) begin
-        part_low_9[r][c] <= $signed(rot_copy[3 * r + c]) * $signed({1'b0, d_8[c][5:0]});
-        part_middle_9[r][c] <= $signed(rot_copy[3 * r + c]) * $signed({1'b0, d_8[c][11:6]});
-        part_high_9[r][c] <= $signed(rot_copy[3 * r + c]) * $signed(d_8[c][17:12]);
-      end
-    end
-  end
-
-  // STAGE 10: ORIENTATION REDUCTION
-  // Nine shifted products and the rounding constant are reduced to a sum and a carry.
-  logic [2:0][9:0][35:0] term;
-  logic [2:0][35:0]      sum_10;
-  logic [2:0][35:0]      carry_10;
+  assign direction[0] = out_eac ? face_x : across_sum[33:16];
+  assign direction[1] = out_eac ? face_y : up_7;
+  assign direction[2] = out_eac ? face_z : depth_sum[33:16];
 
   always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      for (int c = 0; c < 3; c++) begin
-        term[r][3 * c] = 36'($signed(part_low_9[r][c]));
-        term[r][3 * c + 1] = 36'($signed(part_middle_9[r][c])) << 6;
-        term[r][3 * c + 2] = 36'($signed(part_high_9[r][c])) << 12;
+    for (int c = 0; c < 3; c++) begin
+      digit_bits[c][0] = {direction[c][1:0], 1'b0};
+      for (int k = 1; k < 9; k++) begin
+        digit_bits[c][k] = direction[c][2 * k - 1 +: 3];
       end
-      term[r][9] = 36'd32768;
+      for (int k = 0; k < 9; k++) begin
+        digit_one[c][k] = digit_bits[c][k][1] ^ digit_bits[c][k][0];
+        digit_two[c][k] = (digit_bits[c][k] == 3'b100) | (digit_bits[c][k] == 3'b011);
+        digit_negative[c][k] = digit_bits[c][k][2];
+      end
     end
   end
 
-  for (genvar r = 0; r < 3; r++) begin : gen_reduce
-    logic [7:0][35:0] level_sum;
-    logic [7:0][35:0] level_carry;
+  logic [2:0][8:0] one_8;       // digit is +-1
+  logic [2:0][8:0] two_8;       // digit is +-2
+  logic [2:0][8:0] negative_8;  // digit is negative, or a negative zero
 
-    // level 1, nine products
-    for (genvar k = 0; k < 3; k++) begin : gen_level_1
+  always_ff @(posedge stage_clk[8]) begin
+    one_8 <= digit_one;
+    two_8 <= digit_two;
+    negative_8 <= digit_negative;
+  end
+
+  // STAGE 9: ORIENTATION PARTIAL PRODUCTS
+  // rot comes straight from the lane register of the top level. That register loads only
+  // at a frame start, when no slot of the old or the new frame is in stages 1 to 8.
+  // Row 3k+c of e_r is digit k of d_c times R_rc at weight 4^k, 19 bits with the sign bit
+  // inverted, and a negative digit adds one at the row's lowest bit. That one sits in the
+  // free column below row k+1, but the three of digit 8 are summed into the last row. The
+  // last row also holds 2^18, which makes up for the 27 inverted sign bits modulo 2^36,
+  // and the rounding constant 2^15.
+  localparam int          ROWS = 28;
+  localparam logic [35:0] ROW_CONSTANT = 36'h000048000;
+
+  logic [2:0][ROWS-1:0][35:0] rows;
+  logic [1:0]                 top_negatives;
+
+  always_comb begin
+    top_negatives = 2'(negative_8[0][8]) + 2'(negative_8[1][8]) + 2'(negative_8[2][8]);
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 9; k++) begin
+        for (int c = 0; c < 3; c++) begin
+          logic [18:0] multiple;
+          logic [18:0] selected;
+
+          multiple = one_8[c][k] ? 19'($signed(rot[3 * r + c])) :
+                     two_8[c][k] ? {rot[3 * r + c], 1'b0} : 19'd0;
+          selected = multiple ^ {19{negative_8[c][k]}};
+          rows[r][3 * k + c] = 36'({~selected[18], selected[17:0]}) << (2 * k);
+          if (k > 0) begin
+            rows[r][3 * k + c][2 * k - 2] = negative_8[c][k - 1];
+          end
+        end
+      end
+      rows[r][ROWS - 1] = ROW_CONSTANT | (36'(top_negatives) << 16);
+    end
+  end
+
+  // Four levels of carry-save adders take the 28 rows to six, and each is registered in
+  // the columns that it occupies. Columns 2:0 then hold one bit each and never carry into
+  // bit 16, so they are dropped.
+  localparam int PARTIAL_LOW[6]  = '{3, 3, 5, 8, 13, 15};
+  localparam int PARTIAL_HIGH[6] = '{26, 24, 32, 31, 35, 35};
+
+  logic [2:0][5:0][35:0] partial_9;
+
+  for (genvar r = 0; r < 3; r++) begin : gen_reduce_9
+    logic [27:0][35:0] heap_0;
+    logic [18:0][35:0] heap_1;
+    logic [12:0][35:0] heap_2;
+    logic [8:0][35:0]  heap_3;
+    logic [5:0][35:0]  heap_4;
+
+    assign heap_0 = rows[r];
+
+    // level 1, digits of equal weight together
+    for (genvar a = 0; a < 9; a++) begin : gen_level_1
       carry_save_adder #(.WIDTH(36)) u_add (
-        .a    (term[r][3 * k]),
-        .b    (term[r][3 * k + 1]),
-        .c    (term[r][3 * k + 2]),
-        .sum  (level_sum[k]),
-        .carry(level_carry[k])
+        .a    (heap_0[3 * a]),
+        .b    (heap_0[3 * a + 1]),
+        .c    (heap_0[3 * a + 2]),
+        .sum  (heap_1[2 * a]),
+        .carry(heap_1[2 * a + 1])
+      );
+    end
+    assign heap_1[18] = heap_0[27];
+
+    // level 2
+    for (genvar a = 0; a < 6; a++) begin : gen_level_2
+      carry_save_adder #(.WIDTH(36)) u_add (
+        .a    (heap_1[3 * a]),
+        .b    (heap_1[3 * a + 1]),
+        .c    (heap_1[3 * a + 2]),
+        .sum  (heap_2[2 * a]),
+        .carry(heap_2[2 * a + 1])
+      );
+    end
+    assign heap_2[12] = heap_1[18];
+
+    // level 3
+    for (genvar a = 0; a < 4; a++) begin : gen_level_3
+      carry_save_adder #(.WIDTH(36)) u_add (
+        .a    (heap_2[3 * a]),
+        .b    (heap_2[3 * a + 1]),
+        .c    (heap_2[3 * a + 2]),
+        .sum  (heap_3[2 * a]),
+        .carry(heap_3[2 * a + 1])
+      );
+    end
+    assign heap_3[8] = heap_2[12];
+
+    // level 4, the constant row joins
+    for (genvar a = 0; a < 3; a++) begin : gen_level_4
+      carry_save_adder #(.WIDTH(36)) u_add (
+        .a    (heap_3[3 * a]),
+        .b    (heap_3[3 * a + 1]),
+        .c    (heap_3[3 * a + 2]),
+        .sum  (heap_4[2 * a]),
+        .carry(heap_4[2 * a + 1])
       );
     end
 
-    // levels 2 to 5
-    carry_save_adder #(.WIDTH(36)) u_level_2a (
-      .a    (level_sum[0]),
-      .b    (level_carry[0]),
-      .c    (level_sum[1]),
-      .sum  (level_sum[3]),
-      .carry(level_carry[3])
+    for (genvar v = 0; v < 6; v++) begin : gen_partial
+      logic [PARTIAL_HIGH[v]:PARTIAL_LOW[v]] bits_9;
+
+      always_ff @(posedge stage_clk[9]) begin
+        bits_9 <= heap_4[v][PARTIAL_HIGH[v]:PARTIAL_LOW[v]];
+      end
+
+      assign partial_9[r][v] = 36'(bits_9) << PARTIAL_LOW[v];
+    end
+  end
+
+  // STAGE 10: ORIENTATION SUM
+  logic [2:0][19:0] e_10;
+
+  for (genvar r = 0; r < 3; r++) begin : gen_reduce_10
+    logic [3:0][35:0] heap_5;
+    logic [2:0][35:0] heap_6;
+    logic [1:0][35:0] heap_7;
+    logic [35:0]      rotated;
+
+    // levels 5 to 7
+    for (genvar a = 0; a < 2; a++) begin : gen_level_5
+      carry_save_adder #(.WIDTH(36)) u_add (
+        .a    (partial_9[r][3 * a]),
+        .b    (partial_9[r][3 * a + 1]),
+        .c    (partial_9[r][3 * a + 2]),
+        .sum  (heap_5[2 * a]),
+        .carry(heap_5[2 * a + 1])
+      );
+    end
+
+    carry_save_adder #(.WIDTH(36)) u_level_6 (
+      .a    (heap_5[0]),
+      .b    (heap_5[1]),
+      .c    (heap_5[2]),
+      .sum  (heap_6[0]),
+      .carry(heap_6[1])
+    );
+    assign heap_6[2] = heap_5[3];
+
+    carry_save_adder #(.WIDTH(36)) u_level_7 (
+      .a    (heap_6[0]),
+      .b    (heap_6[1]),
+      .c    (heap_6[2]),
+      .sum  (heap_7[0]),
+      .carry(heap_7[1])
     );
 
-    carry_save_adder #(.WIDTH(36)) u_level_2b (
-      .a    (level_carry[1]),
-      .b    (level_sum[2]),
-      .c    (level_carry[2]),
-      .sum  (level_sum[4]),
-      .carry(level_carry[4])
-    );
-
-    carry_save_adder #(.WIDTH(36)) u_level_3 (
-      .a    (level_sum[3]),
-      .b    (level_carry[3]),
-      .c    (level_sum[4]),
-      .sum  (level_sum[5]),
-      .carry(level_carry[5])
-    );
-
-    carry_save_adder #(.WIDTH(36)) u_level_4 (
-      .a    (level_carry[4]),
-      .b    (term[r][9]),
-      .c    (level_sum[5]),
-      .sum  (level_sum[6]),
-      .carry(level_carry[6])
-    );
-
-    carry_save_adder #(.WIDTH(36)) u_level_5 (
-      .a    (level_carry[5]),
-      .b    (level_sum[6]),
-      .c    (level_carry[6]),
-      .sum  (level_sum[7]),
-      .carry(level_carry[7])
-    );
+    assign rotated = heap_7[0] + heap_7[1];
 
     always_ff @(posedge stage_clk[10]) begin
-      sum_10[r] <= level_sum[7];
-      carry_10[r] <= level_carry[7];
+      e_10[r] <= rotated[35:16];
     end
   end
 
-  // STAGE 11: ORIENTATION SUM
-  logic [2:0][35:0]             rotated;
+  // STAGE 11: ORIENTATION RESULT
   logic signed [2:0][DIR_W-1:0] e_11;
 
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      rotated[r] = sum_10[r] + carry_10[r];
-    end
-  end
-
   always_ff @(posedge stage_clk[11]) begin
-    for (int r = 0; r < 3; r++) begin
-      e_11[r] <= rotated[r][35:16];
-    end
+    e_11 <= e_10;
   end
 
   assign dir_x = e_11[0];

@@ -4,7 +4,7 @@ module tile_fetch
 #(
   parameter int WRITE_DEPTH = 4,
   parameter int HALF_DEPTH  = 2,
-  parameter int COMMITS     = 8
+  parameter int COMMITS     = 4    // commit pointer and count widths below follow this size
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -56,7 +56,7 @@ module tile_fetch
   localparam int SLOTS = 8;
   localparam int BANKS = 20;
   localparam int TRACKS = 64;
-  localparam int SKID = 4;
+  localparam int SKID = 2;       // skid pointer and count widths below follow this size
 
   typedef struct packed {
     logic [2:0] slot;
@@ -455,17 +455,17 @@ module tile_fetch
   // RREADY is a register set from the count after this cycle's push and pop, so a beat that
   // arrives while it is high always finds an entry.
   logic [SKID-1:0][255:0] skid_q;
-  logic [1:0]             skid_write_q;
-  logic [1:0]             skid_read_q;
-  logic [2:0]             skid_count_q;
-  logic [2:0]             skid_count_d;
+  logic                   skid_write_q;
+  logic                   skid_read_q;
+  logic [1:0]             skid_count_q;
+  logic [1:0]             skid_count_d;
   logic                   rready_q;
   logic                   beat_in;
   logic                   beat_out;
   logic                   error_q;
 
   assign beat_in      = axr_rvalid & rready_q;
-  assign skid_count_d = skid_count_q + 3'(beat_in) - 3'(beat_out);
+  assign skid_count_d = skid_count_q + 2'(beat_in) - 2'(beat_out);
 
   for (genvar e = 0; e < SKID; e++) begin : gen_skid
     logic         entry_clk;
@@ -473,7 +473,7 @@ module tile_fetch
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_in & (skid_write_q == 2'(e))),
+      .enable      (beat_in & (skid_write_q == 1'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -494,9 +494,9 @@ module tile_fetch
       error_q      <= 1'b0;
     end else begin
       skid_count_q <= skid_count_d;
-      skid_write_q <= skid_write_q + 2'(beat_in);
-      skid_read_q  <= skid_read_q + 2'(beat_out);
-      rready_q     <= skid_count_d < 3'(SKID);
+      skid_write_q <= skid_write_q + 1'(beat_in);
+      skid_read_q  <= skid_read_q + 1'(beat_out);
+      rready_q     <= skid_count_d < 2'(SKID);
       error_q      <= beat_in & (axr_rresp != 2'd0);
     end
   end
@@ -632,7 +632,7 @@ module tile_fetch
   logic [BANKS-1:0]       bank_room;
   logic [BANKS-1:0]       wanted;
   logic                   fits;
-  logic [3:0]             commit_count_q;
+  logic [2:0]             commit_count_q;
 
   for (genvar b = 0; b < 16; b++) begin : gen_full_target
     assign wanted[b]       = (head.row[1:0] == 2'(b / 4)) & full_valid[b % 4];
@@ -657,12 +657,12 @@ module tile_fetch
         fits = 1'b0;
       end
     end
-    if (row_done && commit_count_q == 4'(COMMITS)) begin
+    if (row_done && commit_count_q == 3'(COMMITS)) begin
       fits = 1'b0;
     end
   end
 
-  assign beat_out  = (skid_count_q != 3'd0) & (head_stale | fits);
+  assign beat_out  = (skid_count_q != 2'd0) & (head_stale | fits);
   assign track_pop = beat_out & last_beat;
   assign push      = wanted & {BANKS{beat_out & ~head_stale}};
 
@@ -742,8 +742,8 @@ module tile_fetch
   // the commit into the banks of its group, and of its half group, has left the buffers.
   commit_t [COMMITS-1:0] commit_q;
   logic [COMMITS-1:0]    commit_stale_q;
-  logic [2:0]            commit_write_q;
-  logic [2:0]            commit_read_q;
+  logic [1:0]            commit_write_q;
+  logic [1:0]            commit_read_q;
   logic                  commit_push;
   logic                  commit_pop;
   commit_t               new_commit;
@@ -767,7 +767,7 @@ module tile_fetch
   always_comb begin
     logic [4:0] bank;
     logic [6:0] after;
-    written = commit_count_q != 4'd0;
+    written = commit_count_q != 3'd0;
     for (int column = 0; column < 4; column++) begin
       bank  = {1'b0, oldest_commit.row[1:0], 2'(column)};
       after = pushed_q[bank] - oldest_commit.full_mark[column];
@@ -794,7 +794,7 @@ module tile_fetch
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (commit_push & (commit_write_q == 3'(e))),
+      .enable      (commit_push & (commit_write_q == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -812,15 +812,15 @@ module tile_fetch
       commit_write_q <= '0;
       commit_read_q  <= '0;
     end else begin
-      commit_count_q <= commit_count_q + 4'(commit_push) - 4'(commit_pop);
-      commit_write_q <= commit_write_q + 3'(commit_push);
-      commit_read_q  <= commit_read_q + 3'(commit_pop);
+      commit_count_q <= commit_count_q + 3'(commit_push) - 3'(commit_pop);
+      commit_write_q <= commit_write_q + 2'(commit_push);
+      commit_read_q  <= commit_read_q + 2'(commit_pop);
     end
   end
 
   always_ff @(posedge control_clk) begin
     for (int e = 0; e < COMMITS; e++) begin
-      if (commit_push && commit_write_q == 3'(e)) begin
+      if (commit_push && commit_write_q == 2'(e)) begin
         commit_stale_q[e] <= frame_start | (alloc_valid & (alloc_slot == head.slot));
       end else if (frame_start || (alloc_valid && commit_q[e].slot == alloc_slot)) begin
         commit_stale_q[e] <= 1'b1;
