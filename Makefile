@@ -203,6 +203,7 @@ doc/congestion_global_route.png: $(FLOW_DIR)/picture/congestion.png
 
 # SIMULATION AND BENCH
 include tb/bench.mk
+include tests/bench/eco_bench.mk
 include tests/unit/arith/arith.mk
 include tests/unit/memsys/memsys.mk
 include tools/netlist.mk

@@ -386,3 +386,139 @@ Running
 =======
 
 ``make bench`` builds the bench into ``build/bench`` and runs every run, printing one line each with its verdict, time and figures. ``make bench-NAME`` runs one. Each run's log is ``build/bench/NAME.log``.
+
+Second testbench
+================
+
+The orientation multiply of the ray generator and the buffers of the fetch path and the output packer were reworked for area (the specification, section RTL freeze), and neither change may alter what the engine reads or writes. The second testbench holds directed cases for that logic. Like the main bench it is written from *Cubemap reprojection engine: specification* and *Cubemap reprojection engine: interface*, it instantiates ``reproject`` once as ``dut``, and every run ends with ``BENCH PASS`` or ``BENCH FAIL`` behind a watchdog of 2 ms of simulated time. It uses the main bench's packages and models as they are: the reference, ``check_writes`` and ``check_read_order`` of the frame check, the APB driver, the read memory and the write slave. Sign-off runs it as a further bench of the same top.
+
+=================================== ================================================================
+File                                Contents
+=================================== ================================================================
+``tests/bench/reproject_eco_tb.sv`` clocks, resets, frame set-up, the runs, range and counter checks
+``tests/bench/axi_stall_gate.sv``   closes the R, AW, W and B channels for stretches of drawn length
+``tests/bench/axi_port_monitor.sv`` checks at the engine's AXI ports and the figures of each run
+``tests/bench/eco_bench.mk``        build and run targets, included after ``tb/bench.mk``
+=================================== ================================================================
+
+Stall gate
+----------
+
+The models of the main bench stall a channel only for single cycles drawn at random. The gate sits between them and the engine and closes a channel for a stretch whose length is drawn between two bounds, then opens it for another. A closed channel loses valid on the receiving side and ready on the sending side, so the model keeps its beat and the engine waits. The models run with ready always high while a gate is in use, because they would otherwise see a valid drop. The read address channel is never gated, since the read-order check dates each burst by the cycle in which its ``arvalid`` rose.
+
+Checks
+------
+
+Every check of the main bench's models and frame check applies, and every frame started from idle is also held to the read order. The second bench adds these:
+
+- The read bursts outstanding at the port never exceed the limit given by ``+read_burst_limit``, 64 by default (the specification, section Tile fetch). A burst whose last beat is taken at an edge no longer counts against one accepted at the same edge.
+- No read burst is accepted in the cycle after another, since a burst is issued only into an empty address register.
+- ``arvalid``, ``awvalid`` and ``wvalid`` stay high with their payload until ready, also while the gate holds the channel.
+- At each frame-done interrupt every write burst accepted has all its beats and its response (the interface, section Frame sequence).
+- In the orientation runs the bench computes e_r of every window pixel. It must fit 20 bits signed (the specification, section Orientation), and each lane's x_q and y_q must lie in -32 to 64 F_in - 32 (section Pixel scaling).
+- After each frame ``CNT_PIXELS`` must equal the window, and ``LAT_MIN`` must read 34 in the two orientation runs and at least 34 elsewhere. For a frame started from idle, ``CNT_CYCLES`` must lie within 64 cycles below the bench's own count.
+
+A run also fails when its scene does not reach what it was written for, as listed with the runs.
+
+Runs
+----
+
+The ERP orientation frames are 256 x 128 pixels from faces of 56 pixels, so one tile spans a quarter turn of longitude. The EAC frames have faces of one tile from faces of 64 pixels, so each frame renders a whole output face with its corners. Both runs take the same fourteen matrices, one frame each, with a read latency of 20 cycles:
+
+- identity, every coefficient at 131071, and every coefficient at -131072,
+- mixed signs at the extremes (a checkerboard and rows of mixed signs), and a diagonal of 131071, -131072 and 131071,
+- the null diagonal, whose rows are (0, c, -c), so that every ray with d_y = d_z rotates to zero, as the diagonal of EAC output face 0 does,
+- three signed permutations of 65536, and 65536 with mixed signs in every position,
+- two sets drawn over the whole 18-bit range and one drawn from -131072, -131071, -65536, -1, 0, 1, 65536 and 131071.
+
+At an EAC corner all three components of d are 65536 in size, so e_r reaches about 3 * 2^17 there and its top bit carries data. ERP directions are unit vectors, and e_r stays below about 227,000.
+
+============ ================================================================== ============================== =====
+Run          Scene                                                              Must reach                     Time
+============ ================================================================== ============================== =====
+rot_erp      fourteen ERP frames of one tile                                                                   3.7 s
+rot_eac      fourteen EAC frames of one output face                             e_r beyond 2^18 of both signs, 3.3 s
+                                                                                a zero ray
+rot_chain    five frames, ERP and EAC by turns, each committed with its START   four held STARTs,              2.0 s
+             while the one before runs, with R, AW, W and B gated (seed 2)      an output stall
+tracker_full EAC from faces of 2560 pixels at the specification's throughput    the limit, for 1,000 cycles    1.5 s
+             orientation, one tile, read latency of 1,500 cycles, then 100 to   and then for 100
+             2,000 cycles drawn per burst with ``arready`` at 50%
+skid_full    ERP of 17 x 9 tiles from faces of 540 pixels with a zero vertical  ``rready`` low with a beat     1.4 s
+             step, two tiles, R closed for 100 to 400 cycles at a time, then    offered, in each frame
+             EAC at half resolution (F_in = 2 F_out = 512), one tile
+write_full   EAC from faces of 256 pixels, one tile, four frames: AW closed for ``CNT_STALL_OUTPUT`` above     2.8 s
+             100 to 300 cycles at a time, W closed alike, B closed for 500 to   zero, save with B closed
+             1,500, then every channel with ``arready`` at 50%
+============ ================================================================== ============================== =====
+
+The times are of one run of ``make eco-bench`` on the RTL of commit 5dd69da, which holds the area changes, 14.7 s for the six runs while other jobs loaded the machine. Every run passed, with these figures:
+
+============ ========================================================================================
+Run          Figures
+============ ========================================================================================
+rot_erp      e_r from -227,000 to 185,343
+rot_eac      e_r from -386,860 to 386,859, 64 rays rotated to zero
+rot_chain    4 of 4 STARTs held, 22,277 cycles of output stall
+tracker_full 64 bursts outstanding at most, at that limit for 9,370 and 15,653 cycles
+skid_full    ``rready`` held a beat in 100 cycles at full resolution and in 451 at half resolution
+write_full   ``CNT_STALL_OUTPUT`` 6,112, 7,773, 15,203 and 9,968, at most 63 write bursts outstanding
+============ ========================================================================================
+
+A full write buffer is not visible at the ports, and its stalls count in no counter. A full skid buffer is, because ``rready`` falls only when the skid buffer will be full after this cycle's push and pop (the specification, section Tile fetch), and its head beat waits only for room in the write buffers of its banks or for a row commit. In ``skid_full`` the zero vertical step keeps both lanes on the banks of two row groups while the tiles beside them fill, and a horizontal footprint of 1.99 keeps the fills coming, so beats wait for the full banks. The half-resolution frame fills the two-word buffers of the half banks. With the rotated workload scene in its place, the full-resolution frame never held a beat (``rready never held a beat, so the skid buffer never filled``).
+
+Seen to fail
+------------
+
+Each check was seen to fail on a copy of the RTL or of the bench kept in the build folder. The copies were made from commit 280cef3, before the area changes, and the changes that matter most were made again on 5dd69da.
+
+================================================ ======== ============ ================================================================================
+Broken copy                                      RTL      Run          First error
+================================================ ======== ============ ================================================================================
+ray generator, rounding constant 2^14 for 2^15   280cef3, rot_erp,     ``ERP checkerboard: pixel (207, 42) ... expected 0x2fbad9c1, got 0x2f9ad5c1``,
+                                                 5dd69da  rot_eac,     and wrong pixels in the EAC checkerboard and in chain frame 1
+                                                          rot_chain
+fetch, tracker issues while it holds 64 bursts   280cef3, tracker_full ``65 read bursts outstanding after the burst at 0x10041a0b40, the limit is 64``
+                                                 5dd69da
+fetch, issue while the address register is full  280cef3  tracker_full ``read burst at 0x100419bb80 accepted in the cycle after the one before``
+fetch, ``arvalid`` held for one cycle only       280cef3  tracker_full ``arvalid dropped or read address changed before arready``
+fetch, ``rready`` high with the skid buffer full 280cef3  skid_full    half-resolution pixel (334, 66) wrong
+                                                 5dd69da  skid_full    full-resolution pixel (344, 192) wrong
+fetch, write buffer room for one word more       280cef3  skid_full    full-resolution pixel (337, 192) wrong
+fetch, the same for the full banks only          280cef3  skid_full    full-resolution pixel (337, 192) wrong
+                                                 5dd69da  skid_full    full-resolution pixel (341, 192) wrong
+packer, ``awvalid`` dropped without ``awready``  280cef3  write_full   ``awvalid dropped or write address changed before awready``
+packer, W register reloaded without ``wready``   280cef3  write_full   ``wvalid dropped or write data changed before wready``
+packer, frame done before the responses          280cef3  write_full   ``frame done with 714 of 771 write bursts answered``
+packer, AW reserve three entries short           280cef3  write_full   ``block row 15 ... written where walk order expects row 7``
+packer, AW queue wraps one entry late            5dd69da  write_full   ``block row at 0x2000030100 (pixels 64..79, row 64) written twice``
+packer, W reserve four entries short             280cef3  write_full   pixel (64, 79) wrong in the frame with W closed
+bench, ``+read_burst_limit=63``                  280cef3  tracker_full ``64 read bursts outstanding after the burst at 0x100419e320, the limit is 63``
+bench, ``+read_burst_limit=65``                  280cef3  tracker_full ``the tracker held 64 bursts at most and was at the limit of 65 for 0 cycles,``
+                                                                       ``the run needs 1000``
+bench, e_r held to 19 bits                       280cef3  rot_eac      ``EAC all 131071: pixel (64, 33) has e_0 = -263792, outside 19 bits signed``
+bench, face position bound lowered by one        280cef3  rot_eac      ``pixel (64, 0) samples x_q -32 y_q 4064, outside -32 to 4063``
+bench, EAC reach conditions applied to ERP       280cef3  rot_erp      ``EAC: e_r ranged from -227000 to 185343, the run needs both signs beyond 2^18``
+                                                                       and ``EAC: no ray rotated to zero, so M = 0 was not reached``
+bench, first ``write_full`` frame not gated      280cef3  write_full   ``CNT_STALL_OUTPUT reads 0, the output buffers never refused a pair``
+bench, chain without the gate                    280cef3  rot_chain    ``chain: no output stall, so the pipeline never held a pair for the write port``
+bench, chain START written after each interrupt  280cef3  rot_chain    ``chain: only 0 of 4 STARTs were written while the frame before ran``
+bench, run ended with the last frame running     280cef3  rot_chain    ``92 write bursts arrived after the last frame ended, 0 await a response``
+================================================ ======== ============ ================================================================================
+
+The output packer keeps room for 16 pairs behind ``out_ready``. Copies of 280cef3 whose W threshold was raised by one to three entries passed ``write_full``, and so did copies of 5dd69da whose AW threshold was raised by one or two, so this traffic never fills the packer past its reserve. We did not work out how many pairs can be in flight at most, so these passes prove no margin. A copy of 280cef3 with write buffers of three words for the full banks passed ``skid_full`` and ``tracker_full``, with ``rready`` holding a beat in 63 cycles at full resolution.
+
+The copy of 280cef3 that lets the full-bank write buffers take a fifth word shows how narrow the full-resolution frame is. At a latitude phase of 0x010000 it overfilled a buffer 31 times, no later quad sampled a lost word, and the frame passed. At 0x020000, which the run now uses, lost words are sampled. We found that latitude with a copy of the bench that counted the pushes into full buffers inside the RTL. The bench itself reads only the ports.
+
+Not covered
+-----------
+
+- The row commit queue is not driven to full on purpose. A copy of the bench that read the RTL found it full in 397 cycles of ``skid_full`` and 125 of ``rot_chain``, yet a copy of 5dd69da that lets it take a fifth commit passed ``skid_full`` and ``tracker_full``. We did not find out why. A lost commit may be covered by the next commit of the same slot, which sets a higher row count.
+- The specification gives no limit for outstanding write bursts, so ``write_full`` prints the most it saw (63) and holds it to no bound.
+- The orientation runs use faces of 56 and 64 pixels only. Their frames stall on misses and lane conflicts alone, and output back-pressure reaches the orientation stages only in ``rot_chain``.
+- The model's vectors are checked by the main bench and not by this one.
+
+Running the second testbench
+----------------------------
+
+``make eco-bench`` builds the bench into ``ECO_BENCH_DIR`` (``build/eco_bench`` by default) and runs the six runs, printing one line each with its verdict, time and figures. ``make eco-bench-NAME`` runs one. ``ECO_BENCH_RTL`` points the bench at other RTL files. ``ECO_READ_BURSTS`` sets the outstanding read limit that ``tracker_full`` checks, and must follow the specification if the tracker shrinks.

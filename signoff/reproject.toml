@@ -104,3 +104,10 @@ reason = "the assertion passes the reset synchronizer's asynchronous clear to th
 top = "reproject_tb"
 files = ["tb/bench_pkg.sv", "tb/reproject_ref_pkg.sv", "tb/frame_check_pkg.sv", "tb/apb_driver.sv", "tb/axi_read_memory.sv", "tb/axi_write_slave.sv", "tb/model_vector_check.sv", "tb/reproject_tb.sv"]
 plusargs = ["+test=split_row", "+test=tracker_head"]
+
+# Cases for the logic of the area ECOs: orientation extremes, a full burst tracker, skid and
+# write buffers, and write back-pressure. Bench files outside tb/, which is locked.
+[[extra_bench]]
+top = "reproject_eco_tb"
+files = ["tb/bench_pkg.sv", "tb/reproject_ref_pkg.sv", "tb/frame_check_pkg.sv", "tb/apb_driver.sv", "tb/axi_read_memory.sv", "tb/axi_write_slave.sv", "tests/bench/axi_stall_gate.sv", "tests/bench/axi_port_monitor.sv", "tests/bench/reproject_eco_tb.sv"]
+plusargs = ["+test=rot_erp", "+test=rot_eac", "+test=rot_chain +seed=2", "+test=tracker_full +read_burst_limit=64", "+test=skid_full", "+test=write_full"]
