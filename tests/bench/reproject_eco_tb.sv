@@ -529,7 +529,6 @@ module reproject_eco_tb;
   // Every window pixel's e_r must fit DIRECTION_W bits signed and its face position must lie
   // in -32 to 64 F_in - 32.
   function automatic void check_ranges(frame_config_t cfg, string label, const ref lane_result_t lanes[]);
-    /* verilator no_inline_task */
     longint e[3], left, top, width, height, position_high;
     left = 64 * field(cfg.win_x0, 7, 0);
     top = 64 * field(cfg.win_y0, 7, 0);
