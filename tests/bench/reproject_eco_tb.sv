@@ -498,7 +498,6 @@ module reproject_eco_tb;
   // RAY RANGES
   // e_r of one output pixel, as the specification's ray generator and orientation form it.
   function automatic void rotated_ray(frame_config_t cfg, longint frame_x, longint frame_y, output longint e[3]);
-    /* verilator no_inline_task */
     longint face_out, c_x, c_y, f_out, p_x, p_y, d[3];
     if (cfg.eac) begin
       f_out = 64 * field(cfg.out_face_tiles, 6, 0);
