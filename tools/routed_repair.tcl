@@ -32,16 +32,48 @@ proc extract_for_timing {} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
 }
 
-proc repair_routed {args} {
-  repair_routed_timing -rounds 3 -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin {*}$args \
+proc routed_repair_run {setup_margin args} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $::routed_hold_margin {*}$args \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules] \
     -route_args [list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]]
 }
 
-# The shift-mode ECO repairs hold alone. Its setup pass gets a margin far under any slack,
-# which ends that pass at once. Under the ECO's hold scope, setup moves are blind to the hold
-# checks outside it. On the release layout they took a scan input from 10.0 to 8.1 ps of hold
-# at FF, and the ECO was taken back. Hold repair still keeps the routed setup margin.
+proc repair_routed {} {
+  routed_repair_run $::routed_setup_margin
+}
+
+# The shift-mode ECO repairs hold alone. Under the ECO's hold scope, setup moves are blind to
+# the hold checks outside it: on the release 1.0 layout they took a scan input from 10.0 to
+# 8.1 ps of hold at FF, and the ECO was taken back. The routed repair therefore aims its setup
+# passes at a slack far under any end (a margin under 0 ends a setup repair at once and gives
+# no slack away) and leaves late nets on their layers. The trial around the ECO still holds
+# every func end to the routed setup margin. The cells that setup repair names (rebuffer,
+# split, remap, clone) are counted before and after, and any new one stops the stage.
+proc setup_repair_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(rebuffer|split|remap)[0-9_]|clone} $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort $names]
+}
+
+proc check_setup_cells {before} {
+  set added {}
+  foreach name [setup_repair_cells] {
+    if {[lsearch -sorted $before $name] < 0} {
+      lappend added $name
+    }
+  }
+  if {[llength $added]} {
+    error "setup repair changed the design in a hold-only repair: [llength $added] new cells, such as [lindex $added 0]"
+  }
+}
+
 proc repair_routed_hold {} {
-  repair_routed -repair_args {-setup_margin -1000}
+  set before [setup_repair_cells]
+  routed_repair_run -1000 -skip_layers
+  check_setup_cells $before
 }
