@@ -168,6 +168,18 @@ area-account: $(SYNTH_NETLIST) $(call stage_database,final)
 	  --lef $(AREA_LEFS) --label routed > $(AREA_DIR)/$(AREA_NAME)_routed.rst
 	@sed -n 3p $(AREA_DIR)/$(AREA_NAME)_synthesis.rst; sed -n 3p $(AREA_DIR)/$(AREA_NAME)_routed.rst
 
+# TT-ONLY MISS PROBE
+# The routed repair on a routed database whose typical cells alone are slowed, so that func
+# setup misses at TT only; the report says whether the judged repair mended or refused it.
+TT_PROBE_DIR ?= $(FLOW_DIR)/tt_probe
+TT_PROBE_DERATE ?= 1.5
+.PHONY: tt-miss-probe
+tt-miss-probe: $(call stage_database,detailed_route)
+	@mkdir -p $(TT_PROBE_DIR)
+	PROBE_STAGE=detailed_route PROBE_DIR=$(TT_PROBE_DIR) PROBE_DERATE=$(TT_PROBE_DERATE) \
+	  $(PNR_RUN) -log $(TT_PROBE_DIR)/log.txt scripts/tt_miss_probe.tcl > /dev/null
+	@cat $(TT_PROBE_DIR)/report.txt
+
 # PICTURES
 # One of the placed design and one of the routed design, from their DEF files, and a map of
 # global-route congestion.

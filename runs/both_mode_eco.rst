@@ -176,9 +176,30 @@ The routed stage in ``func`` alone took 72 s on the same input under the same lo
 Not checked
 -----------
 
-- Whether the router's repair mends a miss that shows only at TT. TT was never the worst scene in these runs. The judgement reads TT as it reads SS and FF.
+- Whether the router's repair mends a miss that shows only at TT was not seen in these runs, where TT was never the worst scene. The section A miss at TT alone, below, shows it on a later layout.
 - Slew, capacitance and fanout limits are not part of the judgement. The routed repair still mends them in its own rounds.
 - The tolerance of 0.05 ps lets a loss smaller than the reports' last digit pass.
 - Runs repeat exactly at a fixed thread count (``build/f2`` came out byte for byte the same in three runs), so each layout is a single draw. A change of one buffer at the shift-mode hold stage moved ``func`` setup of the release layout by 1.6 ps, so small differences between the columns above are not effects of the stages.
 - The routed-layout gate passed on ``build/f2`` (``func`` setup +6.2 ps at SS and hold +10.0 ps at FF, ``shift`` hold +25.4 ps at SS and +10.0 ps at FF), and so did the slack check of sign-off. Neither ran on the other layouts, and no other check of sign-off ran on any of them.
 - The take-back was seen on the ECO's setup pass and on hand edits. It has not yet refused a change in a run of the flow as it stands.
+
+A miss at TT alone
+------------------
+
+``make tt-miss-probe`` (``scripts/tt_miss_probe.tcl``) loads a routed database in both modes at SS, TT and FF as the routed repair does, slows the data paths through the typical libraries' cells alone (``set_timing_derate -late -data -cell_delay``), and then runs the routed repair in its judged trial. We ran it on the routed database of the area ECOs at the 267.3 x 213.84 um outline (commit 5dd69da with the flow changes of this record, ``func`` setup +1.6 ps at SS before the probe). With a derate of 1.5, TT setup fell from +110.0 to -4.8 ps and every other scene kept its slack. The repair resized 53 cells and added 10 buffers and 21 hold buffers, raised TT to -0.8 ps (TNS -12.1 to -0.8 ps) and SS setup from +1.6 to +1.7 ps, changed no other scene, and the judgement kept it:
+
+.. code-block:: text
+
+   scene      check  worst_before  worst_after   tns_before    tns_after     margin
+   ss         setup           1.6          1.7          0.0          0.0         10
+   tt         setup          -4.8         -0.8        -12.1         -0.8         10
+   ff         setup         162.8        162.8          0.0          0.0         10
+   kept
+
+So a miss seen only at TT is repaired by the same rounds as any other, up to the repair's three rounds, and the change stands on the judgement of all six scenes. A derate of 1.3 left TT setup at +22.6 ps and also slowed TT's clock paths (hold -7.2 ps), and the probe stopped with ``the derate gives no TT-only miss``. It now derates data paths alone.
+
+The shift-mode ECO's setup margin
+---------------------------------
+
+The ECO gave the routed repair the routed setup margin of 10 ps and, among the options of its setup pass, a second margin of -1000 ps, and relied on the later one winning. It now passes a single margin of -1000 ps to the routed repair (a setup repair under a margin below 0 ends at once and gives no slack away), keeps late nets on their layers, and stops the stage if any cell that setup repair names (``rebuffer``, ``split``, ``remap``, ``clone``) appears during the ECO (``repair_routed_hold`` in ``tools/routed_repair.tcl``). The check stopped on a probe cell named ``rebuffer_probe`` added to a routed database. The trial around the ECO still holds every ``func`` end to the routed setup margin, so hold repair that takes setup slack below 10 ps is taken back. On the run above the ECO was kept and added no such cell.
+
