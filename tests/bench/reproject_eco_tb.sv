@@ -733,14 +733,21 @@ module reproject_eco_tb;
     int held;
     bit done;
     orientation_list(list);
+
+    // Build each frame in a plain variable and copy it into the array. Verilator passes an
+    // array element to a ref argument through a temporary that it writes back without
+    // filling it first, so orient(configs[k], ...) cleared every field set before the call.
     for (int k = 0; k < 5; k++) begin
-      configs[k] = orientation_frame(k % 2, k);
+      frame_config_t cfg;
+      cfg = orientation_frame(k % 2, k);
       if (k % 2 == 1)
-        configs[k].in_base += 40'h1_0000_0000;
-      orient(configs[k], list[picks[k]].coefficient);
-      configs[k].out_base += 40'h100_0000 * (k % 2);
-      configs[k].grad_base += 40'h1000 * (k % 2);
+        cfg.in_base += 40'h1_0000_0000;
+      orient(cfg, list[picks[k]].coefficient);
+      cfg.out_base += 40'h100_0000 * (k % 2);
+      cfg.grad_base += 40'h1000 * (k % 2);
+      configs[k] = cfg;
     end
+
     prepare(configs[0]);
     memory.add_cubemap(configs[1], texture_seed ^ 32'h0101_0101);
     gate.set_pattern(READ_DATA, 10, 150, 20, 200);
