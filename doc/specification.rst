@@ -287,7 +287,7 @@ A retag starts a fetch job for its slot. Two cycles work out the tile's row addr
 - The job chosen is the slot that the candidate waits for, else the oldest job. A job keeps the channel for both rows of a row pair (2v, 2v + 1), so that the half-resolution copy finds row 2v in its line buffer when row 2v + 1 arrives.
 - At most 64 bursts are outstanding. Each is recorded with its slot, row, first beat and length, in issue order, which is the order of the read data, so ``RID`` and ``RLAST`` are not used.
 - Every retag sets the stale flag of each recorded burst of that slot, and a frame start sets all of them. A burst issued in the cycle of the retag is recorded stale. Beats of a stale burst leave the skid buffer with no write, no line buffer update and no change to row state.
-- ``RREADY`` is a register, set when the skid buffer's count after this cycle's push and pop is below four, so a beat accepted while it is high always finds an entry.
+- ``RREADY`` is a register, set when the skid buffer's count after this cycle's push and pop is below two, so a beat accepted while it is high always finds an entry.
 
 Beat k of a row holds local columns 8k to 8k + 7, or 8k - 4 to 8k + 3 for odd i. It gives one word to each bank of the row's group that it covers. Words outside local columns 0 to 31 are not written. The pixel pairs of an even row leave their sums (per component, 11 bits) in the line buffer. The odd row below adds its own, rounds with ``(sum + 2) >> 2``, and writes the half-resolution words. Bits 31:30 of every stored pixel are zero.
 
