@@ -29,6 +29,9 @@ M5 straps every 5.7 um (experiment)        7db73b9, grid    route  +10.3     0  
 stacks thinned at global route (exp.)      7db73b9, edit    route  +8.2      0         +9.9   8         0    22,674      `global_route_overflow.rst`_
 repair stages time both modes (exp.)       0a2e6a7          route  +6.2      0         +10.0  21        0    22,593      `both_mode_eco.rst`_
 release 1.1, clean clone                   1a0f5a1          route  +8.4      0         +10.1  16        0    22,606      `release_1_1.rst`_
+scan order by clock leaf                   2ce13fa          route  +6.1      0         +10.0  16        0    22,014      `area_recovery.rst`_
+area ECOs and scan order, 1.1 outline      6620681          route  +2.3      0         +10.2  19        0    20,844      `area_recovery.rst`_
+core 267.3 x 213.84, 20 um mouths (exp.)   5dd69da, edit    route  +9.0      0         +9.7   22        0    20,677      `area_recovery.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -40,6 +43,7 @@ release 1.1, clean clone                   1a0f5a1          route  +8.4      0  
 .. _release_1_0.rst: release_1_0.rst
 .. _both_mode_eco.rst: both_mode_eco.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _area_recovery.rst: area_recovery.rst
 
 Where the standard-cell area of release 1.1 goes, by unit, kind and origin: `area_account.rst`_.
 

@@ -1,0 +1,71 @@
+Area recovery after release 1.1
+===============================
+
+The area account of release 1.1 (``area_account.rst``) found 22,365.6 um2 of standard cells at sign-off, with the fill-path buffers, the orientation's partial products, per-lane copies of the configuration, hold buffers on scan links and timing repair as the largest items. The aim was 15% less, 19,010 um2 or under, without changing what the block does. These runs took the changes that the account pointed at, one by one, and judged each by the flow's routed figures. Area here is sign-off's measure (standard cells without taps, from ``scripts/area_account.py``) unless a column says the flow's, which counts taps.
+
+Changes kept
+------------
+
+- **Scan order by clock leaf** (commit 2ce13fa). Of the 6,617 scan links that hold repair had padded, 6,581 joined flip-flops behind different clock gates. Chains now keep their flops and are re-ordered once the tree is built, leaf by leaf. Links between gated branches fell from 14,232 to 2,198, hold-buffer area from 650 to 218 um2, timing-repair buffers from 1,017 to 920 um2, and the routed area from 22,365.6 to 21,772.8 um2 on the release RTL (``build/f2``, setup +6.1 ps at SS, hold +10.0 ps at FF). The scan flush passes on its netlist.
+- **Orientation in carry-save form** (commit 5dd69da). Cycle 8 registers Booth digits, cycle 9 reduces the partial products of each row to six carry-save vectors kept only in the columns they occupy, and cycle 10 adds. The ray generator's own copy of the coefficients is gone. Each lane has 531 registers fewer, and synthesis gives 2,203 and 2,210 um2 for the ray generators against 2,700 and 2,704.
+- **Smaller queues** (commit 5dd69da). The skid buffer holds two beats, the row commits four and the output address queue six, each with its basis in the specification's table Buffer sizes. 769 registers fewer, 267 um2 less at synthesis. The full- and half-bank write buffers, the burst tracker and the output W queue stay: the model or the bench showed that each smaller size loses throughput.
+
+With the two ECOs and the scan order, at the release 1.1 outline, the layout routed with setup +2.3 ps at SS and hold +10.2 ps at FF, and 20,603.2 um2 (132,284 cells, 23,701 registers): 7.9% under release 1.1. Synthesis gave 16,948.3 um2 (112,395 cells) against 18,299.6.
+
+=============================================  ========  ========  ==========  =========  ============
+Run                                            Cells     Registers Area (um2)  Flow area  Setup / hold
+                                                                                          (ps)
+=============================================  ========  ========  ==========  =========  ============
+release 1.1, rebuilt (commit 280cef3)          155,573   25,532    22,365.6    22,606     +8.4 / +10.1
+scan order by clock leaf (``build/f2``)        147,564   25,532    21,772.8    22,014     +6.1 / +10.0
+both ECOs and the scan order, 1.1 outline      132,284   23,701    20,603.2    20,844     +2.3 / +10.2
+=============================================  ========  ========  ==========  =========  ============
+
+Tried and not kept
+------------------
+
+- **The repair's price of speed.** ``tools/repair_settings.tcl`` prices 1% of period at 20% of area, a figure for cores where area does not count. With ``-spend_slack 1`` added (slack beyond the target given back for area), placement came out 210 um2 smaller, but the tree stage's repair took it back and the routed flow area was 22,193 um2 against 22,014 (setup +5.1 ps). A price of 8 gave 21,093 um2 at placement against 21,028 with setup +2.5 ps, and the run was stopped. A first run at a price of 3 read RTL that was being edited and was discarded.
+- **Synthesis at high effort.** 30,705.1 against 30,707.8 in synthesis's own area units, with the same registers: no gain.
+- **Synthesis with the worst path relaxed.** Synthesis rates the clock out of reach (worst path in cycle 7 of the ray generator, 105 ps short by its estimate) and then builds every path for a longer period, which the layout's repair makes up. With cycle 7 given two cycles in a trial SDC, the next paths (the face projector's reciprocal) were still 66 ps short. Moving the estimate into reach would take RTL changes in several stages, which these runs did not make.
+
+Not reached
+-----------
+
+The aim of 19,010 um2 was not reached. What limits it:
+
+- The fill path and the output packer hold 10,838 registers of data in flight (write buffers, skid buffer, burst tracker, line buffer, W queue and the queues of the tags), 4,000 um2 as scan flip-flops. The banks are the only SRAM, the model and the bench keep their sizes, and scan stays on every flip-flop.
+- Scan itself costs 0.073 um2 a flip-flop over a plain one, 1,700 um2 on 23,701 registers.
+- Timing repair still adds about 1,800 um2 (buffers and remapped logic), because synthesis builds for a period it can reach and the layout closes the rest.
+
+A smaller outline
+-----------------
+
+At 62% the ECO design needs a core of about 267 x 214 um. Cores in this flow are 2.16 um multiples in height (the north banks' M4 pins stay on track) at exactly 1.25:1, so the candidates were 264.6 x 211.68 um and 267.3 x 213.84 um. Ten banks of 16.72 um and five channels of 20 um are 267.2 um, so the rows of the smaller cores either narrow the channels or span the core from side to side. Each run is the whole flow on the ECO RTL from a checkout of commit 5dd69da with the new shift-mode ECO, on 6 threads, and was judged at its first global route against release 1.1's 16 tracks. The band is the region below the south row where global routing drops every third V2 to V4 stack of the M5 straps.
+
+==========================  ========  =====  ==================  ========  ========  ============  ======
+Core (um)                   Channel   Mouth  Thinned band        Overflow  After     Setup / hold  Util.
+                            (um)      (um)                       (tracks)  repair    (ps, routed)
+==========================  ========  =====  ==================  ========  ========  ============  ======
+264.6 x 211.68              17.8      12     under banks 17-19   21        20        +4.1 / +9.7   62.5%
+267.3 x 213.84              18.4      12     under banks 17-19   41        33        +1.6 / +9.8   61.2%
+267.3 x 213.84              18.4      12     and 13 um lower     38        34        stopped
+267.3 x 213.84              18.4      12     whole row width     39        31        stopped
+267.3 x 213.84 (aim 0.85)   18.4      12     under banks 17-19   39        .         -15.5 at tree
+267.3 x 213.84              18.4      20     whole row width     29        .         stopped
+267.3 x 213.84              20        12     under banks 17-19   42        31        stopped
+267.3 x 213.84              20        20     whole row width     22        17        +9.0 / +9.7   60.7%
+267.3 x 213.84              20        30     whole row width     25        .         +4.7 / +9.5   .
+the same, every second      20        20     whole row width     30        .         stopped
+stack dropped
+banks ordered by column     20        20     whole row width     18        11        +2.8 / +8.0   61.5%
+==========================  ========  =====  ==================  ========  ========  ============  ======
+
+The smaller core (264.6 um) gave 21 tracks but filled 62.5% of its core after routing, over the specification's 62%. On the 267.3 um core the channels' soft blockage decided most: reaching 20 um below the south row in place of 12, it took the first route from 41 to 29 tracks with 18.4 um channels and from 42 to 22 with 20 um channels. Thinning the stacks over the whole row width changed little on its own, a deeper blockage (30 um) or thinning every second stack did no better, and a lower placement aim cost 15 ps of setup at the tree for no gain.
+
+.. image:: congestion_outline_267.png
+   :width: 480
+
+The map is the first global route of the best run (20 um channels, 20 um mouths, ``scripts/congestion_map.py``). The overflowed edges (magenta) lie 5 to 35 um below the south row, at x = 57 to 60, 119 to 137 and 161 to 191 um, 10 of the 22 tracks on M4, 6 on M2 and 6 on M6. Of the 313 nets that cross the overflowed gcells, 195 join only logic and repair cells, 76 reach registers of the tile fetch, 26 of the tile buffer and 5 a bank pin. Each 60-bit word of a fill beat goes to the four banks of one column, and in the release order (banks 0 to 9 in the north row, 10 to 15 with the half banks in the south row) those four banks lie across the whole width, so the fill path's buses cross the band from end to end.
+
+The last run ordered the banks so that the four banks of each word column stand side by side (north row 0, 4, 8, 12, 1, 5, 9, 13, 2, 6; south row 3, 7, 11, 15, 16 to 19, 10, 14). Its first route overflowed by 18 tracks, 11 after the repair, the closest to release 1.1's 16. It routed with setup +2.8 ps and hold +8.0 ps, but with 21,083 um2 of cells by the flow's count, 406 um2 more than the release order, and the tree stage first read -110 ps from ``rst_n`` to the fetch unit's job table, which the later repairs closed. That order also breaks the specification's floorplan (banks 0 to 9 in the north row), which the floorplan check holds. No outline is fixed yet: none of these runs reached 16 tracks or fewer at the 267.3 um core without losing area or timing, and the flow keeps the release 1.1 outline.
+
