@@ -581,12 +581,13 @@ Scan chains never mix the two clocks. There are sixteen chains, chain 15 holding
 Floorplan
 =========
 
-The core is 275.4 x 220.32 um (816 rows), inside a die of 279.72 x 224.64 um. The outline is 1.25:1 and was fixed at RTL freeze from the routed area, so that the routed design fills 62% of the core or less.
+The core is 267.3 x 213.84 um (792 rows), inside a die of 271.62 x 218.16 um. The outline is 1.25:1. It was fixed at RTL freeze at 275.4 x 220.32 um and fitted again after the area ECOs, so that the routed design fills 62% of the core or less (61% on the release 1.2 layout).
 
-- The 20 banks stand in two rows at the north edge, the north row flush with the core edge so that its M4 pins are on track. Each pair puts a mirrored bank beside an unmirrored one, pins facing a 20 um channel. The rows span the core's width, with 4 um left at each end. The south row holds banks 10 to 15 with the half-resolution banks 16 to 19 in its middle, 2.16 um below the north row, because a south bank's top pin touching the north bank's obstruction breaks M4 spacing.
+- The 20 banks stand in two rows at the north edge, the north row flush with the core edge so that its M4 pins are on track. Each pair puts a mirrored bank beside an unmirrored one, pins facing a 20 um channel. The rows span the core's width from side to side. The south row holds banks 10 to 15 with the half-resolution banks 16 to 19 in its middle, 2.16 um below the north row, because a south bank's top pin touching the north bank's obstruction breaks M4 spacing.
+- Each word of a fill beat goes to the four full banks of one column (bank number mod 4), so the banks of a column stand side by side where the rows allow: the north row holds 0, 4, 8, 1, 5, 9, 2, 6, 3, 7 and the south row 12, 13, 10, 16, 17, 18, 19, 14, 11, 15 from west to east. In numeric order each word's bus crossed the band below the south row from end to end.
 - AXI read pins are on the west half of the south edge and AXI write pins on the east half. APB, ``irq``, scan and ``test_mode`` are on the west edge. ``clk`` and ``rst_n`` enter at the south-west corner.
 - Cells keep 1 um from the sides of a bank and 2 um from its top and bottom. So the rows of each channel are 18 um long, and at least three M5 straps of each supply cross them. With 2 um at the sides one strap of each supply fell outside the rows, and the channels' rows held the worst static drop.
-- Soft blockages keep global placement out of each channel and 12 um of its mouth below the south row, and the placer aims routing demand at 90% of global-route capacity, so that the clock tree and its repair still fit in the band below the south row.
+- Soft blockages keep global placement out of each channel and 20 um of its mouth below the south row, and the placer aims routing demand at 90% of global-route capacity, so that the clock tree and its repair still fit in the band below the south row.
 - Signals route on M2 to M7 and clocks on M4 to M7. Supplies have M1 rails, straps on M5 and M6, sparse M7 straps that land the via stack, and a mesh on M8 and M9 whose M9 straps are the supply pins.
 - The tree builder buffers the clock from the south-west pin and spreads it as an H-tree. The clock gates hang from its taps and the banks sit on the register tree.
 

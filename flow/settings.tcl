@@ -8,10 +8,11 @@ set m9_resistance 8.9e-3
 set scan_enable_port scan_en
 
 # FLOORPLAN
-# Core outline of the plan (1.25:1), fixed at RTL freeze from the measured area. The height
-# is 816 rows, so that a bank flush with the north edge has its M4 pins on track.
-set core_width 275.4
-set core_height 220.32
+# Core outline of release 1.2 (1.25:1), fitted to the area after the area ECOs so that the
+# routed design fills 61%. The height is 792 rows (99 x 2.16 um), so that a bank flush with
+# the north edge has its M4 pins on track.
+set core_width 267.3
+set core_height 213.84
 set core_margin 2.16
 set target_aspect 1.25
 set target_utilization 62.0
@@ -25,7 +26,12 @@ set placement_growth_allowance 5.0
 # holds 10-15 with the half-resolution banks 16-19 in its middle positions.
 # Channels of 20 um take the width that 10 um channels left idle west and east of the rows.
 # The placer had put bank write logic there, 40 to 65 um from its pins across the banks, and
-# the wider mouths spread the banks' nets over more of the band below the south row.
+# the wider mouths spread the banks' nets over more of the band below the south row. On the
+# 267.3 um core the rows span the core from side to side.
+# Each word of a fill beat goes to the four banks of one column (bank mod 4), so the banks of
+# a column stand side by side where the rows allow. In numeric order each word's bus crossed
+# the band below the south row from end to end, and the first global route overflowed by 22
+# tracks; in this order by 11.
 set macro_channel 20.0
 set macro_pair_gap 0.0
 set macro_row_gap 2.16
@@ -35,9 +41,11 @@ set macro_row_gap 2.16
 # each supply cross the rows of every channel.
 set macro_halo_x 1.0
 set macro_halo_y 2.0
-set north_row_banks {0 1 2 3 4 5 6 7 8 9}
-set south_row_banks {10 11 12 16 17 18 19 13 14 15}
-set channel_mouth_depth 12.0
+set north_row_banks {0 4 8 1 5 9 2 6 3 7}
+set south_row_banks {12 13 10 16 17 18 19 14 11 15}
+# The channels' soft blockage reaches 20 um below the south row. At 12 um the first global
+# route overflowed by 42 tracks on this core, 15 to 35 um below the mouths.
+set channel_mouth_depth 20.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -119,8 +127,9 @@ set hold_margin 10
 # GLOBAL ROUTE
 set routing_adjustment 0.25
 set routing_iterations 100
-# Band below the south row whose straps drop every third stack to the rails: x0 y0 x1 y1 in um
-set strap_thin_band {105.0 100.0 200.0 136.3}
+# Band below the south row whose straps drop every third stack to the rails, the width of the
+# bank rows and 36 um deep: x0 y0 x1 y1 in um
+set strap_thin_band {6.0 93.5 261.0 129.8}
 set strap_thin_period 3
 
 # DETAILED ROUTE
