@@ -128,8 +128,10 @@ set hold_margin 10
 set routing_adjustment 0.25
 set routing_iterations 100
 # Band below the south row whose straps drop every third stack to the rails, the width of the
-# bank rows and 36 um deep: x0 y0 x1 y1 in um
-set strap_thin_band {6.0 93.5 261.0 129.8}
+# bank rows and 34 um deep: x0 y0 x1 y1 in um. It stops below the banks' keep-out. At the foot
+# of a channel, stacks beside the strap at x = 126.879 um lie 27 nm off its axis, so they were
+# counted as a strap of their own and one lost its lower vias alone: a Min Area marker on M3.
+set strap_thin_band {6.0 93.5 261.0 127.5}
 set strap_thin_period 3
 
 # DETAILED ROUTE
