@@ -2,37 +2,44 @@
 Cubemap reprojection engine: integration
 ===========================================
 
-``reproject`` is delivered as one flat hard macro on ASAP7, 279.72 x 224.64 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
+``reproject`` is delivered as one flat hard macro on ASAP7, 271.62 x 218.16 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
 
-Every figure below comes from one layout, that of release 1.1 (commit 1a0f5a1), and from the runs made on it in a clean clone of that commit:
+The figures marked *(layout)* come from the layout of commit 732ee7f, the first at the outline of release 1.2, and from the runs made on it in a clean clone of that commit. Release 1.2 is not out yet. Commit 7d70742 then stopped the thinned band below the banks' keep-out, which leaves placement, pins and the tree as they are and changes the stacks of the band and the routing from global route on, so the wire lengths below are those of 732ee7f. No sign-off run of release 1.2 has completed yet, so the figures of sign-off and of the hand-off are still those of release 1.1 (commit 1a0f5a1, die 279.72 x 224.64 um, banks in another order). They are marked *(release 1.1)* and hold for that layout only.
 
 ===============  ==========================================================================================
 Run              What it is
 ===============  ==========================================================================================
-layout           the flow of commit 1a0f5a1, whose placed DEF is byte for byte that of release 1.0
-                 (commit c109dce). From the shift-mode hold stage on, the repair stages time both
-                 modes at SS, TT and FF (run record *Both modes in the repair stages*), and global
-                 routing thins the M5 strap stacks below the south row (run record *Global-route
-                 overflow*)
-layout checks    ``make layout-checks`` on its final database
-netlist checks   ``make netlist-checks`` on its final netlist
-sign-off         the whole sign-off run of ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=5`` on
-                 the clean clone, both modes, SIGNOFF PASS
-hand-off         ``make handoff`` after it on the same clone, checked against that sign-off run
+layout           the flow of commit 732ee7f in the clean clone: the RTL with the two area ECOs (the
+                 specification, section RTL freeze), scan chains re-ordered by clock leaf after the
+                 tree, and the outline, bank order, channel mouths and thinned stacks of release 1.2
+                 (run record *Area recovery after release 1.1*)
+layout checks    ``make layout-checks`` on its final database, run by the first ``make signoff``:
+                 clock, SLVT and area PASS
+netlist checks   ``make netlist-checks`` on its final netlist, run by the same: equivalent,
+                 SCAN FLUSH PASS, FOUR STATE PASS
+sign-off         none completed on the clean clone. With ``SIGNOFF_ARGS="--release --record"
+                 SIGNOFF_JOBS=4`` the sign-off command stopped before its first check (``SIGNOFF
+                 ERROR: CI and releases compare figures with the record``), and a later run with
+                 ``SIGNOFF_ARGS=--record SIGNOFF_JOBS=5`` was ended after its macro checks. Neither
+                 wrote a report. Sign-off figures are from release 1.1: ``make signoff
+                 SIGNOFF_ARGS=--record SIGNOFF_JOBS=5`` on a clean clone of commit 1a0f5a1, both
+                 modes, SIGNOFF PASS
+hand-off         ``make handoff`` needs the sign-off run and has not been made on release 1.2.
+                 Hand-off figures are from release 1.1, checked against its sign-off run
 ===============  ==========================================================================================
 
-If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs. That list is at the end as well.
+If the layout is redone, the figures marked *(layout)* in this document change with it and are refreshed from the new runs, and so are those marked *(release 1.1)*. That list is at the end as well.
 
 Outline and placement
 =====================
 
-The die is 279.72 x 224.64 um (62,836.3 um2), fixed at RTL freeze. The core inside it is 275.4 x 220.32 um, 2.16 um from each edge. The die is a whole number of ASAP7 sites (5180 of 0.054 um) and rows (832 of 0.27 um).
+The die is 271.62 x 218.16 um (59,256.6 um2), fitted to the design after the area ECOs (the specification, section Floorplan). The core inside it is 267.3 x 213.84 um, 2.16 um from each edge. The die is a whole number of ASAP7 sites (5030 of 0.054 um) and rows (808 of 0.27 um), and the core holds 792 rows of 4950 sites.
 
 - The macro is placed in R0 only. The pin edges, the bank rows at the north edge and the phase of the supply straps are set for R0, and a mirrored copy would put its straps off the grid of the level above.
 - The pins sit on the block's M4 tracks (west edge) and M5 tracks (south edge), at 0.012 um plus a multiple of 0.048 um from the block's origin. The origin therefore goes on a multiple of 0.048 um from the origin of the top's M4 and M5 tracks, in x and in y, and on the top's site grid. Where the top's tracks and rows start at its origin as the block's do at its own, that is a multiple of 0.432 um in x and 2.16 um in y.
 - The straps of the top's M9 grid over the block must coincide with the block's M9 straps (section Power), which ties x also to the 20 um pitch of the mesh.
 
-The 20 banks fill the north 86.16 um of the core (y from 136.32 to 222.48 um) in two rows (the specification, section Floorplan). Banks 0 to 9 form the north row from west to east, and the south row holds banks 10, 11, 12, 16, 17, 18, 19, 13, 14 and 15 in that order. The two banks of a pair face each other across a 20 um channel. Banks 0 and 10 start at x = 6.26 um, the pairs repeat every 53.44 um, and the rows leave 4.1 um of the core free at each end *(layout)*.
+The 20 banks fill the north 86.16 um of the core (y from 129.84 to 216.0 um) in two rows (the specification, section Floorplan). The banks that take one word of a fill beat (bank number mod 4) stand side by side where the rows allow. From west to east the north row holds banks 0, 4, 8, 1, 5, 9, 2, 6, 3 and 7, and the south row banks 12, 13, 10, 16, 17, 18, 19, 14, 11 and 15. The two banks of a pair face each other across a 20 um channel. Banks 0 and 12 start at x = 2.21 um, the pairs repeat every 53.44 um, and the rows span the core with 0.05 um free at each end *(layout)*.
 
 Routing layers
 --------------
@@ -48,7 +55,7 @@ M9       supply mesh only, vertical, the supply pins      free between the strap
 Pad      nothing                                          free
 =======  ===============================================  ===========================================
 
-The wire lengths of the release layout *(layout)*, as the router reports them after its last routing step, are 137.4 mm on M2, 253.3 on M3, 192.5 on M4, 157.2 on M5, 175.8 on M6, 114.6 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins *(layout)*, for instance an M4 wire of ``test_mode`` between the pins of ``apb_prdata[14]`` and ``presetn``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
+The wire lengths of the release layout *(layout)*, as the router reports them after its last routing step, are 138.1 mm on M2, 248.8 on M3, 195.3 on M4, 175.5 on M5, 149.1 on M6, 94.3 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.04 um of the edge between pins *(layout)*, for instance ``scan_en`` on M4 between the pins of ``apb_pwdata[27]`` and ``apb_prdata[19]``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
 
 Pins
 ====
@@ -63,39 +70,39 @@ Port             Dir  Bits  Range, um
 ===============  ===  ====  ===================
 ``clk``          in   1     1.020
 ``rst_n``        in   1     1.980
-``axr_rdata``    in   256   5.004 to 136.332
-``axr_arlen``    out  8     89.004 to 110.508
-``axr_araddr``   out  40    91.788 to 113.004
-``axr_rready``   out  1     94.860
-``axr_rvalid``   in   1     94.956
-``axr_rresp``    in   2     104.460 to 104.556
-``axr_arburst``  out  2     106.668 to 134.028
-``axr_arcache``  out  4     107.148 to 107.628
-``axr_arid``     out  4     107.820 to 109.068
-``axr_arprot``   out  3     109.164 to 117.132
-``axr_arready``  in   1     113.964
-``axr_arvalid``  out  1     114.924
-``axr_arsize``   out  3     116.844 to 136.140
-``axr_rid``      in   4     136.428 to 136.716
-``axr_rlast``    in   1     136.812
-``axw_awaddr``   out  40    142.860 to 194.892
-``axw_bid``      in   4     144.108 to 144.396
-``axw_awburst``  out  2     150.924 to 194.988
-``axw_awlen``    out  8     151.020 to 197.100
-``axw_awsize``   out  3     151.500 to 197.580
-``axw_bresp``    in   2     154.380 to 154.476
-``axw_bvalid``   in   1     155.436
-``axw_bready``   out  1     155.532
-``axw_awready``  in   1     156.204
-``axw_awvalid``  out  1     156.396
-``axw_wvalid``   out  1     157.068
-``axw_wready``   in   1     157.836
-``axw_wlast``    out  1     169.836
-``axw_wstrb``    out  32    170.220 to 174.156
-``axw_awcache``  out  4     195.180 to 195.756
-``axw_awid``     out  4     195.564 to 196.044
-``axw_awprot``   out  3     197.292 to 197.484
-``axw_wdata``    out  256   198.348 to 274.668
+``axr_rdata``    in   256   5.004 to 123.468
+``axr_rid``      in   4     6.540 to 6.828
+``axr_rlast``    in   1     6.924
+``axr_rresp``    in   2     101.868 to 101.964
+``axr_rvalid``   in   1     108.684
+``axr_rready``   out  1     110.028
+``axr_araddr``   out  40    125.388 to 132.780
+``axr_arburst``  out  2     126.348 to 129.420
+``axr_arcache``  out  4     126.924 to 128.076
+``axr_arvalid``  out  1     127.212
+``axr_arid``     out  4     127.308 to 128.172
+``axr_arlen``    out  8     127.500 to 129.324
+``axr_arsize``   out  3     127.788 to 128.460
+``axr_arready``  in   1     128.748
+``axr_arprot``   out  3     128.844 to 129.036
+``axw_awaddr``   out  40    138.828 to 173.292
+``axw_bid``      in   4     140.268 to 140.748
+``axw_awlen``    out  8     146.988 to 174.924
+``axw_awburst``  out  2     148.524 to 173.196
+``axw_awsize``   out  3     148.812 to 175.596
+``axw_bresp``    in   2     150.156 to 150.252
+``axw_bready``   out  1     152.556
+``axw_bvalid``   in   1     152.652
+``axw_awvalid``  out  1     157.548
+``axw_awready``  in   1     157.836
+``axw_wvalid``   out  1     158.220
+``axw_wready``   in   1     160.044
+``axw_awcache``  out  4     173.388 to 173.676
+``axw_awid``     out  4     173.868 to 174.444
+``axw_awprot``   out  3     175.116 to 175.308
+``axw_wdata``    out  256   175.500 to 266.604
+``axw_wstrb``    out  32    202.668 to 205.740
+``axw_wlast``    out  1     204.204
 ===============  ===  ====  ===================
 
 West edge, M4
@@ -105,20 +112,20 @@ West edge, M4
 Port             Dir  Bits  Range, um
 ===============  ===  ====  ===================
 ``scan_in``      in   16    5.004 to 104.748
-``apb_pwdata``   in   32    26.988 to 39.756
-``apb_prdata``   out  32    29.772 to 40.428
-``apb_pready``   out  1     32.748
-``apb_paddr``    in   12    34.668 to 104.940
-``apb_pslverr``  out  1     35.244
-``apb_psel``     in   1     35.628
-``apb_penable``  in   1     35.724
-``apb_pwrite``   in   1     35.820
-``pclk``         in   1     36.780
-``irq``          out  1     39.276
-``presetn``      in   1     42.348
-``test_mode``    in   1     43.116
-``scan_en``      in   1     67.596
-``scan_out``     out  16    106.380 to 107.916
+``apb_pwdata``   in   32    49.836 to 66.348
+``apb_prdata``   out  32    51.084 to 77.196
+``apb_pready``   out  1     52.524
+``pclk``         in   1     53.100
+``apb_paddr``    in   12    53.772 to 107.916
+``apb_penable``  in   1     54.828
+``apb_psel``     in   1     54.924
+``apb_pwrite``   in   1     55.020
+``apb_pslverr``  out  1     55.692
+``irq``          out  1     57.036
+``presetn``      in   1     59.628
+``test_mode``    in   1     61.836
+``scan_en``      in   1     65.388
+``scan_out``     out  16    100.332 to 102.540
 ===============  ===  ====  ===================
 
 The north and east edges have no pins.
@@ -133,12 +140,12 @@ The insertion delay and skew of ``clk`` from the routed database are, in the lay
 ======  ===============  ==============  ==========
 Corner  Insertion delay  Earliest sink   Skew
 ======  ===============  ==============  ==========
-SS      313.2 ps         276.2 ps        37.1 ps
-TT      239.3 ps         212.7 ps        26.6 ps
-FF      200.3 ps         173.0 ps        27.3 ps
+SS      314.5 ps         288.8 ps        25.7 ps
+TT      241.3 ps         220.8 ps        20.5 ps
+FF      201.2 ps         180.6 ps        20.6 ps
 ======  ===============  ==============  ==========
 
-They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 24,631 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself as their clock tree paths, with no driver, at zero slew and without OCV derates. From the earliest to the latest sink, rising, they are (hand-off *(layout)*):
+They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 22,800 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself as their clock tree paths, with no driver, at zero slew and without OCV derates. From the earliest to the latest sink, rising, they were on release 1.1 (hand-off *(release 1.1)*):
 
 ======  ==============  ==============  ===========================
 Corner  ``clk``, ps     ``pclk``, ps    ``pclk`` pins at sign-off
@@ -148,15 +155,15 @@ TT      198.3 to 238.8  68.9 to 84.3    87.2 to 94.9 ps
 FF      162.6 to 200.6  57.0 to 70.8    69.4 to 77.2 ps
 ======  ==============  ==============  ===========================
 
-The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms, and the clock tree paths of both clocks agree with it to 0.01 ps, rising and falling. The ``pclk`` tree is judged there, within 2 ps. With the SDC's 5% derates the ``pclk`` sinks spread from 85.5 to 120.2 ps at SS, 65.4 to 92.2 ps at TT and 54.2 to 77.1 ps at FF, over both edges.
+The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms. On release 1.1 *(release 1.1)* the clock tree paths of both clocks agreed with it to 0.01 ps, rising and falling, and with the SDC's 5% derates the ``pclk`` sinks spread from 85.5 to 120.2 ps at SS, 65.4 to 92.2 ps at TT and 54.2 to 77.1 ps at FF, over both edges. The ``pclk`` tree is judged there, within 2 ps.
 
-Sign-off lists each clock pin at the mean of its early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_L`` on the port. On ``pclk`` that driver adds about 24 ps at SS, which is why sign-off's figures lie some 20 ps above those of the views. On ``clk`` it adds 8 ps. The top times the pins with its own driver and tree in its place.
+Sign-off lists each clock pin at the mean of its early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_L`` on the port. On ``pclk`` that driver added about 24 ps at SS on release 1.1 *(release 1.1)*, which is why sign-off's figures lie some 20 ps above those of the views. On ``clk`` it added 8 ps. The top times the pins with its own driver and tree in its place.
 
-The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 318.0 ps at SS, 244.8 ps at TT and 204.9 ps at FF, 4.8, 5.5 and 4.6 ps later than the layout checks and still within the limit (hand-off *(layout)*).
+The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views of release 1.1 put the latest ``clk`` sink at 318.0 ps at SS, 244.8 ps at TT and 204.9 ps at FF, 4.8, 5.5 and 4.6 ps later than that layout's own clock checks and still within the limit (hand-off *(release 1.1)*).
 
-The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on the release layout *(layout)* that mean was 290.0, 221.6 and 183.5 ps for ``clk`` at SS, TT and FF, and 123.5, 92.1 and 74.4 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
+The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check on release 1.1 *(release 1.1)* that mean was 290.0, 221.6 and 183.5 ps for ``clk`` at SS, TT and FF, and 123.5, 92.1 and 74.4 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
 
-Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. On the release layout *(layout)* the 1,350 ``clk`` port registers of the ``func`` mode lie within 9.1 ps of it at SS, 7.7 ps at TT and 7.5 ps at FF, and the 591 ``pclk`` port registers within 4.2 ps.
+Sign-off's clock check holds the block's ``clk`` port registers within 33.3 ps of the mean at SS. On release 1.1 *(release 1.1)* the 1,350 ``clk`` port registers of the ``func`` mode lay within 9.1 ps of it at SS, 7.7 ps at TT and 7.5 ps at FF, and the 591 ``pclk`` port registers within 4.2 ps.
 
 Port budgets
 ============
@@ -179,7 +186,7 @@ scan 15                                      pclk   4000       0          4000  
 - ``rst_n`` and ``presetn`` assert asynchronously. Their wires get a bound of 666.6 ps from the pin (ignoring clock latency) and no hold check. The assertion of ``presetn`` must reach the APB outputs within one ``pclk`` period, of which 4.5 ns lie outside the block.
 - In ``shift`` mode (section Test) every port has 2000 ps against its clock, both ways.
 
-In sign-off's slack check on the release layout *(layout)* the worst port slacks were:
+In sign-off's slack check on release 1.1 *(release 1.1)* the worst port slacks were:
 
 ======  ============  ===========  =============  ============
 Corner  Input setup   Input hold   Output setup   Output hold
@@ -188,7 +195,7 @@ SS      +24.1 ps      +28.4 ps     +120.0 ps      +133.4 ps
 FF      +171.8 ps     +11.0 ps     +218.2 ps      +62.5 ps
 ======  ============  ===========  =============  ============
 
-The worst input setup is ``axr_rdata[25]`` into a skid entry of the fetch unit at SS and ``axw_wready`` into the output packer's ``out_ready_q`` at FF. The worst output setup is ``axw_awaddr[12]`` at SS and ``irq`` at FF. The worst input hold is ``apb_pwdata[13]`` at SS and ``scan_in[1]`` at FF. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gives one of them, the path from ``rst_n`` to ``axw_awvalid``, as its worst output setup at SS, with +104.9 ps of slack under the reset's bound. At FF the timing views reproduce the table to 1.1 ps (section Views).
+The worst input setup was ``axr_rdata[25]`` into a skid entry of the fetch unit at SS and ``axw_wready`` into the output packer's ``out_ready_q`` at FF. The worst output setup was ``axw_awaddr[12]`` at SS and ``irq`` at FF. The worst input hold was ``apb_pwdata[13]`` at SS and ``scan_in[1]`` at FF. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gave one of them, the path from ``rst_n`` to ``axw_awvalid``, as its worst output setup at SS, with +104.9 ps of slack under the reset's bound. At FF the timing views reproduced the table to 1.1 ps (section Views).
 
 Resets
 ======
@@ -214,51 +221,53 @@ Reset          Domain    Minimum length                        Alone
 Power
 =====
 
-The block has one supply, VDD and VSS. The pins are its M9 straps, 14 for each net, 1.6 um wide and 220.34 um long (y from 2.151 to 222.489 um). Beneath them the mesh continues on M8 with 11 straps for each net, horizontal, and then on M7, M6 and M5 down to the M1 and M2 rails.
+The block has one supply, VDD and VSS. The pins are its M9 straps, 14 for VSS and 13 for VDD, 1.6 um wide and 213.86 um long (y from 2.151 to 216.009 um). Beneath them the mesh continues on M8 with 11 straps for each net, horizontal, and then on M7, M6 and M5 down to the M1 and M2 rails.
 
 =====  =========  =========  ========  ==============================================
 Layer  Width, um  Pitch, um  Straps    Position of the first, um from the origin
 =====  =========  =========  ========  ==============================================
-M9     1.6        20         14 each   VSS centre x = 7.16, VDD centre x = 10.36
+M9     1.6        20         14 VSS,   VSS centre x = 7.16, VDD centre x = 10.36
+                             13 VDD
 M8     1.6        20         11 each   VSS centre y = 7.16, VDD centre y = 10.36
 M7     0.544      20                   sparse, lands the vias from M6 to M8
 M6     0.288      5.4
 M5     0.12       5.4
 =====  =========  =========  ========  ==============================================
 
-The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). The top feeds every M9 strap, either with its own M9 straps on the same places or from above. East of banks 9 and 15 the 5.4 um pitch leaves 3.1 um of rows without an M5 strap, and there the grid has one more M5 pair off the pitch, VDD at x = 275.916 um and VSS at 276.108 um, over the height of the bank rows *(layout)*. That makes 52 M5 straps of each net, and the 16 M6 straps of each net at the height of the bank rows run on to the extra pair.
+The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). The top feeds every M9 strap, either with its own M9 straps on the same places or from above. The VDD strap of a fourteenth pair would lie at x = 270.36 um, beyond the core, so VDD has 13 M9 straps, and east of x = 253.52 um it has no strap on M7, M8 or M9 *(layout)*. The M5 straps keep the 5.4 um pitch over the whole core, 50 of each net, with no strap off the pitch *(layout)*.
 
-The bottom of the grid is thinner below the south bank row *(layout)*. In the band from x = 105 to 200 um and y = 100 to 136.3 um, each M5 strap joins only two rails of its net in three, and the stacks of V2 to V4 to the third rail are left out, with the pattern shifted from strap to strap. The flow takes these stacks out at the start of global routing to free M2 and M4 tracks in that band, and 778 of the 2,335 stacks there are gone. The pins and the M9 and M8 straps do not change, and neither do the M5 straps themselves, so the level above sees the same block.
+The bottom of the grid is thinner below the south bank row *(layout)*. In the band from x = 6 to 261 um and y = 93.5 to 127.5 um, below the banks' keep-out, each M5 strap joins only two rails of its net in three, and the stacks of V2 to V4 to the third rail are left out, with the pattern shifted from strap to strap. The flow takes these stacks out at the start of global routing to free M2 and M4 tracks in that band, and 1,974 of the 5,922 stacks there are gone (commit 7d70742). With the band reaching y = 129.8 um (commit 732ee7f), one VDD stack at the foot of a channel lost only its lower via and M3 pad and left a Min Area marker on M3, so the band now stops below the keep-out. The pins and the M9 and M8 straps do not change, and neither do the M5 straps themselves, so the level above sees the same block.
 
-In sign-off's IR check on the release layout *(layout)* the static drop was 2.15% on VSS (15.0 mV) and 1.97% on VDD (13.8 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point is on bank 4, at (121.5, 201.264) um, and the worst of VDD on bank 3, both well north of the thinned band. Inside the band the worst drop is 9.2 mV on VSS and 6.9 mV on VDD (8.7 and 7.2 mV on release 1.0). The analysis takes each bank at 3 mW, its power at full access as the limits give it. In sign-off's power check the block's power at TT on the workload test was 205.5 mW, 144.3 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
+In sign-off's IR check on release 1.1 *(release 1.1)* the static drop was 2.15% on VSS (15.0 mV) and 1.97% on VDD (13.8 mV), against the specification's 3%, with ideal supplies at the 14 M9 straps of each net. The worst point was on bank 4, at (121.5, 201.264) um, and the worst of VDD on bank 3, both well north of that layout's thinned band (x = 105 to 200 um, y = 100 to 136.3 um). Inside that band the worst drop was 9.2 mV on VSS and 6.9 mV on VDD. The analysis takes each bank at 3 mW, its power at full access as the limits give it. In sign-off's power check on release 1.1 the block's power at TT on the workload test was 205.5 mW, 144.3 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
 
 Test
 ====
 
-The 16 chains are stitched by location, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the clocks. ``scan_en`` selects shift and is also the test enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so that the resets act as plain inputs during test. Chain lengths are from the scan flush of the netlist checks *(layout)*:
+The 16 chains hold 23,695 flip-flops, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the clocks. Each chain keeps the flip-flops that placement gave it and is ordered by clock leaf once the tree is built. ``scan_en`` selects shift and is also the test enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so that the resets act as plain inputs during test. Chain lengths are from the scan flush of the netlist checks *(layout)*:
 
 ==========  ===========  ===============
 Chain       Flip-flops   ``scan_out``
 ==========  ===========  ===============
-0, 7        1641 each    inverted
-1 to 6      1642 each    true
-8 to 14     1642 each    true
+0, 5, 10    1519 each    inverted
+1 to 4      1520 each    true
+6 to 9      1520 each    true
+11 to 14    1520 each    true
 15          898          true
 ==========  ===========  ===============
 
-The scan flip-flops have an inverting output only, and chains 0 and 7 come out inverted at ``scan_out``. The tester takes each chain's polarity from this table. The six flip-flops of the reset synchronizers keep their asynchronous clear and are in no chain.
+The scan flip-flops have an inverting output only, and chains 0, 5 and 10 come out inverted at ``scan_out``. The tester takes each chain's polarity from this table. The six flip-flops of the reset synchronizers keep their asynchronous clear and are in no chain.
 
 Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``scan_en`` and ``test_mode`` at 1, and gives every port 2000 ps against its clock's mean arrival. Chain 15 and the APB ports are on ``pclk``, all other ports on ``clk``.
 
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On the release layout all 56 of its lines passed *(layout)*: the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (156.902 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes. At SS sign-off's path reports hold no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (290.1 against 290.0 ps).
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On release 1.1 all 56 of its lines passed *(release 1.1)*: the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (156.902 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes. At SS sign-off's path reports held no input path of ``clk``, so the SS model's own late and early arrivals at the budget reference stood in, after its mean arrival agreed with sign-off's (290.1 against 290.0 ps).
 
 ===============================  ========================================================================
 View                             Contents
 ===============================  ========================================================================
-``reproject.gds``                the GDS of the release layout, byte for byte
+``reproject.gds``                the GDS of the layout, byte for byte
 ``reproject.lef``                abstract: size, 816 signal pins, VDD and VSS on M9 and M8, obstructions
                                  on M1 to M7
 ``reproject.v``                  the final netlist, which the equivalence check proved equal to the RTL
@@ -277,8 +286,8 @@ View                             Contents
 Each SDC is meant to be read alone, on the routed netlist with its SPEF and propagated clocks. It names the reference register of the port budgets at its corner and needs no other file.
 
 - The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their clock tree paths have no derates. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
-- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models give the slacks of sign-off's slack check as in the table below (hand-off *(layout)*). Sign-off keeps only the worst path of each end, so an input is compared where sign-off recorded it, and a model may read it worse. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
-- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. It is another register than sign-off's for both clocks at every corner. The register in a model's comment is picked without the driving cells, and for ``pclk`` it is another than the SDC's at every corner. The budgets refer to the SDC's. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at every corner.
+- Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models gave the slacks of sign-off's slack check on release 1.1 as in the table below (hand-off *(release 1.1)*). Sign-off keeps only the worst path of each end, so an input is compared where sign-off recorded it, and a model may read it worse. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
+- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. The register in a model's comment is picked without the driving cells. The budgets refer to the SDC's. On release 1.1 the SDCs named another register than sign-off's for both clocks at every corner, and for ``pclk`` the models named another than the SDCs *(release 1.1)*. On release 1.1 the models' mean arrivals with the SDC's driver agreed with sign-off's to 0.1 ps at every corner *(release 1.1)*.
 
 ======  =============================  ============================  ========================
 Corner  Outputs, model minus sign-off  Inputs, most above sign-off   Worst slack of each kind
@@ -288,7 +297,7 @@ TT      -6.4 to +0.1 ps                +2.4 ps                       within 2.3 
 FF      -4.6 to +0.1 ps                +1.6 ps                       within 1.1 ps
 ======  =============================  ============================  ========================
 
-Sign-off's worst port slacks at TT, which the section Port budgets leaves out, are +122.1 ps for input setup, +20.2 ps for input hold, +183.5 ps for output setup and +87.7 ps for output hold.
+Sign-off's worst port slacks at TT on release 1.1 *(release 1.1)*, which the section Port budgets leaves out, were +122.1 ps for input setup, +20.2 ps for input hold, +183.5 ps for output setup and +87.7 ps for output hold.
 
 Estimates
 =========
@@ -299,14 +308,14 @@ The kit has one view of ``fakeram_256x64``, at typical conditions, and the same 
 - the clock insertion and skew, whose sinks include the 20 bank clock pins;
 - the IR drop and the power, which take 3 mW for each bank.
 
-No port's worst path in sign-off's slack check on the release layout starts or ends at a bank.
+No port's worst path in sign-off's slack check on release 1.1 starts or ends at a bank *(release 1.1)*.
 
 Figures to refresh after a new layout
 =====================================
 
-The die, the core, the pin layers and edges, the grid's widths and pitches, the budgets and the reset lengths are fixed by the specification and the flow settings. A new layout changes the figures marked *(layout)*:
+The die, the core, the pin layers and edges, the grid's widths and pitches, the budgets and the reset lengths are fixed by the specification and the flow settings. A new layout changes the figures marked *(layout)* and *(release 1.1)*:
 
-- the bank positions, the M5 straps off the pitch and the thinned stacks below the south row (from the new DEF and the global route log),
+- the bank positions, the number of M9 straps of each net, any M5 strap off the pitch and the thinned stacks below the south row (from the new DEF and the global route log),
 - the pin centres in the two pin tables (from the new DEF, or the new LEF abstract),
 - the wire lengths by layer, and the closest wire to the edge between pins,
 - the insertion delay, earliest sink and skew of ``clk`` (new layout checks),

@@ -12,14 +12,14 @@ Changes kept
 
 With the two ECOs and the scan order, at the release 1.1 outline, the layout routed with setup +2.3 ps at SS and hold +10.2 ps at FF, and 20,603.2 um2 (132,284 cells, 23,701 registers): 7.9% under release 1.1. Synthesis gave 16,948.3 um2 (112,395 cells) against 18,299.6.
 
-=============================================  ========  ========  ==========  =========  ============
-Run                                            Cells     Registers Area (um2)  Flow area  Setup / hold
-                                                                                          (ps)
-=============================================  ========  ========  ==========  =========  ============
-release 1.1, rebuilt (commit 280cef3)          155,573   25,532    22,365.6    22,606     +8.4 / +10.1
-scan order by clock leaf (``build/f2``)        147,564   25,532    21,772.8    22,014     +6.1 / +10.0
-both ECOs and the scan order, 1.1 outline      132,284   23,701    20,603.2    20,844     +2.3 / +10.2
-=============================================  ========  ========  ==========  =========  ============
+=========================================  =======  =========  ==========  =========  =================
+Run                                        Cells    Registers  Area (um2)  Flow area  Setup / hold (ps)
+=========================================  =======  =========  ==========  =========  =================
+release 1.1, rebuilt (commit 280cef3)      155,573  25,532     22,365.6    22,606     +8.4 / +10.1
+scan order by clock leaf (``build/f2``)    147,564  25,532     21,772.8    22,014     +6.1 / +10.0
+both ECOs and the scan order, 1.1 outline  132,284  23,701     20,603.2    20,844     +2.3 / +10.2
+the same, new outline (commit 7d70742)     134,807  23,701     20,666.1    20,857     +9.9 / +10.0
+=========================================  =======  =========  ==========  =========  =================
 
 Tried and not kept
 ------------------
@@ -50,7 +50,7 @@ Core (um)                   Channel   Mouth  Thinned band        Overflow  After
 267.3 x 213.84              18.4      12     under banks 17-19   41        33        +1.6 / +9.8   61.2%
 267.3 x 213.84              18.4      12     and 13 um lower     38        34        stopped
 267.3 x 213.84              18.4      12     whole row width     39        31        stopped
-267.3 x 213.84 (aim 0.85)   18.4      12     under banks 17-19   39        .         -15.5 at tree
+267.3 x 213.84 (aim 0.85)   18.4      12     under banks 17-19   39        .         -15.5 (tree)
 267.3 x 213.84              18.4      20     whole row width     29        .         stopped
 267.3 x 213.84              20        12     under banks 17-19   42        31        stopped
 267.3 x 213.84              20        20     whole row width     22        17        +9.0 / +9.7   60.7%
@@ -58,6 +58,8 @@ Core (um)                   Channel   Mouth  Thinned band        Overflow  After
 the same, every second      20        20     whole row width     30        .         stopped
 stack dropped
 banks ordered by column     20        20     whole row width     18        11        +2.8 / +8.0   61.5%
+columns, rows kept          20        20     whole row width     11        6         +8.9 / +10.1  61.0%
+the same, band to 127.5 um  20        20     whole row width     13        8         +9.9 / +10.0  61.1%
 ==========================  ========  =====  ==================  ========  ========  ============  ======
 
 The smaller core (264.6 um) gave 21 tracks but filled 62.5% of its core after routing, over the specification's 62%. On the 267.3 um core the channels' soft blockage decided most: reaching 20 um below the south row in place of 12, it took the first route from 41 to 29 tracks with 18.4 um channels and from 42 to 22 with 20 um channels. Thinning the stacks over the whole row width changed little on its own, a deeper blockage (30 um) or thinning every second stack did no better, and a lower placement aim cost 15 ps of setup at the tree for no gain.
@@ -65,7 +67,12 @@ The smaller core (264.6 um) gave 21 tracks but filled 62.5% of its core after ro
 .. image:: congestion_outline_267.png
    :width: 480
 
-The map is the first global route of the best run (20 um channels, 20 um mouths, ``scripts/congestion_map.py``). The overflowed edges (magenta) lie 5 to 35 um below the south row, at x = 57 to 60, 119 to 137 and 161 to 191 um, 10 of the 22 tracks on M4, 6 on M2 and 6 on M6. Of the 313 nets that cross the overflowed gcells, 195 join only logic and repair cells, 76 reach registers of the tile fetch, 26 of the tile buffer and 5 a bank pin. Each 60-bit word of a fill beat goes to the four banks of one column, and in the release order (banks 0 to 9 in the north row, 10 to 15 with the half banks in the south row) those four banks lie across the whole width, so the fill path's buses cross the band from end to end.
+The map is the first global route of the best run in numeric bank order (20 um channels, 20 um mouths, ``scripts/congestion_map.py``). The overflowed edges (magenta) lie 5 to 35 um below the south row, at x = 57 to 60, 119 to 137 and 161 to 191 um, 10 of the 22 tracks on M4, 6 on M2 and 6 on M6. Of the 313 nets that cross the overflowed gcells, 195 join only logic and repair cells, 76 reach registers of the tile fetch, 26 of the tile buffer and 5 a bank pin. Each 60-bit word of a fill beat goes to the four banks of one column, and in the release order (banks 0 to 9 in the north row, 10 to 15 with the half banks in the south row) those four banks lie across the whole width, so the fill path's buses cross the band from end to end.
 
-The last run ordered the banks so that the four banks of each word column stand side by side (north row 0, 4, 8, 12, 1, 5, 9, 13, 2, 6; south row 3, 7, 11, 15, 16 to 19, 10, 14). Its first route overflowed by 18 tracks, 11 after the repair, the closest to release 1.1's 16. It routed with setup +2.8 ps and hold +8.0 ps, but with 21,083 um2 of cells by the flow's count, 406 um2 more than the release order, and the tree stage first read -110 ps from ``rst_n`` to the fetch unit's job table, which the later repairs closed. That order also breaks the specification's floorplan (banks 0 to 9 in the north row), which the floorplan check holds. No outline is fixed yet: none of these runs reached 16 tracks or fewer at the 267.3 um core without losing area or timing, and the flow keeps the release 1.1 outline.
+One run ordered the banks so that the four banks of each word column stand side by side (north row 0, 4, 8, 12, 1, 5, 9, 13, 2, 6; south row 3, 7, 11, 15, 16 to 19, 10, 14). Its first route overflowed by 18 tracks, 11 after the repair. It routed with setup +2.8 ps and hold +8.0 ps, but with 21,083 um2 of cells by the flow's count, 406 um2 more than the numeric order, and the tree stage first read -110 ps from ``rst_n`` to the fetch unit's job table, which the later repairs closed. That order also broke the specification's floorplan (banks 0 to 9 in the north row).
 
+The last run kept each row's banks and ordered them by column within the row: north row 0, 4, 8, 1, 5, 9, 2, 6, 3, 7 and south row 12, 13, 10, 16, 17, 18, 19, 14, 11, 15, so that the half banks stay in the middle of the south row. Its first global route overflowed by 11 tracks on 11 edges, 6 after its repair, against 16 and 5 on release 1.1, and it routed with setup +8.9 ps at SS, hold +10.1 ps at FF, 61.0% of the core and 20,844 um2 of cells by the flow's count. The floorplan check passes on its placement. This outline and order were committed as 732ee7f.
+
+The routed-layout gate of a CI dry run on 732ee7f failed on one router marker, Min Area on M3 on VDD at (126.87, 128.23) um, which the run's detailed routing had left (``DRT-9910``). At the foot of the channel beside bank 17, three VDD stacks stand 27 nm off the axis of their M5 strap. The thinning counted them as a strap of their own, and one of them lost its V2 via and M3 pad while its V3 and V4 vias stayed. The band now stops at y = 127.5 um, below the banks' keep-out (commit 7d70742). The rerun routed with no marker, 13 tracks of overflow at the first global route and 8 after its repair, setup +9.9 ps at SS, hold +10.0 ps at FF, 61.1% of the core and 20,857 um2 of cells by the flow's count.
+
+At this width the M9 mesh has 13 VDD straps and 14 VSS straps, because the fourteenth VDD strap would lie outside the core, and no VDD strap runs on M7 to M9 east of x = 253.5 um, over banks 7 and 15. No IR analysis has run on this layout yet.
