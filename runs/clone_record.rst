@@ -155,3 +155,20 @@ Not checked
 - The layout without clones was not taken through the routed-layout gate or sign-off. The router reported no DRC markers on it.
 - The target checks that synthesis and the stages through scan of the run with clones follow the sources. Its later stages are taken as they are.
 - The count of buffers and inverters does not tell the repair's cells from those that synthesis placed, such as the inverter that gives each orientation copy its polarity.
+
+At the outline of release 1.2
+-----------------------------
+
+``make clone-record`` ran again on the layout of the release 1.2 outline: the ECO RTL (the orientation reads the lane clone of the coefficients directly, and the ray generator's own copy is gone) and the flow of commit 7d70742, from a checkout of commit 5dd69da with that commit's settings and repair stages, whose flow gave the same routed figures. Routed WNS at SS is +9.9 ps with clones and +8.6 ps without, and the layout without clones takes 21,014 um2 of cells against 20,857 (the flow's count). On the routed design:
+
+.. code-block:: text
+
+   group          bits   registers      from group      into group     buffers
+   stall             1     5 /   1   20.5 /    9.0   52.3 /   28.7    91 / 161
+   orientation     162   324 / 162   18.2 /   21.6  355.9 /  408.5   640 / 711
+   phase_step_x     24    48 /  24   15.0 /   14.6  371.2 /  433.9    56 /  70
+   face_size        13    26 /  13   11.5 /   11.8  312.6 /  265.8    55 /  91
+   WNS                                9.9 /    8.6
+
+After placement the layout with clones read -33.6 ps against -28.9 ps without, and after the tree -1.8 against +0.9 ps: on this layout the clones buy their slack in the routed repair, and the stall clones keep the most (20.5 against 9.0 ps from the stall register). The orientation clones now feed cycle 9's partial-product selection directly, and that group's own slack is 3.4 ps lower with clones than without.
+
