@@ -76,3 +76,9 @@ The last run kept each row's banks and ordered them by column within the row: no
 The routed-layout gate of a CI dry run on 732ee7f failed on one router marker, Min Area on M3 on VDD at (126.87, 128.23) um, which the run's detailed routing had left (``DRT-9910``). At the foot of the channel beside bank 17, three VDD stacks stand 27 nm off the axis of their M5 strap. The thinning counted them as a strap of their own, and one of them lost its V2 via and M3 pad while its V3 and V4 vias stayed. The band now stops at y = 127.5 um, below the banks' keep-out (commit 7d70742). The rerun routed with no marker, 13 tracks of overflow at the first global route and 8 after its repair, setup +9.9 ps at SS, hold +10.0 ps at FF, 61.1% of the core and 20,857 um2 of cells by the flow's count.
 
 At this width the M9 mesh has 13 VDD straps and 14 VSS straps, because the fourteenth VDD strap would lie outside the core, and no VDD strap runs on M7 to M9 east of x = 253.5 um, over banks 7 and 15. No IR analysis has run on this layout yet.
+
+Sign-off at the new outline, in progress
+----------------------------------------
+
+A clean clone of commit ad9ea4f (the layout of 7d70742) beside the locked limits started ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` at 19:42. By 21:05 these checks had passed: lock, size, placement, design, structure, equivalence, grid, LVS, crossings, macros, bench, electrical, parasitics, slack (45 of 45), corners, rtl, coverage, power, exceptions, clocks, constrained paths, SDC, IR and routing. Gate-level simulation, DRC and mutants had not finished, so the run gave no verdict and wrote no record. The static drop was 2.51% on VDD, fed at its 13 M9 straps, and 2.86% on VSS, against the specification's 3% and release 1.1's 1.97% and 2.15%: the narrower grid and the thinning across the rows took most of the margin.
+
