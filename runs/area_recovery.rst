@@ -80,5 +80,5 @@ At this width the M9 mesh has 13 VDD straps and 14 VSS straps, because the fourt
 Sign-off at the new outline, in progress
 ----------------------------------------
 
-A clean clone of commit ad9ea4f (the layout of 7d70742) beside the locked limits started ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` at 19:42. By 21:05 these checks had passed: lock, size, placement, design, structure, equivalence, grid, LVS, crossings, macros, bench, electrical, parasitics, slack (45 of 45), corners, rtl, coverage, power, exceptions, clocks, constrained paths, SDC, IR and routing. Gate-level simulation, DRC and mutants had not finished, so the run gave no verdict and wrote no record. The static drop was 2.51% on VDD, fed at its 13 M9 straps, and 2.86% on VSS, against the specification's 3% and release 1.1's 1.97% and 2.15%: the narrower grid and the thinning across the rows took most of the margin.
+A clean clone of commit ad9ea4f (the layout of 7d70742) beside the locked limits started ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` at 19:42. By 21:00 these checks had passed: lock, size, placement, design, structure, equivalence, grid, LVS, crossings, macros, bench, electrical, parasitics, slack (45 of 45), corners, rtl, coverage, power, exceptions, clocks, constrained paths, SDC, IR and routing. Gate-level simulation, DRC and mutants had not finished, so the run gave no verdict and wrote no record. The static drop was 2.51% on VDD, fed at its 13 M9 straps, and 2.86% on VSS, against the specification's 3% and release 1.1's 1.97% and 2.15%: the narrower grid and the thinning across the rows took most of the margin.
 
