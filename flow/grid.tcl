@@ -15,6 +15,9 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $mesh_m8 M
   lassign $strap width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+lassign $strap_m7_east width spacing offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch [lindex $strap_m7 2] \
+  -offset $offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -74,6 +74,9 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 # Sparse M7 straps land the via stack from M6 to M8. Without them the grid generator
 # drops nearly every via between M6 and M8.
 set strap_m7 {0.544 0.544 20.0 10.0}
+# At the 20 um pitch the last M7 pair stands west of the east bank column (banks 7 and 15),
+# where both rails then had their worst static drop. One more pair feeds that column.
+set strap_m7_east {0.544 0.544 260.0}
 set mesh_m8 {1.6 1.6 20.0 5.0}
 set mesh_m9 {1.6 1.6 20.0 5.0}
 # The bank grid covers each bank and its keep-out, which must not reach a row: left, bottom,
