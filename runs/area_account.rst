@@ -87,3 +87,8 @@ Each item gives what the specification needs and what the RTL spends beyond it. 
 - **Hold repair on scan links, about 500 um2.** The scan order ignores the clock tree, so 46% of the links between gated branches need hold buffers at FF. The specification needs scan, not this order.
 - **Timing repair, 2,677 um2 of remapped logic and buffers.** Synthesis estimates the clock as out of reach (the worst path, stage 7 of the ray generator, short by 105 ps at the estimate), so it aims at a longer period and leaves the rest to the layout's repair, which remaps and rebuffers 31,775 cells. The tile fetch and the tile buffer take most of the buffers: their nets run from the logic to the banks along the north edge.
 - **The bank multiplexer, 1,026 um2.** Each lane's four pixels are chosen from twenty banks and two halves of a word, 240 flip-flops behind 934 um2 of multiplexers. The specification needs this choice. Its structure was not examined further.
+
+Release 1.2
+-----------
+
+The same account of release 1.2 (commit 4e9f6e9) is in ``area/release_1_2_synthesis.rst`` and ``area/release_1_2_routed.rst``, from ``make area-account AREA_NAME=release_1_2`` on the flow of commit 9f80ee4, which the release run rebuilt. Its routed total, 20,652.7 um2 with 133,662 cells and 23,701 registers, equals sign-off's ``cell_area_um2`` of the release run. ``release_1_2.rst`` compares it with release 1.1 by unit and origin.
