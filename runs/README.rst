@@ -32,6 +32,13 @@ release 1.1, clean clone                   1a0f5a1          route  +8.4      0  
 scan order by clock leaf                   2ce13fa          route  +6.1      0         +10.0  16        0    22,014      `area_recovery.rst`_
 area ECOs and scan order, 1.1 outline      6620681          route  +2.3      0         +10.2  19        0    20,844      `area_recovery.rst`_
 core 267.3 x 213.84, 20 um mouths (exp.)   5dd69da, edit    route  +9.0      0         +9.7   22        0    20,677      `area_recovery.rst`_
+banks by column in rows, band to 127.5 um  7d70742          route  +9.9      0         +10.0  13        0    20,857      `area_recovery.rst`_
+M9 mesh from 2 um (experiment)             f4dfd24, edit    route  +9.0      0         +9.4   13        0    21,023      `area_recovery.rst`_
+M7 straps from 5 um (experiment)           f4dfd24, edit    route  +8.9      0         +9.8   24        0    20,695      `area_recovery.rst`_
+M7 from 5 um, M9 from 2 um (experiment)    f4dfd24, edit    route  +9.9      0         +10.3  24        0    20,938      `area_recovery.rst`_
+one more M7 pair over banks 7 and 15       9f80ee4          route  +8.6      0         +9.6   16        0    20,843      `area_recovery.rst`_
+clones folded back (experiment)            9f80ee4          route  +6.7      0         +9.9   15        0    20,977      `clone_record.rst`_
+release 1.2, clean clone                   4e9f6e9          route  +8.6      0         +9.6   16        0    20,843      `release_1_2.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -43,6 +50,7 @@ core 267.3 x 213.84, 20 um mouths (exp.)   5dd69da, edit    route  +9.0      0  
 .. _release_1_0.rst: release_1_0.rst
 .. _both_mode_eco.rst: both_mode_eco.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _release_1_2.rst: release_1_2.rst
 .. _area_recovery.rst: area_recovery.rst
 
 Where the standard-cell area of release 1.1 goes, by unit, kind and origin: `area_account.rst`_.

@@ -75,10 +75,34 @@ The last run kept each row's banks and ordered them by column within the row: no
 
 The routed-layout gate of a CI dry run on 732ee7f failed on one router marker, Min Area on M3 on VDD at (126.87, 128.23) um, which the run's detailed routing had left (``DRT-9910``). At the foot of the channel beside bank 17, three VDD stacks stand 27 nm off the axis of their M5 strap. The thinning counted them as a strap of their own, and one of them lost its V2 via and M3 pad while its V3 and V4 vias stayed. The band now stops at y = 127.5 um, below the banks' keep-out (commit 7d70742). The rerun routed with no marker, 13 tracks of overflow at the first global route and 8 after its repair, setup +9.9 ps at SS, hold +10.0 ps at FF, 61.1% of the core and 20,857 um2 of cells by the flow's count.
 
-At this width the M9 mesh has 13 VDD straps and 14 VSS straps, because the fourteenth VDD strap would lie outside the core, and no VDD strap runs on M7 to M9 east of x = 253.5 um, over banks 7 and 15. No IR analysis has run on this layout yet.
+At this width the M9 mesh has 13 VDD straps and 14 VSS straps, because the fourteenth VDD strap would lie outside the core, and no strap of either net runs on M7 east of x = 253.5 um, over banks 7 and 15.
 
-Sign-off at the new outline, in progress
-----------------------------------------
+Sign-off at the new outline
+---------------------------
 
-A clean clone of commit ad9ea4f (the layout of 7d70742) beside the locked limits started ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` at 19:42. By 21:00 these checks had passed: lock, size, placement, design, structure, equivalence, grid, LVS, crossings, macros, bench, electrical, parasitics, slack (45 of 45), corners, rtl, coverage, power, exceptions, clocks, constrained paths, SDC, IR and routing. Gate-level simulation, DRC and mutants had not finished, so the run gave no verdict and wrote no record. The static drop was 2.51% on VDD, fed at its 13 M9 straps, and 2.86% on VSS, against the specification's 3% and release 1.1's 1.97% and 2.15%: the narrower grid and the thinning across the rows took most of the margin.
+A clean clone of commit f4dfd24 (the layout of 7d70742) beside the locked limits ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4``: SIGNOFF PASS with 28 checks passed, and its layout and netlist checks passed. Setup was +10.8 ps at SS and hold +9.9 ps at FF, with 20,666.1 um2 of standard cells and 203.8 mW. Its record was committed as 4abd045, and a second clean clone of that commit ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` to SIGNOFF PASS with 29 checks passed, the record compared among them. That layout was not released, because the grid change below followed. The static drop was 2.51% on VDD and 2.86% on VSS, against the specification's 3% and release 1.1's 1.97% and 2.15%, and both rails had their worst point on bank 7 at the east edge:
 
+.. code-block:: text
+
+   drop/VDD | 2.5083 % (at most 3), 17.6 mV at u_tile_buffer.gen_bank[7].u_bank.u_macro (261.05, 195.168)
+   drop/VSS | 2.8613 % (at most 3), 20 mV at u_tile_buffer.gen_bank[7].u_bank.u_macro (261.05, 194.784)
+
+Static drop at the east bank column
+-----------------------------------
+
+The M7 straps run at a 20 um pitch from x = 10 um in the core, so the last pair stands at x = 252.2 and 253.2 um on the die, on the west edge of banks 7 and 15 (x = 252.7 to 269.4 um). The M5 and M6 straps over those banks reach M8 only through that pair. Four grids went through the whole flow on 6 threads, each judged at its first global route, on its routed figures and by sign-off's IR check alone (``signoff run ... --only ir``). Each grid gives its own placement, since the placer's routability estimate sees the straps and their vias, so differences of a few picoseconds or a hundred um2 between the rows are run-to-run spread.
+
+================================  ========  ======  ============  =========  =============  ===========
+Grid                              Overflow  After   Setup / hold  Flow area  Drop VDD /     Worst point
+                                  (tracks)  repair  (ps, routed)  (um2)      VSS (%)
+================================  ========  ======  ============  =========  =============  ===========
+commit 7d70742                    13        8       +9.9 / +10.0  20,857     2.51 / 2.86    bank 7
+M9 from 2 um (14 VDD straps)      13        12      +9.0 / +9.4   21,023     2.70 / 3.02    bank 7
+M7 from 5 um                      24        17      +8.9 / +9.8   20,695     2.10 / 1.60    banks 7, 5
+M7 from 5 um, M9 from 2 um        24        12      +9.9 / +10.3  20,938     1.63 / 1.89    bank 5
+one more M7 pair at 260 um        16        11      +8.6 / +9.6   20,843     1.91 / 2.05    bank 8
+================================  ========  ======  ============  =========  =============  ===========
+
+- Moving the M9 straps 3 um west gave VDD its fourteenth strap but moved the VSS straps away from bank 7, whose VSS drop then failed the specification (3.02%).
+- Starting the M7 pitch at 5 um put a pair over the east column and cut the drop by a third, but it moved every V6 stack of the grid, and the first global route rose to 24 tracks, over the 16 of release 1.1 that this outline may not exceed.
+- One more M7 pair at x = 260 um in the core (262.2 and 263.2 um on the die) leaves every other strap where it was. Its first route overflowed by 16 tracks, 11 after the repair, and the drop fell to 1.91% on VDD and 2.05% on VSS, with the worst point now on bank 8 in the north row (x = 64 um). This grid was kept (commit 9f80ee4), and its drop figures are those of the sign-off run of that commit.

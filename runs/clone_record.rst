@@ -172,3 +172,19 @@ At the outline of release 1.2
 
 After placement the layout with clones read -33.6 ps against -28.9 ps without, and after the tree -1.8 against +0.9 ps: on this layout the clones buy their slack in the routed repair, and the stall clones keep the most (20.5 against 9.0 ps from the stall register). The orientation clones now feed cycle 9's partial-product selection directly, and that group's own slack is 3.4 ps lower with clones than without.
 
+
+With the east M7 pair
+---------------------
+
+``make clone-record`` ran once more on the release 1.2 layout, the flow of commit 9f80ee4 (one more M7 pair over the east bank column), from a checkout of that commit. Routed WNS at SS is +8.6 ps with clones and +6.7 ps without. The layout without clones takes 20,977 um2 of cells against 20,843 (the flow's count), and its first global route overflowed by 15 tracks against 16. On the routed design:
+
+.. code-block:: text
+
+   group          bits   registers      from group      into group     buffers
+   stall             1     5 /   1   18.1 /    8.6   25.7 /   16.9    62 / 197
+   orientation     162   324 / 162   38.7 /   33.6  351.9 /  420.7   677 / 661
+   phase_step_x     24    48 /  24   13.8 /   20.9  373.6 /  442.3    59 /  98
+   face_size        13    26 /  13   12.6 /   15.8  287.7 /  325.8    55 / 105
+   WNS                                8.6 /    6.7
+
+After placement the layout with clones read -43.7 ps against -31.5 ps without, and after the tree +0.1 against +1.8 ps. As on the layout before it, the clones gain their slack in the routed repair, and the stall clones keep the most (18.1 against 8.6 ps from the stall register). The layout without clones has 135 stall buffers more.
