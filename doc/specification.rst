@@ -588,7 +588,7 @@ The core is 267.3 x 213.84 um (792 rows), inside a die of 271.62 x 218.16 um. Th
 - AXI read pins are on the west half of the south edge and AXI write pins on the east half. APB, ``irq``, scan and ``test_mode`` are on the west edge. ``clk`` and ``rst_n`` enter at the south-west corner.
 - Cells keep 1 um from the sides of a bank and 2 um from its top and bottom. So the rows of each channel are 18 um long, and at least three M5 straps of each supply cross them. With 2 um at the sides one strap of each supply fell outside the rows, and the channels' rows held the worst static drop.
 - Soft blockages keep global placement out of each channel and 20 um of its mouth below the south row, and the placer aims routing demand at 90% of global-route capacity, so that the clock tree and its repair still fit in the band below the south row.
-- Signals route on M2 to M7 and clocks on M4 to M7. Supplies have M1 rails, straps on M5 and M6, sparse M7 straps that land the via stack, and a mesh on M8 and M9 whose M9 straps are the supply pins.
+- Signals route on M2 to M7 and clocks on M4 to M7. Supplies have M1 rails, straps on M5 and M6, sparse M7 straps that land the via stack, and a mesh on M8 and M9 whose M9 straps are the supply pins. The M7 straps run at a 20 um pitch with one more pair over the east bank column (banks 7 and 15), which the pitch would leave without one, so that the far end of the bank rows is fed as the rest.
 - The tree builder buffers the clock from the south-west pin and spreads it as an H-tree. The clock gates hang from its taps and the banks sit on the register tree.
 
 RTL freeze
