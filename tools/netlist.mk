@@ -104,7 +104,8 @@ four-state: $(CELL_MODELS)
 
 # FAULTY COPIES
 # Each check must fail on a copy of the netlist with one fault of its kind: a gate of another
-# function, two neighbours in chain 3 swapped, chain 15 cut, and the flop behind irq without
+# function, two neighbours in chain 3 swapped, chain 15 cut, a flop of chain 3 taken off its
+# chain and out of the record, a spare flop clocked by clk, and the flop behind irq without
 # its reset.
 FAULT_DIR = $(NETLIST_CHECK_DIR)/faults
 BREAK_NETLIST = python3 tests/netlist/break_netlist.py $(NETLIST)
@@ -126,6 +127,11 @@ scan-flush-fault: $(CELL_MODELS)
 	@$(BREAK_NETLIST) $(FAULT_DIR)/cut.v cut --chains $(SCAN_CHAINS) --chain 15 --position 500
 	@$(call expect_failure,scan-flush,$(call timed_check,scan-flush,$(FAULT_DIR)/scan_flush_swap,$(call scan_flush_commands,$(FAULT_DIR)/swap.v,$(SCAN_CHAINS),$(FAULT_DIR)/scan_flush_swap)))
 	@$(call expect_failure,scan-flush,$(call timed_check,scan-flush,$(FAULT_DIR)/scan_flush_cut,$(call scan_flush_commands,$(FAULT_DIR)/cut.v,$(SCAN_CHAINS),$(FAULT_DIR)/scan_flush_cut)))
+	@$(BREAK_NETLIST) $(FAULT_DIR)/unchain.v unchain --chains $(SCAN_CHAINS) --chain 3 --position 100 \
+	  --record-out $(FAULT_DIR)/unchain_chains.txt
+	@$(BREAK_NETLIST) $(FAULT_DIR)/spare_clock.v spare-clock --chains $(SCAN_CHAINS)
+	@$(call expect_failure,scan-flush,$(call timed_check,scan-flush,$(FAULT_DIR)/scan_flush_unchain,$(call scan_flush_commands,$(FAULT_DIR)/unchain.v,$(FAULT_DIR)/unchain_chains.txt,$(FAULT_DIR)/scan_flush_unchain)))
+	@$(call expect_failure,scan-flush,$(call timed_check,scan-flush,$(FAULT_DIR)/scan_flush_spare_clock,$(call scan_flush_commands,$(FAULT_DIR)/spare_clock.v,$(SCAN_CHAINS),$(FAULT_DIR)/scan_flush_spare_clock)))
 
 four-state-fault: $(CELL_MODELS)
 	@mkdir -p $(FAULT_DIR)

@@ -13,6 +13,7 @@ export SIM_BUILD
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 export REPAIR_SETTINGS_HOOK = tools/repair_settings.tcl
 export ROUTE_WIRING_HOOK = tools/route_wiring.tcl
+export SPARE_ROUTING_HOOK = tools/spare_routing.tcl
 
 # SYNTHESIS BY MODULE
 # The area account's cross-check: the same synthesis with every module kept, and each
