@@ -98,14 +98,14 @@ $(eval $(call layout_stage,pins,macros,COMMON PINS))
 $(eval $(call layout_stage,grid,pins,COMMON GRID))
 $(eval $(call layout_stage,scan,grid,COMMON SCAN))
 $(eval $(call layout_stage,global_place,scan,COMMON GLOBAL PLACEMENT SCAN CHAINS))
-$(eval $(call layout_stage,place,global_place,COMMON DETAILED PLACEMENT))
+$(eval $(call layout_stage,place,global_place,COMMON SPARE CELLS DETAILED PLACEMENT,flow/spares.tcl))
 # Stages after placement time SS and FF and share flow/corners.tcl. The repair stages time
 # both modes at TT too, and judge each change with the routed repair's hook.
 ROUTE_SCRIPTS := flow/corners.tcl
 MODE_SCRIPTS := $(ROUTE_SCRIPTS) $(TYPICAL_LIB_FILES) $(SHIFT_SDC) flow/shift_mode.tcl $(ROUTED_REPAIR_HOOK)
 $(eval $(call layout_stage,cts,place,COMMON DETAILED PLACEMENT CLOCK TREE,$(ROUTE_SCRIPTS) flow/scan_order.tcl))
 $(eval $(call layout_stage,shift_hold,cts,COMMON DETAILED PLACEMENT CLOCK TREE,$(MODE_SCRIPTS)))
-$(eval $(call layout_stage,global_route,shift_hold,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS)))
+$(eval $(call layout_stage,global_route,shift_hold,COMMON DETAILED PLACEMENT CLOCK TREE GLOBAL ROUTE,$(ROUTE_SCRIPTS) $(SPARE_ROUTING_HOOK)))
 $(eval $(call layout_stage,detailed_route,global_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(MODE_SCRIPTS)))
 $(eval $(call layout_stage,shift_eco,detailed_route,COMMON DETAILED PLACEMENT DETAILED ROUTE,$(MODE_SCRIPTS)))
 $(eval $(call layout_stage,final,shift_eco,COMMON DETAILED ROUTE FINISH,$(ROUTE_SCRIPTS)))
@@ -212,6 +212,11 @@ $(FLOW_DIR)/picture/congestion.png: $(call stage_database,global_route) scripts/
 
 doc/congestion_global_route.png: $(FLOW_DIR)/picture/congestion.png
 	cp $< $@
+
+# The placed design with the spare cells marked in red
+picture: doc/layout_spares.png
+doc/layout_spares.png: $(call stage_database,place) scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(FLOW_DIR)/place/$(DESIGN_TOP).def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
 # SIMULATION AND BENCH
 include tb/bench.mk

@@ -591,6 +591,40 @@ The core is 267.3 x 213.84 um (792 rows), inside a die of 271.62 x 218.16 um. Th
 - Signals route on M2 to M7 and clocks on M4 to M7. Supplies have M1 rails, straps on M5 and M6, sparse M7 straps that land the via stack, and a mesh on M8 and M9 whose M9 straps are the supply pins. The M7 straps run at a 20 um pitch with one more pair over the east bank column (banks 7 and 15), which the pitch would leave without one, so that the far end of the bank rows is fed as the rest.
 - The tree builder buffers the clock from the south-west pin and spreads it as an H-tree. The clock gates hang from its taps and the banks sit on the register tree.
 
+Spare cells
+-----------
+
+The base layers carry spare gates, so that a fix found after the masks are made can be wired in metal alone. A cluster of 17 cells stands at the centre of each square of a 16.2 um grid over the rows below the south bank row, moved along its row past taps, keep-outs and the channels' soft blockage where it must. There are 7 x 16 clusters, 1,904 cells and 197.6 um2, about 1% of the standard-cell area of release 1.2 (20,652.7 um2).
+
+==============  ============  ======  ===================================================
+Kind            Cells         Each    Reason
+==============  ============  ======  ===================================================
+NAND, NOR       NAND2x1,      2, 2    the usual glue of a fix
+                NOR2x1
+Inverter        INVx2         2       polarity, and the select of a multiplexer
+AND, OR         AND2x2,       1, 1    the design's commonest two-input gates (9,694 on
+                OR2x2                 the release 1.2 netlist)
+AND-OR, OR-AND  AO21x1,       1 each  half the logic cells of that netlist (35,328 of
+                OA21x2,               71,938 without buffers and inverters)
+                AO22x1,
+                OA22x2
+Multiplexer     AO22x1 and    none    the kit has no two-input multiplexer
+                an inverter
+XOR             XOR2xp5       1       compares and parity (7,830 XOR and XNOR cells)
+Buffer          BUFx2         1       a slew or a split load
+Flip-flop       SDFHx1        1       a register, in the design's commonest flop size
+Tie cells       TIELOx1,      1, 1    the spares' inputs
+                TIEHIx1
+==============  ============  ======  ===================================================
+
+The pitch follows from the wire delay at SS. A spare at the far corner of its square lies 16.2 um from the cluster in Manhattan distance, so wiring it into a path adds at most 32.4 um of wire, 16.2 um on each side. With the platform's signal wire (32.3 ohm/um and 0.173 fF/um) each half is 2.8 fF, about 18 ps on an x1 driver at SS, and its own RC delay is under 1 ps. With the spare's own delay of 15 to 30 ps, one spare gate at the far corner costs about 50 to 65 ps at SS.
+
+- On a ``clk`` path (666.6 ps) that is one tenth of the period, so a far spare can mend a path with about 65 ps of setup slack or more, and a near one less. A fix on a path with less slack must take the spares of the nearest cluster or be made at the next base-layer change.
+- On a ``pclk`` path (10 ns) every spare of the die serves.
+- Hold is only helped by the extra delay.
+
+Spares serve no function in the base: their inputs are tied and their outputs are open. The tie cells are the cluster's own, low for every input except those of the NAND and AND gates, which are tied high. The spare flip-flops are outside the scan chains, with clock, data, scan input and scan enable tied, so full scan still covers every functional flip-flop. The spares are fixed and dont_touch from the place stage on, so timing repair, buffer removal, the tree, scan stitching and filler leave them where they are, as they are.
+
 RTL freeze
 ==========
 

@@ -152,7 +152,7 @@ proc repair_failing_paths {rounds margin} {
     }
     set held {}
     foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && ![dict exists $on_paths [$inst getName]]} {
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && ![dict exists $on_paths [$inst getName]]} {
         lappend held [$inst getName]
       }
     }

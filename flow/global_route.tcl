@@ -54,6 +54,10 @@ proc thin_strap_stacks {band period} {
 
 thin_strap_stacks $strap_thin_band $strap_thin_period
 
+# The spares' tie nets keep to the lowest layers, so that taking a spare in a metal-only ECO
+# changes no mask above the ECO's own layers.
+source $::env(SPARE_ROUTING_HOOK)
+
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -congestion_iterations $routing_iterations \
   -congestion_report_file $folder/congestion.rpt -verbose

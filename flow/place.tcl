@@ -1,5 +1,6 @@
 source flow/load.tcl
 load_stage global_place
+source flow/spares.tcl
 set start [clock seconds]
 
 # DESIGN RULES

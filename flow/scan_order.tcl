@@ -62,8 +62,30 @@ proc by_x {flops decreasing} {
   return [lmap entry [lsort -integer $order -index 0 $keyed] {lindex $entry 1}]
 }
 
+# A buffer or inverter that repair put on a scan link drives nothing once the link moves. It is
+# removed with its net, and so is the one before it when that is left without a load too.
+proc remove_unloaded_drivers {net_names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique $net_names] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  return $removed
+}
+
 set record [open $record_out w]
 set links 0
+set left_nets {}
 dict for {chain flops} $chain_flops {
   set heights [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
   set middle [lindex $heights [expr {[llength $heights] / 2}]]
@@ -110,6 +132,7 @@ dict for {chain flops} $chain_flops {
   set position 0
   foreach inst $order {
     set pin [$inst findITerm SI]
+    lappend left_nets [[$pin getNet] getName]
     $pin disconnect
     $pin connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -128,6 +151,7 @@ dict for {chain flops} $chain_flops {
     error "no buffer drives [$out_port getName]"
   }
   set input [$buffer findITerm A]
+  lappend left_nets [[$input getNet] getName]
   $input disconnect
   $input connect $previous
   puts $record "$chain out [$out_port getName]"
@@ -135,3 +159,4 @@ dict for {chain flops} $chain_flops {
 }
 close $record
 puts "scan order: $links flops re-ordered by clock leaf in [dict size $chain_flops] chains"
+puts "scan order: [remove_unloaded_drivers $left_nets] buffers and inverters left without a load removed"

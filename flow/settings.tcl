@@ -109,6 +109,32 @@ set scan_out_port scan_out
 set scan_first_stage_pattern *sync_first_q*
 set scan_clock_gate_pattern ICG*
 
+# SPARE CELLS
+# Clusters of spare gates for metal-only fixes, one at the centre of each square of the grid
+# that covers the rows below the south bank row. The pitch and the cluster follow the
+# specification's floorplan section. The kit has no two-input multiplexer, so an AO22 with an
+# inverter stands in for one.
+set spare_pitch 16.2
+set spare_region {2.16 2.16 269.46 127.84}
+set spare_cluster {
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  OA22x2_ASAP7_75t_R 1
+  XOR2xp5_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_prefix spare_
+set spare_tie_layers M2-M3
+
 # DETAILED PLACEMENT
 set setup_margin 0.0
 set repair_dont_use {*_ASAP7_75t_SL}

@@ -190,14 +190,49 @@ if {[catch {
   judge supply_pins [expr {[dict keys $supply_layers] eq {M9}}] "supply pins on [dict keys $supply_layers]"
 
   # SCAN
+  # A spare flop is left out of the scan judgements only when it carries the spare prefix and
+  # its clock, data and scan pins all hang on tie cells. A flop named spare in any other way is
+  # judged as a functional one.
+  proc tie_driven {iterm} {
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getBTerms] ne ""} {
+      return 0
+    }
+    set drivers [lmap pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      [[$pin getInst] getMaster] getName
+    }]
+    expr {[llength $drivers] > 0 && [llength [lsearch -all -inline -not -regexp $drivers {^TIE(LO|HI)}]] == 0}
+  }
+  proc spare_flop {inst} {
+    if {![string match "$::spare_prefix*" [$inst getName]]} {
+      return 0
+    }
+    foreach pin {CLK D SI SE} {
+      if {![tie_driven [$inst findITerm $pin]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   set scan_port [$block findBTerm $scan_enable_port]
   set plain {}
   set unscannable 0
   set scan_flops 0
+  set spare_flops 0
+  set untied_spares {}
   set loose 0
   foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
+      if {[spare_flop $inst]} {
+        incr spare_flops
+        continue
+      }
+      if {[string match "$spare_prefix*" [$inst getName]]} {
+        lappend untied_spares [$inst getName]
+      }
       incr scan_flops
       # Follow the scan enable back through its buffer tree to the port, counting inversions.
       set net [[$inst findITerm SE] getNet]
@@ -223,6 +258,8 @@ if {[catch {
   }
   judge scan_flops [expr {$scan_flops > 0 && [llength $plain] == 0}] \
     "$scan_flops scan flops, [llength $plain] plain flops or latches[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]"
+  judge spare_flops [expr {[llength $untied_spares] == 0}] \
+    "$spare_flops spare scan flops on tie cells, left out of the chains; [llength $untied_spares] named spare but not tied off[expr {[llength $untied_spares] ? ", such as [lindex $untied_spares 0]" : ""}]"
   judge unscannable_flops [expr {$unscannable <= $unscannable_flop_limit}] \
     "$unscannable flops with an asynchronous clear, at most $unscannable_flop_limit"
   judge scan_enable [expr {$loose == 0 && $scan_port ne "NULL"}] "$loose scan flops not reached from $scan_enable_port"

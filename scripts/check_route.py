@@ -9,6 +9,8 @@ import sys
 import time
 from pathlib import Path
 
+from scan_flush import is_spare, read_netlist
+
 # Each check, its title and the sign-off check whose pending row lets a miss pass
 CHECKS = [
     ("constrained", "unconstrained endpoints", "constrained"),
@@ -23,6 +25,7 @@ LAYOUT_CHECKS = ["macros", "supply", "unrouted", "drc", "slack"]
 MODE_CHECKS = ["sdc", "constrained", "slack"]
 SHOWN_ITEMS = 20
 SESSION_SECONDS = 900
+UNCLOCKED = "unclocked register/latch pins: "
 
 
 class Finding:
@@ -93,6 +96,19 @@ def summarize(found):
     return ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items(), key=lambda entry: -entry[1]))
 
 
+def unclocked_pin(record):
+    """The pin of an item of unclocked register pins, or None for any other record."""
+    if record[:2] == ["item", "constrained"] and len(record) == 4 and record[3].startswith(UNCLOCKED):
+        return record[3][len(UNCLOCKED):]
+    return None
+
+
+def spare_flops(path):
+    """Spare flip-flops of the netlist, by the same rule as the scan flush check."""
+    scan_cells, tied = read_netlist(path)
+    return {name for name, pins in scan_cells.items() if is_spare(name, pins, tied)}
+
+
 def pending_rows(path, name):
     """Rows of the pending list that cover a whole check of this design, by check."""
     rows = {}
@@ -132,18 +148,23 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--run", required=True, help="place-and-route command that takes a script")
     parser.add_argument("--mode", action="append", required=True, metavar="MODE=SDC")
+    parser.add_argument("--stage", default="final", help="stage folder of the database and netlist")
+    parser.add_argument("--router-stage", default="detailed_route",
+                        help="stage folder of the router's drc.rpt and log.txt")
     args = parser.parse_args()
 
     flow = Path(args.flow_dir)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    database = flow / "final" / f"{args.top}.odb"
+    database = flow / args.stage / f"{args.top}.odb"
     checker_report = work / "check_drc.rpt"
     parasitics = work / f"{args.top}.spef"
     for path in (checker_report, parasitics):
         path.unlink(missing_ok=True)
     findings = {key: Finding() for key, _, _ in CHECKS}
     notes = []
+    netlist = flow / args.stage / f"{args.top}.v"
+    spares = None
 
     # SESSIONS
     # One session reads the layout, and one for each mode reads that mode's SDC and times it.
@@ -163,10 +184,30 @@ def main():
         code, seconds, log, records = run_session(shlex.split(args.run), step, environment, work)
         notes.append(f"{step} session: {seconds:.0f} s, exit {code}, log {log}")
         reported = set()
+
+        # Spare flip-flops have their clock on a tie cell, so the timer reports their clock
+        # pins as unclocked. Such a pin is not counted when the netlist shows a spare flop,
+        # and every other unclocked pin is.
+        if spares is None and any(unclocked_pin(record) for record in records):
+            try:
+                spares = spare_flops(netlist)
+            except OSError as error:
+                spares = set()
+                findings["constrained"].add(step, -1, f"netlist not read for the spare flops: {error}")
+        tied_clocks = {}
         for record in records:
+            if unclocked_pin(record):
+                inst, _, pin = unclocked_pin(record).rpartition("/")
+                if pin == "CLK" and inst in spares:
+                    tied_clocks[record[2]] = tied_clocks.get(record[2], 0) + 1
+                    continue
             if record[0] == "result" and len(record) == 5 and record[1] in expected:
                 key, scope, faults, figure = record[1:]
                 reported.add(key)
+                if key == "constrained" and int(faults) >= 0 and scope in tied_clocks:
+                    faults = int(faults) - tied_clocks[scope]
+                    figure = re.sub(r"^\d+ counted", f"{faults} counted", figure)
+                    figure += f", {tied_clocks[scope]} clock pins of spare flip-flops on tie cells"
                 # The checker's markers are counted below from its report.
                 if key != "drc" or int(faults) < 0:
                     findings[key].add(scope, int(faults), figure)
@@ -180,7 +221,7 @@ def main():
                 findings[key].add(step, -1, f"no result, the session ended with exit {code} (log {log})")
 
     # ROUTER REPORTS
-    stage = flow / "detailed_route"
+    stage = flow / args.router_stage
     drc = findings["drc"]
     unrouted = findings["unrouted"]
     for label, path in [("drc.rpt", stage / "drc.rpt"), ("checker on the final database", checker_report)]:

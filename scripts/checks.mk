@@ -49,4 +49,26 @@ layout-checks: $(if $(filter command line,$(origin LAYOUT_DB)),,$(LAYOUT_DB))
 	 done; \
 	 exit $$status
 
+# FLOORPLAN CHECK ON FAULTY COPIES
+# The floorplan check must fail, on the judgement named, on a copy of its DEF with a flop of
+# chain 3 taken off its chain and on one with a spare flop clocked by the clock net of a
+# functional flop. The stitching record must be the one that the DEF was stitched by.
+FLOORPLAN_FAULT_DIR ?= build/floorplan_faults
+FLOORPLAN_FAULT_CHAINS ?= $(FLOW_DIR)/global_place/scan_chains.txt
+# $(call floorplan_fault,FAULT,JUDGEMENT)
+floorplan_fault = python3 tests/netlist/break_def.py $(CHECK_DEF) $(FLOORPLAN_FAULT_DIR)/$(1).def $(1) \
+  --chains $(FLOORPLAN_FAULT_CHAINS) && \
+  { CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/$(1).def openroad -no_init -no_splash -exit -threads $(THREADS) \
+      -log $(FLOORPLAN_FAULT_DIR)/$(1).log scripts/check_floorplan.tcl > /dev/null || true; } && \
+  grep -E '^FAIL|^check_floorplan:' $(FLOORPLAN_FAULT_DIR)/$(1).log && \
+  if grep -qE '^FAIL $(2) ' $(FLOORPLAN_FAULT_DIR)/$(1).log; then echo "check-floorplan failed on $(1).def, as it must"; \
+  else echo "check-floorplan did not fail $(2) on $(1).def"; false; fi
+
+.PHONY: floorplan-faults
+floorplan-faults:
+	@rm -rf $(FLOORPLAN_FAULT_DIR)
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	@$(call floorplan_fault,unchain,chained_flops)
+	@$(call floorplan_fault,spare-clock,spare_flops)
+
 include scripts/handoff.mk

@@ -4,7 +4,39 @@ import re
 import sys
 
 CHAIN_COUNT = 16
-SCAN_CELL = re.compile(r"^ (SDF[HL]\w+) (\\\S+|\w+) ", re.M)
+SPARE_PREFIX = "spare_"
+INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) *\((.*?)\);\n", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+TIE_OUTPUTS = {"TIELO": "L", "TIEHI": "H"}
+OUTPUT_PINS = ("Y", "QN", "GCLK", "CON", "SN")
+
+
+def read_netlist(path):
+    """Scan flip-flops by name with their pins, and the nets that tie cells drive, by kind."""
+    with open(path) as netlist:
+        text = netlist.read()
+    scan_cells = {}
+    tied = {}
+    driven = set()
+    for cell, name, pins in INSTANCE.findall(text):
+        name = name[1:].rstrip() if name.startswith("\\") else name
+        connections = dict(PIN.findall(pins))
+        if re.match(r"SDF[HL]", cell):
+            scan_cells[name] = connections
+        for kind, output in TIE_OUTPUTS.items():
+            if cell.startswith(kind) and connections.get(output):
+                tied[connections[output]] = kind
+        driven.update(connections[pin] for pin in OUTPUT_PINS if connections.get(pin))
+
+    # A net that another cell drives as well is not tied.
+    return scan_cells, {net: kind for net, kind in tied.items() if net not in driven}
+
+
+# A spare flip-flop carries the spare prefix, its clock is driven by a TIELO cell and its data
+# and scan pins by tie cells. Every other scan flip-flop must be on a chain.
+def is_spare(name, pins, tied):
+    return (name.startswith(SPARE_PREFIX) and tied.get(pins.get("CLK")) == "TIELO"
+            and all(pins.get(pin) in tied for pin in ("D", "SI", "SE")))
 
 
 def read_record(path):
@@ -90,9 +122,10 @@ def main():
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
     args = parser.parse_args()
 
-    with open(args.netlist) as netlist:
-        scan_cells = {name[1:] if name.startswith("\\") else name: cell
-                      for cell, name in SCAN_CELL.findall(netlist.read())}
+    all_scan_cells, tied = read_netlist(args.netlist)
+    spares = sorted(name for name, pins in all_scan_cells.items() if is_spare(name, pins, tied))
+    scan_cells = {name: pins for name, pins in all_scan_cells.items() if not is_spare(name, pins, tied)}
+    print(f"{len(spares)} spare scan flip-flops on tie cells, left out of the chains")
     if not scan_cells:
         sys.exit(f"{args.netlist}: no scan flip-flops")
 

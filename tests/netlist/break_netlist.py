@@ -24,9 +24,14 @@ def read_chain(path, chain):
     return [positions[position] for position in sorted(positions)]
 
 
+# A gate whose output nothing reads, such as a spare, would leave the netlist's function as
+# it was, so the default takes the first gate whose output is read.
 def change_gate(design, args):
+    read = {net for instance in design.instances.values() for pin, net in instance.pins.items() if pin != "Y"}
     for instance in design.instances.values():
         base, _, flavor = instance.cell.partition("_")
+        if args.instance is None and instance.pins.get("Y") not in read:
+            continue
         if base in OTHER_FUNCTION and (args.instance is None or instance.name == args.instance):
             new_cell = f"{OTHER_FUNCTION[base]}_{flavor}"
             print(f"{instance.name}: {instance.cell} -> {new_cell}")
@@ -51,6 +56,42 @@ def cut_chain(design, args):
     flop = design.instances[read_chain(args.chains, args.chain)[args.position]]
     flop.pins["SI"] = "1'b0"
     print(f"chain {args.chain}: scan input of {flop.name} tied low")
+
+
+# The flop leaves its chain: the next flop takes its scan input and its own is tied low. The
+# record can be written without it, so that the chain still looks whole to the record's check.
+def unchain_flop(design, args):
+    chain = read_chain(args.chains, args.chain)
+    if not 0 <= args.position < len(chain) - 1:
+        sys.exit(f"chain {args.chain} has {len(chain)} flops: position {args.position} has no flop behind it")
+    flop, after = (design.instances[name] for name in chain[args.position:args.position + 2])
+    after.pins["SI"] = flop.pins["SI"]
+    flop.pins["SI"] = "1'b0"
+    print(f"chain {args.chain}: {flop.name} taken off, {after.name} shifts from its scan input")
+    if args.record_out:
+        with open(args.chains) as record, open(args.record_out, "w") as copy:
+            for line in record:
+                words = line.split()
+                if len(words) == 3 and words[0] == str(args.chain) and words[1].isdigit():
+                    position = int(words[1])
+                    if position == args.position:
+                        continue
+                    if position > args.position:
+                        line = f"{words[0]} {position - 1} {words[2]}\n"
+                copy.write(line)
+        print(f"{args.record_out}: chain {args.chain} without {flop.name}")
+
+
+# A spare flop's clock moves from its tie cell to the clock net of the first flop of chain 0.
+def clock_spare(design, args):
+    spares = [instance for instance in design.instances.values()
+              if instance.name.startswith(args.prefix) and instance.cell.startswith("SDF")
+              and (args.instance is None or instance.name == args.instance)]
+    if not spares:
+        sys.exit(f"no spare flop named {args.instance or args.prefix + '*'}")
+    functional = design.instances[read_chain(args.chains, 0)[0]]
+    spares[0].pins["CLK"] = functional.pins["CLK"]
+    print(f"{spares[0].name}: clock on {functional.pins['CLK']}, the clock net of {functional.name}")
 
 
 # The flop behind an output keeps its power-up value: its D pin takes its own output back
@@ -86,6 +127,19 @@ def main():
         fault.add_argument("--chain", type=int, default=3)
         fault.add_argument("--position", type=int, default=100)
         fault.set_defaults(action=action)
+
+    unchain = faults.add_parser("unchain", help="a flop is taken off its chain")
+    unchain.add_argument("--chains", required=True, help="stitching record")
+    unchain.add_argument("--chain", type=int, default=3)
+    unchain.add_argument("--position", type=int, default=100)
+    unchain.add_argument("--record-out", help="copy of the record without the flop")
+    unchain.set_defaults(action=unchain_flop)
+
+    spare = faults.add_parser("spare-clock", help="a spare flop clocked by a functional clock net")
+    spare.add_argument("--chains", required=True, help="stitching record")
+    spare.add_argument("--instance", help="by default the first spare flop")
+    spare.add_argument("--prefix", default="spare_")
+    spare.set_defaults(action=clock_spare)
 
     reset = faults.add_parser("unreset", help="the flop behind an output loses its reset")
     reset.add_argument("--port", default="irq")
