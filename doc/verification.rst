@@ -436,23 +436,28 @@ At an EAC corner all three components of d are 65536 in size, so e_r reaches abo
 ============ ================================================================== ============================== =====
 Run          Scene                                                              Must reach                     Time
 ============ ================================================================== ============================== =====
-rot_erp      fourteen ERP frames of one tile                                                                   3.7 s
-rot_eac      fourteen EAC frames of one output face                             e_r beyond 2^18 of both signs, 3.3 s
+rot_erp      fourteen ERP frames of one tile                                                                   3.9 s
+rot_eac      fourteen EAC frames of one output face                             e_r beyond 2^18 of both signs, 3.7 s
                                                                                 a zero ray
-rot_chain    five frames, ERP and EAC by turns, each committed with its START   four held STARTs,              2.0 s
+rot_chain    five frames, ERP and EAC by turns, each committed with its START   four held STARTs,              2.2 s
              while the one before runs, with R, AW, W and B gated (seed 2)      an output stall
-tracker_full EAC from faces of 2560 pixels at the specification's throughput    the limit, for 1,000 cycles    1.5 s
+tracker_full EAC from faces of 2560 pixels at the specification's throughput    the limit, for 1,000 cycles    1.8 s
              orientation, one tile, read latency of 1,500 cycles, then 100 to   and then for 100
              2,000 cycles drawn per burst with ``arready`` at 50%
-skid_full    ERP of 17 x 9 tiles from faces of 540 pixels with a zero vertical  ``rready`` low with a beat     1.4 s
+skid_full    ERP of 17 x 9 tiles from faces of 540 pixels with a zero vertical  ``rready`` low with a beat     1.6 s
              step, two tiles, R closed for 100 to 400 cycles at a time, then    offered, in each frame
              EAC at half resolution (F_in = 2 F_out = 512), one tile
-write_full   EAC from faces of 256 pixels, one tile, four frames: AW closed for ``CNT_STALL_OUTPUT`` above     2.8 s
+write_full   EAC from faces of 256 pixels, one tile, four frames: AW closed for ``CNT_STALL_OUTPUT`` above     3.1 s
              100 to 300 cycles at a time, W closed alike, B closed for 500 to   zero, save with B closed
              1,500, then every channel with ``arready`` at 50%
+commit_full  EAC output faces 1 and 2 from faces of 230 pixels, read latency of ``arready`` held 200 cycles    0.5 s
+             100 cycles, AW closed for 160 cycles from the first read of the    for row 8 of the bottom tile,
+             bottom tile (8, 8) of input face 4, ``arready`` held 250 cycles    then a beat of row 3 of the
+             for its row 8 (section Row commit queue)                           tile above held by ``rready``
+                                                                                for 50 cycles
 ============ ================================================================== ============================== =====
 
-The times are of one run of ``make eco-bench`` on the RTL of commit 5dd69da, which holds the area changes, 14.7 s for the six runs while other jobs loaded the machine. Every run passed, with these figures:
+The times are of one run of ``make eco-bench`` on the RTL of commit 5dd69da, which holds the area changes, 16.8 s for the seven runs while other jobs loaded the machine. Every run passed, with these figures:
 
 ============ ========================================================================================
 Run          Figures
@@ -463,9 +468,23 @@ rot_chain    4 of 4 STARTs held, 22,277 cycles of output stall
 tracker_full 64 bursts outstanding at most, at that limit for 9,370 and 15,653 cycles
 skid_full    ``rready`` held a beat in 100 cycles at full resolution and in 451 at half resolution
 write_full   ``CNT_STALL_OUTPUT`` 6,112, 7,773, 15,203 and 9,968, at most 63 write bursts outstanding
+commit_full  row 8 of the bottom tile held 251 cycles at ``arready``, row 3 of the tile above 126 cycles by ``rready``
 ============ ========================================================================================
 
 A full write buffer is not visible at the ports, and its stalls count in no counter. A full skid buffer is, because ``rready`` falls only when the skid buffer will be full after this cycle's push and pop (the specification, section Tile fetch), and its head beat waits only for room in the write buffers of its banks or for a row commit. In ``skid_full`` the zero vertical step keeps both lanes on the banks of two row groups while the tiles beside them fill, and a horizontal footprint of 1.99 keeps the fills coming, so beats wait for the full banks. The half-resolution frame fills the two-word buffers of the half banks. With the rotated workload scene in its place, the full-resolution frame never held a beat (``rready never held a beat, so the skid buffer never filled``).
+
+Row commit queue
+----------------
+
+Row commits wait in a queue of four entries with 2-bit pointers, and a row end that finds four waits in the skid buffer (``rtl/tile_fetch.sv``, line 660). A copy of 5dd69da whose stall compares with five lets a fifth commit in. The write pointer then equals the read pointer, so the new commit replaces the oldest one, which never completes. The new commit completes first, as soon as the words of its own row group are written, and sets its slot's valid rows ahead of the three commits behind it. The queue drives nothing but the valid row counts, so beyond timing the copy can only keep a pair waiting for good or let it read a word before the word is written. No beat is lost or repeated at the ports.
+
+The copy passes the six runs above, in which it took a fifth commit 231 times (149 in ``rot_erp``), each time a row of the replaced row's group, whose commit also waits for the replaced row's words. Most replaced rows were followed by a later row of their tile, which sets a higher count, and the rest were rows 30 and 31, which no quad reads, or rows that no pair needed afterwards. Early counts reached rows with words still buffered 44 times, and no pair read such a word before its write. Every input face of those runs is a multiple of four pixels, so every tile holds a multiple of four rows and a job's commits take the row groups in turn.
+
+``commit_full`` uses faces of 230 pixels, whose bottom tiles hold 10 rows. The queue can then hold rows 8 and 9 of the bottom tile (8, 8) of input face 4 and rows 0 and 1 of the tile above it, while the next two row ends, rows 2 and 3 of the tile above, lie in groups that no lane reads. The first two columns of the run's matrix are opposite, so every ray of output face 1 lands on one quad of input face 4, in row groups 0 and 1, and the rays of output face 2 move down column 222 into the bottom tile. The output is held while rows 0 to 7 arrive, and the base (0x10_0000_0640) and strides (960 and 225,280 bytes) end the burst of row 8 on a 4 KB line, where the memory holds ``arready``. Rows 8 and 9 and rows 0 and 1 of the tile above then wait in the buffers that face 1 reads. The tile column at the plane's edge is 10 pixels wide, so a row leaves two words in a bank and those buffers never fill, which would force their writes. The design holds the end of row 2 of the tile above until face 1 ends. The copy takes rows 2 and 3 in place of rows 8 and 9, the bottom tile's valid rows stay at 8, and from 4,480 cycles into the run the pair of face 2 that needs rows 7 and 8 waits with both lanes on that slot::
+
+    ERROR commit_full 14629.689 ns: frame never ended: no frame-done interrupt within 20000 cycles
+
+With the hold taken from a plusarg on a copy of the bench, the RTL copy hung for holds of 150 to 350 cycles at row 8 and passed with 100 and 380.
 
 Seen to fail
 ------------
@@ -504,6 +523,11 @@ bench, first ``write_full`` frame not gated      280cef3  write_full   ``CNT_STA
 bench, chain without the gate                    280cef3  rot_chain    ``chain: no output stall, so the pipeline never held a pair for the write port``
 bench, chain START written after each interrupt  280cef3  rot_chain    ``chain: only 0 of 4 STARTs were written while the frame before ran``
 bench, run ended with the last frame running     280cef3  rot_chain    ``92 write bursts arrived after the last frame ended, 0 await a response``
+fetch, row commit queue takes a fifth commit     5dd69da  commit_full  ``frame never ended: no frame-done interrupt within 20000 cycles``
+bench, no ``arready`` hold for row 8             5dd69da  commit_full  ``row 8 of the bottom tile waited 0 cycles for arready, the run needs 200``
+bench, output held for 600 cycles                5dd69da  commit_full  ``row 3 of the tile above waited 0 cycles for rready, the run needs 50``
+bench, bottom tile watched at a wrong address    5dd69da  commit_full  ``the bottom tile was never read, so the output was not held for its rows 0``
+                                                                       ``to 7``
 ================================================ ======== ============ ================================================================================
 
 The output packer keeps room for 16 pairs behind ``out_ready``. Copies of 280cef3 whose W threshold was raised by one to three entries passed ``write_full``, and so did copies of 5dd69da whose AW threshold was raised by one or two, so this traffic never fills the packer past its reserve. We did not work out how many pairs can be in flight at most, so these passes prove no margin. A copy of 280cef3 with write buffers of three words for the full banks passed ``skid_full`` and ``tracker_full``, with ``rready`` holding a beat in 63 cycles at full resolution.
@@ -513,7 +537,7 @@ The copy of 280cef3 that lets the full-bank write buffers take a fifth word show
 Not covered
 -----------
 
-- The row commit queue is not driven to full on purpose. A copy of the bench that read the RTL found it full in 397 cycles of ``skid_full`` and 125 of ``rot_chain``, yet a copy of 5dd69da that lets it take a fifth commit passed ``skid_full`` and ``tracker_full``. We did not find out why. A lost commit may be covered by the next commit of the same slot, which sets a higher row count.
+- No run has a pair read a word that an early valid row count of the copy (section Row commit queue) leaves in its write buffer, so a wrong pixel from that copy is not shown.
 - The specification gives no limit for outstanding write bursts, so ``write_full`` prints the most it saw (63) and holds it to no bound.
 - The orientation runs use faces of 56 and 64 pixels only. Their frames stall on misses and lane conflicts alone, and output back-pressure reaches the orientation stages only in ``rot_chain``.
 - The model's vectors are checked by the main bench and not by this one.
@@ -521,4 +545,4 @@ Not covered
 Running the second testbench
 ----------------------------
 
-``make eco-bench`` builds the bench into ``ECO_BENCH_DIR`` (``build/eco_bench`` by default) and runs the six runs, printing one line each with its verdict, time and figures. ``make eco-bench-NAME`` runs one. ``ECO_BENCH_RTL`` points the bench at other RTL files. ``ECO_READ_BURSTS`` sets the outstanding read limit that ``tracker_full`` checks, and must follow the specification if the tracker shrinks.
+``make eco-bench`` builds the bench into ``ECO_BENCH_DIR`` (``build/eco_bench`` by default) and runs the seven runs, printing one line each with its verdict, time and figures. ``make eco-bench-NAME`` runs one. ``ECO_BENCH_RTL`` points the bench at other RTL files. ``ECO_READ_BURSTS`` sets the outstanding read limit that ``tracker_full`` checks, and must follow the specification if the tracker shrinks.

@@ -14,7 +14,7 @@ ECO_BENCH_MODULES := tb/apb_driver.sv tb/axi_read_memory.sv tb/axi_write_slave.s
 ECO_BENCH_SOURCES := $(BENCH_PACKAGES) $(ECO_BENCH_RTL) $(BENCH_MODELS) $(ECO_BENCH_MODULES)
 
 # RUNS
-ECO_BENCH_RUNS := rot_erp rot_eac rot_chain tracker_full skid_full write_full
+ECO_BENCH_RUNS := rot_erp rot_eac rot_chain tracker_full skid_full write_full commit_full
 ECO_BENCH_ARGS_rot_chain := +seed=2
 ECO_BENCH_ARGS_tracker_full := +read_burst_limit=$(ECO_READ_BURSTS)
 

@@ -903,6 +903,67 @@ module reproject_eco_tb;
       bench_error($sformatf("%s: CNT_STALL_OUTPUT reads 0, the output buffers never refused a pair", label));
   endtask
 
+  // ROW COMMIT QUEUE FULL
+  // The first two columns of the matrix are opposite, so every ray of output face 1 lands on
+  // one quad of input face 4 (tile (8, 5), rows 12 and 13), and the rays of output face 2 move
+  // down column 222 of that face: its first block reads the bottom tile (8, 8), which has 10
+  // rows, and its second block fetches the tile (8, 7) above. The base and strides end the
+  // burst of row 8 of the bottom tile on a 4 KB line, where the memory holds arready, and the
+  // output is held while rows 0 to 7 arrive. Rows 8 and 9 and the first rows of the tile above
+  // then wait in buffers that face 1 keeps reading, so the commit queue is full when row 2 of
+  // the tile above ends, and a beat of its row 3 waits for rready.
+  task automatic run_commit_full();
+    frame_config_t cfg;
+    longint bottom_row, held_row, above_row, wait_cycles, held_cycles;
+    bit output_held;
+    cfg = eac_config(230, 1, 1, 0, 2, 1);
+    cfg.in_base += 40'h640;
+    cfg.in_stride = 960;
+    cfg.in_plane_stride = 225280;
+    cfg.step_x = 0;
+    cfg.start_x = 0;
+    cfg.step_y = 7193;
+    cfg.start_y = 1258242;
+    cfg.fp_lat = 0;
+    orient(cfg, '{-59546, 59546, 0, 16443, -16443, -65536, -65536, 65536, 0});
+    bottom_row = in_base(cfg) + 4 * in_plane_stride(cfg) + 28 * 8 * (in_stride(cfg) + 4);
+    held_row = bottom_row + 8 * in_stride(cfg);
+    above_row = bottom_row - (28 - 3) * in_stride(cfg);
+    prepare(cfg);
+    memory.latency_min = 100;
+    memory.latency_max = 100;
+    memory.line_hold = 250;
+    output_held = 1'b0;
+    held_cycles = 0;
+    fork
+      begin
+        @(posedge clk iff (axr_arvalid && axr_araddr == bottom_row));
+        gate.set_pattern(WRITE_ADDRESS, 160, 160, 1000000, 1000000);
+        output_held = 1'b1;
+        forever begin
+          @(posedge clk);
+          if (axr_rvalid && !axr_rready && memory.pending.size() != 0 && memory.pending[0].address == above_row)
+            held_cycles++;
+        end
+      end
+    join_none
+    run_frame(cfg, "commit_full", 1'b0, 1'b0, 20000);
+
+    wait_cycles = -1;
+    foreach (memory.requests[k])
+      if (memory.requests[k].address == held_row)
+        wait_cycles = longint'((memory.requests[k].at - memory.requests[k].raised) / clk_period);
+    bench_note($sformatf("commit_full: row 8 of the bottom tile waited %0d cycles for arready, row 3 of the tile above %0d cycles for rready",
+                         wait_cycles, held_cycles));
+    $display("FIGURE commit_wait_cycles %0d", held_cycles);
+    if (!output_held)
+      bench_error("commit_full: the bottom tile was never read, so the output was not held for its rows 0 to 7");
+    if (wait_cycles < 200)
+      bench_error($sformatf("commit_full: row 8 of the bottom tile waited %0d cycles for arready, the run needs 200", wait_cycles));
+    if (held_cycles < 50)
+      bench_error($sformatf("commit_full: row 3 of the tile above waited %0d cycles for rready, the run needs 50", held_cycles));
+  endtask
+
   // RUN END
   // Any write after the last frame's interrupt is a write of no frame.
   task automatic end_run();
@@ -959,6 +1020,7 @@ module reproject_eco_tb;
       "tracker_full": run_tracker_full();
       "skid_full":    run_skid_full();
       "write_full":   run_write_full();
+      "commit_full":  run_commit_full();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();
