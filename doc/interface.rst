@@ -54,7 +54,7 @@ Port               Dir    Width   Clock  Function
 ``apb_pwdata``     in     32      pclk
 ``apb_prdata``     out    32      pclk
 ``apb_pready``     out    1       pclk   low for writes that wait for an open command
-``apb_pslverr``    out    1       pclk   high for an address outside the map
+``apb_pslverr``    out    1       pclk   high for a transfer that the map refuses
 ``irq``            out    1       clk    level interrupt
 ``scan_en``        in     1              scan shift enable, test enable of every clock gate
 ``test_mode``      in     1              bypasses the reset synchronizers
@@ -122,7 +122,23 @@ Frame sequence
 3. Wait for ``irq`` with IRQ_ENABLE bit 0 set, or poll ``STATUS`` bit 0.
 4. Write 1 to ``IRQ_STATUS`` bit 0.
 
-A frame is done when every write burst of it, gradient words included, has received its response. A START while a frame runs is held and starts the next frame when the current one ends. A START with no committed configuration since the core reset is ignored. The pending set stays committed after promotion, so a START without a new COMMIT repeats the last committed configuration, and ``STATUS`` bit 2 stays set until ``rst_n``. A gradient word is one beat whose ``AWADDR`` is the word's address and whose ``WSTRB`` selects its four bytes.
+A frame is done when every write burst of it, gradient words included, has received its response. A START while a frame runs is held and starts the next frame when the current one ends. A START with no committed configuration since the core reset is ignored. A START without a new COMMIT repeats the active configuration, which is the last one committed. ``STATUS`` bit 2 is set by a COMMIT and clears when that set is promoted at a frame start. A gradient word is one beat whose ``AWADDR`` is the word's address and whose ``WSTRB`` selects its four bytes.
+
+Access errors
+-------------
+
+``apb_pslverr`` is high in the access phase of a transfer that the register map refuses. Such a transfer completes without wait states, also while a command is open, and changes no register, command or interrupt.
+
+=========================================  ===============
+Transfer                                   ``apb_pslverr``
+=========================================  ===============
+Read of a mapped register                  low
+Write to an RW, RW1C or WO register        low
+Write to an RO register                    high
+Read or write outside the map              high
+=========================================  ===============
+
+A write to an RO register is refused from release 1.3 on. Earlier releases ignore it and answer with ``apb_pslverr`` low.
 
 Where requests meet
 ===================
@@ -136,7 +152,7 @@ A fill write and a lane read on one bank        The read goes first. The write w
 A probe and a demand miss name one tile         The tile is fetched once. The demand miss waits for that fetch's rows.
 A slot retagged with beats in flight            The old bursts are marked stale; their beats are drained with no write and no row state change.
 A frame start with fills in flight              As for a retag, for every slot.
-An APB write while a command is open            The write waits with ``apb_pready`` low until the command closes, then completes.
+An APB write while a command is open            A write to a frame or command register waits with ``apb_pready`` low until the command closes, then completes. Any other write completes at once.
 An APB read while a command is open             Completes at once.
 ``presetn`` during an open command              The command is cancelled if the core has not seen the request, and completes if it has.
 ``rst_n`` during an open command                The core executes the command after its reset ends, also for a reset up to one ``pclk`` cycle after the close, which the repeat may then follow. A COMMIT commits the set that it first copied.
