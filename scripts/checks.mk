@@ -42,9 +42,11 @@ layout-checks: $(if $(filter command line,$(origin LAYOUT_DB)),,$(LAYOUT_DB))
 	 $(foreach corner,$(LAYOUT_CORNERS),$(call layout_check,clock_$(corner),$(call clock_check,$(corner))) || status=1;) \
 	 $(call layout_check,slvt,$(call layout_tool,slvt,scripts/layout_vt.tcl)) || status=1; \
 	 $(call layout_check,area,$(call layout_tool,area,scripts/layout_area.tcl)) || status=1; \
+	 $(call layout_check,unloaded,UNLOADED_DB=$(LAYOUT_DB) UNLOADED_LIMIT=0 UNLOADED_REPORT=$(LAYOUT_CHECKS_DIR)/unloaded.txt \
+	   $(PNR_RUN) -log $(LAYOUT_CHECKS_DIR)/unloaded.log scripts/unloaded_cells.tcl > /dev/null) || status=1; \
 	 $(call layout_check,slew,python3 scripts/layout_slew.py --report $(LAYOUT_CHECKS_DIR)/slew.txt \
 	   $(LAYOUT_MODES) > $(LAYOUT_CHECKS_DIR)/slew.log 2>&1,no clock transition limit in the SDC so nothing checked) || status=1; \
-	 for check in $(foreach corner,$(LAYOUT_CORNERS),clock_$(corner)) slvt area slew summary; do \
+	 for check in $(foreach corner,$(LAYOUT_CORNERS),clock_$(corner)) slvt area unloaded slew summary; do \
 	   echo "== $$check"; cat $(LAYOUT_CHECKS_DIR)/$$check.txt 2>/dev/null || echo "no report"; \
 	 done; \
 	 exit $$status

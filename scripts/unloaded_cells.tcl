@@ -37,10 +37,36 @@ if {[lsearch -exact [dict values $kinds] buffer] < 0} {
 # LOADS
 # A load is an input pin of any cell or an output port. Each buffer or inverter keeps the
 # names of the buffers and inverters among its loads, and whether it has any other load.
+# Spare cells have open outputs by design. A spare is a cell with the spare prefix whose
+# every input is on a net that only a tie cell drives, and it is counted apart.
+source flow/settings.tcl
+proc tied_spare {inst} {
+  if {![string match "${::spare_prefix}*" [$inst getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal]} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set drivers [lmap driver [$net getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set candidates [dict create]
+set spares 0
 foreach inst [$block getInsts] {
   set kind [dict get $kinds [[$inst getMaster] getName]]
   if {$kind eq "other"} continue
+  if {[tied_spare $inst]} {
+    incr spares
+    continue
+  }
   set net NULL
   foreach pin [$inst getITerms] {
     if {[$pin isOutputSignal]} {
@@ -128,13 +154,23 @@ dict for {name kind} $unloaded {
 }
 
 # REPORT
+# Each line goes to the log, and to UNLOADED_REPORT where that is set.
+set report [expr {[info exists ::env(UNLOADED_REPORT)] ? [open $::env(UNLOADED_REPORT) w] : ""}]
+proc say {line} {
+  puts $line
+  if {$::report ne ""} {
+    puts $::report $line
+    flush $::report
+  }
+}
 set total [expr {[dict get $counts buffer] + [dict get $counts inverter]}]
-puts "unloaded cells of $database"
-puts [format "buffers    %6d  %8.1f um2" [dict get $counts buffer] [dict get $areas buffer]]
-puts [format "inverters  %6d  %8.1f um2" [dict get $counts inverter] [dict get $areas inverter]]
-puts "$driving_nothing of them drive no pin at all, the others only unloaded buffers and inverters"
+say "unloaded cells of $database"
+say [format "buffers    %6d  %8.1f um2" [dict get $counts buffer] [dict get $areas buffer]]
+say [format "inverters  %6d  %8.1f um2" [dict get $counts inverter] [dict get $areas inverter]]
+say "$driving_nothing of them drive no pin at all, the others only unloaded buffers and inverters"
+say "$spares spare buffers and inverters with tied inputs left out"
 if {$total} {
-  puts "by name prefix: [lsort -stride 2 -index 1 -integer -decreasing $prefixes]"
+  say "by name prefix: [lsort -stride 2 -index 1 -integer -decreasing $prefixes]"
 }
 if {$list_file ne ""} {
   set file [open $list_file w]
@@ -147,8 +183,8 @@ if {$list_file ne ""} {
 
 if {$limit ne ""} {
   if {$total > $limit} {
-    puts "FAIL $total unloaded buffers and inverters, limit $limit"
+    say "FAIL $total unloaded buffers and inverters, limit $limit"
     exit 1
   }
-  puts "PASS $total unloaded buffers and inverters, limit $limit"
+  say "PASS $total unloaded buffers and inverters, limit $limit"
 }
