@@ -156,7 +156,7 @@ An APB write while a command is open            A write to a frame or command re
 An APB read while a command is open             Completes at once.
 ``presetn`` during an open command              The command is cancelled if the core has not seen the request, and completes if it has.
 ``rst_n`` during an open command                The core executes the command after its reset ends, also for a reset up to one ``pclk`` cycle after the close, which the repeat may then follow. A COMMIT commits the set that it first copied.
-Read bursts of several fetch jobs               A job keeps the read channel for both rows of a row pair (2v, 2v + 1), and for both parts of a row split at a 4 KB line. Between row pairs the next burst comes from the job whose rows the waiting pixel pair needs, else from the oldest job, the one whose slot was retagged first.
+Read bursts of several fetch jobs               A job keeps the read channel for both rows of a row pair (2v, 2v + 1), and for both parts of a row split at a 4 KB line, unless its slot is retagged in between, which ends the job and drops the rest. Between row pairs the next burst comes from the job whose rows the waiting pixel pair needs, else from the oldest job, the one whose slot was retagged first.
 A read response SLVERR or DECERR                The beat is written as received, the read error bit is set, the frame continues.
 A write response SLVERR or DECERR               The write error bit is set, the frame continues.
 Output back-pressure                            The pipeline stalls at the tag stage; no pixel is lost.

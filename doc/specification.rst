@@ -628,12 +628,28 @@ Spares serve no function in the base: their inputs are tied and their outputs ar
 RTL freeze
 ==========
 
-The RTL is frozen. The last changes that the layout runs called for are in, each with its reason in its commit: the output packer resets the register behind ``axw_wlast`` (commit ac76787), and the tile fetch writes a job's fields whenever its stage B holds one, which takes the tag lookup's cancel off the job table's enables (commit 3e01479). Any later change to ``rtl/`` is a functional ECO: it passes the bench, coverage, mutants and equivalence again, and a whole sign-off run on the layout that it gives.
+The RTL is frozen. The last changes that the layout runs called for are in, each with its reason in its commit: the output packer resets the register behind ``axw_wlast`` (commit ac76787), and the tile fetch writes a job's fields whenever its stage B holds one, which takes the tag lookup's cancel off the job table's enables (commit 3e01479). Since release 1.2 ``rtl/`` is locked as well. A later change is an ECO (section ECOs).
 
 Two functional ECOs recover area that the area account of release 1.1 (in the run records) found. Neither changes a pixel, gradient word, AXI transfer or register value that the bench reads, nor the latency. Performance counters read the cycles that a frame takes, which moved by two cycles in one bench scene.
 
 - The orientation registers its partial products in carry-save form after four levels of reduction, in place of 27 resolved digit products, and the ray generator's own copy of the coefficients is gone (section Pipeline and latency). Each lane has 531 registers fewer.
 - The skid buffer holds two beats in place of four, the row commits four in place of eight, and the output packer's address queue six in place of eight (section Buffer sizes). Together 769 registers fewer.
+
+ECOs
+====
+
+An ECO leaves the base as it is: its RTL and scripts still rebuild the base's database, and the ECO is a script on that database. Any RTL or test change is a patch in ``eco/`` with its reason, which make applies to copies (``make eco-sources``). The patched RTL is synthesized on its own (``make eco-synth``) as the reference for equivalence, and both benches run on it (``make eco-bench-rtl``). Each ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table whose start is the base's final database, and goals of its own.
+
+A metal-only ECO takes spare cells (section Spare cells) and changes no cell, place or fill.
+
+- The ECO's script finds the logic by query, takes the nearest free spares of each kind and rewires them. A spare is free while its output is open.
+- The nets that changed are routed in a scratch session in which every other net is special, so its wires stand as they are. Nets that are new, or that lost a pin, are routed anew. A net that only gained pins keeps its wire and gets a branch from its new pins to its nearest old pin. New wiring keeps to M2 and M3, and the spares' tie nets are routed on M2 and M3 in the base for the same reason.
+- The new wiring is spliced into the rewired design, which the router's rule check, the wiring check and the antenna check then read as a whole.
+
+ECO 1
+-----
+
+From release 1.3 a write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes at once with ``apb_pslverr`` high and changes nothing (the interface document, section Access errors). Only the D input of the APB error register changes. Its old input, ``ready_next & ~mapped``, and the ready register's input, ``ready_next``, both carry the synchronous reset, so the new input is the old one OR the AND of ``apb_pwrite``, ``ready_next`` and a read-only decode. An address outside the map already sets the old input, so the decode only has to be right inside the map, where it is ``~i6 & ~i5 & (i4 | i3 | ~i2 & ~i0)`` for the word index ``i = apb_paddr[11:2]``. That takes six spares of one cluster (NOR2, NOR2, OR2, OA21, AND2 and AO21), in place of fourteen for the whole decode. The patch ``eco/eco1_rtl.patch`` writes the whole decode, and equivalence with it covers the difference.
 
 Layout limits
 =============

@@ -371,6 +371,8 @@ Eight points in constant functions, or in code that parameters switch off, are n
 
 The branch that the twelve runs leave open is in the fetch unit, where a new burst becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 527). The ``tracker_head`` run takes it (section Directed cases). The drawn frames of the ``registers`` run had not, with a read latency of 1 to 8 cycles, nor of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst issued two cycles after the last beat at the closest.
 
+The check still takes one case the wrong way. Tile column i + 1 starts its rows at beat floor(3.5 (i + 1)), inside the last beat of column i's row, so where a 4 KB line falls on that beat column i's row splits at the very address where column i + 1's row begins. If a retag cuts column i's job between the two parts, and column i + 1's job later reads that row, the check takes the new row for a late second part and fails. Random scenes found this twice while we searched for a scene that fills the row-commit queue (the search bench was not kept). An audit of every split row in traces of the fetch unit from four such scenes found the RTL right: 10,292 of 10,302 split rows kept together and 10 cut by a retag, each cut followed by nothing more of that job. No run of either bench reaches the case. A mend that takes such a burst as a row start when it has the row length of column i + 1 passes both benches and still fails the ``split_row`` run on a copy that ignores the split flag, but the check lies in the locked bench and stays as it is.
+
 Gate-level runs
 ===============
 
@@ -546,3 +548,21 @@ Running the second testbench
 ----------------------------
 
 ``make eco-bench`` builds the bench into ``ECO_BENCH_DIR`` (``build/eco_bench`` by default) and runs the seven runs, printing one line each with its verdict, time and figures. ``make eco-bench-NAME`` runs one. ``ECO_BENCH_RTL`` points the bench at other RTL files. ``ECO_READ_BURSTS`` sets the outstanding read limit that ``tracker_full`` checks, and must follow the specification if the tracker shrinks.
+
+ECO tests
+=========
+
+The RTL and both benches of the base are locked, so an ECO's RTL change and its tests are patches in ``eco/``, which ``make eco-sources`` applies to copies of ``rtl/``, ``tests/bench/`` and the control unit tests. ``make eco-bench-rtl`` runs the main bench and the patched second bench on the patched RTL, ``make eco-unit-control`` the patched control unit tests, and ``make eco-bench-netlist NETLIST=...`` both benches on a netlist with the kit's cell models. The ECO's sign-off configuration runs the main bench on the patched RTL and on its netlists, and the patched second bench among its directed cases.
+
+ECO 1 adds one run, ``read_only``, to the second bench. After one small frame it reads each of the 12 read-only registers, writes the inverse of the value, and expects ``apb_pslverr`` high with no wait state and the value unchanged when read back. It then checks that ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq`` and the 33 frame registers did not change. The last write falls while a command is open, and the run checks that the command was open. The run takes 0.6 s on the RTL. The control unit test expected no error on a write to ``ID``, and its patch turns that check around.
+
+==============================  ==========================================================
+Sources                         Result
+==============================  ==========================================================
+patched RTL                     main bench 14 of 14, second bench 8 of 8
+unpatched RTL, test patch only  ``read_only`` fails with 13 errors, the rest pass
+ECO netlist, fourteen spares    main bench 14 of 14, second bench 7 of 7 (25 minutes)
+base netlist, test patch        ``read_only`` fails
+==============================  ==========================================================
+
+The gate-level rows are runs of ``make eco-bench-netlist`` on copies of the netlists at the time, the ECO's in its first version with fourteen spares. The six-spare version was not simulated at gate level by these targets. Sign-off's gate-level check of the ECO's configuration runs the main bench on it.
