@@ -937,7 +937,11 @@ module reproject_eco_tb;
     held_cycles = 0;
     fork
       begin
-        @(posedge clk iff (axr_arvalid && axr_araddr == bottom_row));
+        // A wait in a loop, not an event with iff: Verilator builds the iff condition of a
+        // forked process into a trigger that reads the task's variables before the task runs.
+        do
+          @(posedge clk);
+        while (!(axr_arvalid && axr_araddr == bottom_row));
         gate.set_pattern(WRITE_ADDRESS, 160, 160, 1000000, 1000000);
         output_held = 1'b1;
         forever begin
