@@ -302,13 +302,17 @@ signoff-base: gds
 	 $(MAKE) --no-print-directory netlist-checks || status=1; \
 	 exit $$status
 
-# The ECO's equivalence is judged against its patched RTL and that RTL's synthesis.
+# The ECO's equivalence is judged against its patched RTL and that RTL's synthesis. The RTL
+# list goes to the checks by name, since this make exports the base's list to its children.
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
+ECO_RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(ECO_JSON))
 signoff-eco: eco-gds eco-synth
 	@status=0; \
 	 signoff run $(SIGNOFF_ECO_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_DIR) || status=1; \
 	 $(MAKE) --no-print-directory layout-checks LAYOUT_DB=$(ECO_DIR)/$(DESIGN_TOP).odb \
 	   LAYOUT_CHECKS_DIR=$(ECO_LAYOUT_CHECKS_DIR) || status=1; \
-	 $(MAKE) --no-print-directory netlist-checks DESIGN_JSON=$(ECO_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+	 $(MAKE) --no-print-directory netlist-checks DESIGN_JSON=$(ECO_JSON) RTL_FILES="$(ECO_RTL_FILES)" \
+	   RTL_INCLUDES="$(ECO_RTL_INCLUDES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
 	   NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt \
 	   NETLIST_CHECK_DIR=$(ECO_NETLIST_CHECK_DIR) || status=1; \
 	 exit $$status

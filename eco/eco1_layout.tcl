@@ -13,14 +13,19 @@ file mkdir $folder
 # already sets old_d, so read_only only has to be right inside the map, where it is
 # ~index6 & ~index5 & (index4 | index3 | ~index2 & ~index0) for the word index apb_paddr[11:2].
 # That takes six spares of one cluster in place of fourteen for the whole decode.
-# Each gate: output signal, spare kind, input signals in pin order.
+# apb_paddr[5] has one load, 18 um from its port buffer, and a branch from there to the
+# cluster took its slew to 0.328 ns at SS, over the 0.32 ns limit. A spare buffer of the
+# cluster nearest that net drives the way to the OR2.
+# Each gate: output signal, spare kind, input signals in pin order, and the signal whose
+# pins the spare should be near, or "-" for the error register.
 set eco_gates {
-  index_65_zero NOR2x1 {index6 index5}
-  index_20_zero NOR2x1 {index2 index0}
-  index_43_any  OR2x2  {index4 index3}
-  read_only     OA21x2 {index_43_any index_20_zero index_65_zero}
-  write_ready   AND2x2 {write ready_d}
-  error_d       AO21x1 {read_only write_ready old_d}
+  index_65_zero NOR2x1 {index6 index5}                              -
+  index_20_zero NOR2x1 {index2 index0}                              -
+  index3_far    BUFx2  {index3}                                     index3
+  index_43_any  OR2x2  {index4 index3_far}                          -
+  read_only     OA21x2 {index_43_any index_20_zero index_65_zero}   -
+  write_ready   AND2x2 {write ready_d}                              -
+  error_d       AO21x1 {read_only write_ready old_d}                -
 }
 
 # LOGIC BY QUERY
@@ -67,7 +72,7 @@ for {set bit 0} {$bit < 7} {incr bit} {
 # SLACK BEFORE
 # Setup and hold of error_q's D input, and of the worst path through each net that the ECO
 # reads, on the base's own parasitics
-set used [concat {*}[lmap {output kind inputs} $eco_gates {set inputs}]]
+set used [concat {*}[lmap {output kind inputs near} $eco_gates {set inputs}]]
 set touched [open $folder/touched.txt w]
 puts $touched "pin error_q/D [$error_flop getName]/D"
 dict for {name net} $signals {
@@ -82,7 +87,7 @@ touched_slacks $folder/touched.txt $folder/touched_paths.txt before
 
 # SPARES
 # The nearest free spare of each kind to error_q. A spare is free while its output is open.
-lassign [$error_flop getLocation] target_x target_y
+lassign [$error_flop getLocation] error_x error_y
 proc output_pin {inst} {
   foreach pin [$inst getITerms] {
     if {[$pin isOutputSignal]} {
@@ -92,7 +97,24 @@ proc output_pin {inst} {
   error "[$inst getName] has no output"
 }
 
-proc nearest_spare {kind} {
+# The centre of a signal's pins, or the error register's place
+proc target_of {near} {
+  if {$near eq "-"} {
+    return [list $::error_x $::error_y]
+  }
+  set sum_x 0
+  set sum_y 0
+  set pins [[dict get $::signals $near] getITerms]
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc nearest_spare {kind near} {
+  lassign [target_of $near] target_x target_y
   set best ""
   set best_distance 0
   foreach inst [$::block getInsts] {
@@ -101,7 +123,7 @@ proc nearest_spare {kind} {
     if {![string match "${kind}_ASAP7_75t_*" [[$inst getMaster] getName]]} continue
     if {[[output_pin $inst] getNet] ne "NULL"} continue
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $::target_x) + abs($y - $::target_y)}]
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -118,8 +140,8 @@ set changed_nets [dict create]
 set new_pins [dict create]
 set rewired_nets [dict create]
 set plan [open $folder/plan.txt w]
-foreach {output kind inputs} $eco_gates {
-  set spare [nearest_spare $kind]
+foreach {output kind inputs near} $eco_gates {
+  set spare [nearest_spare $kind $near]
   $spare setDoNotTouch 0
   set pins [lmap pin [$spare getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
   if {[llength $pins] != [llength $inputs]} {
@@ -141,7 +163,7 @@ foreach {output kind inputs} $eco_gates {
   puts $plan [format "%-16s %-30s %-8s %8.2f %8.2f  %s" $output [$spare getName] $kind \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inputs]
 }
-foreach {output kind inputs} $eco_gates {
+foreach {output kind inputs near} $eco_gates {
   set spare [dict get $spare_of $output]
   set pins [lmap pin [$spare getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
   foreach pin $pins signal $inputs {

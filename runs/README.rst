@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at SS with 5% OCV and 20 ps of uncertainty on ``clk`` (666.6 ps). Placement rows use ideal clocks and wires estimated from placement. Route rows give the flow's slack on extracted parasitics after the routed repair, hold at FF, the overflow of the first global route, in tracks, and the router's markers. Hold, overflow and DRC are not measured before the clock tree and routing. Area is standard-cell area at the stage named, taps included, without the 20 macros (14,045 um2).
+One row a run that decided something. Slack is setup at SS with 5% OCV and 20 ps of uncertainty on ``clk`` (666.6 ps). Placement rows use ideal clocks and wires estimated from placement. Route rows give the flow's slack on extracted parasitics after the routed repair, and ECO rows the same on the ECO's own extraction, hold at FF, the overflow of the first global route, in tracks, and the router's markers. Hold, overflow and DRC are not measured before the clock tree and routing. Area is standard-cell area at the stage named, taps included, without the 20 macros (14,045 um2).
 
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 Run                                        Commit           Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
@@ -39,6 +39,9 @@ M7 from 5 um, M9 from 2 um (experiment)    f4dfd24, edit    route  +9.9      0  
 one more M7 pair over banks 7 and 15       9f80ee4          route  +8.6      0         +9.6   16        0    20,843      `area_recovery.rst`_
 clones folded back (experiment)            9f80ee4          route  +6.7      0         +9.9   15        0    20,977      `clone_record.rst`_
 release 1.2, clean clone                   4e9f6e9          route  +8.6      0         +9.6   16        0    20,843      `release_1_2.rst`_
+spare cells, scan order as in 1.2          uncommitted      route  +3.0      0         +10.2  not kept  0    21,054      `unloaded_buffers.rst`_
+spare cells, scan order drops orphans      1f2bf57          route  +8.0      0         +10.0  31        0    20,892      `unloaded_buffers.rst`_
+ECO 1 on six spares, 17 nets, M1 to M3     e07ea64          eco    +8.0      0         +10.0  n/a       0    20,892      `eco1.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -52,6 +55,8 @@ release 1.2, clean clone                   4e9f6e9          route  +8.6      0  
 .. _release_1_1.rst: release_1_1.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _area_recovery.rst: area_recovery.rst
+.. _unloaded_buffers.rst: unloaded_buffers.rst
+.. _eco1.rst: eco1.rst
 
 Where the standard-cell area of release 1.1 goes, by unit, kind and origin: `area_account.rst`_.
 

@@ -27,7 +27,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17                           # the ECO's plan: 9 nets routed anew and 8 that gain a branch
+max = 19                           # the ECO's plan: 11 nets routed anew and 8 that gain a branch
 
 # BENCH
 # Directed cases beyond the twelve runs that design.json allows.
