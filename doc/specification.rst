@@ -649,7 +649,7 @@ A metal-only ECO takes spare cells (section Spare cells) and changes no cell, pl
 ECO 1
 -----
 
-From release 1.3 a write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes at once with ``apb_pslverr`` high and changes nothing (the interface document, section Access errors). Only the D input of the APB error register changes. Its old input, ``ready_next & ~mapped``, and the ready register's input, ``ready_next``, both carry the synchronous reset, so the new input is the old one OR the AND of ``apb_pwrite``, ``ready_next`` and a read-only decode. An address outside the map already sets the old input, so the decode only has to be right inside the map, where it is ``~i6 & ~i5 & (i4 | i3 | ~i2 & ~i0)`` for the word index ``i = apb_paddr[11:2]``. That takes six spares of one cluster (NOR2, NOR2, OR2, OA21, AND2 and AO21), in place of fourteen for the whole decode. The patch ``eco/eco1_rtl.patch`` writes the whole decode, and equivalence with it covers the difference.
+From release 1.3 a write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes at once with ``apb_pslverr`` high and changes nothing (the interface document, section Access errors). Only the D input of the APB error register changes. Its old input, ``ready_next & ~mapped``, and the ready register's input, ``ready_next``, both carry the synchronous reset, so the new input is the old one OR the AND of ``apb_pwrite``, ``ready_next`` and a read-only decode. An address outside the map already sets the old input, so the decode only has to be right inside the map, where it is ``~i6 & ~i5 & (i4 | i3 | ~i2 & ~i0)`` for the word index ``i = apb_paddr[11:2]``. That takes six spares of one cluster (NOR2, NOR2, OR2, OA21, AND2 and AO21), in place of fourteen for the whole decode, and a spare buffer of the cluster nearest ``apb_paddr[5]``, whose one load lies at the west edge, to drive its way to the OR2 within the slew limit. The patch ``eco/eco1_rtl.patch`` writes the whole decode, and equivalence with it covers the difference.
 
 Layout limits
 =============

@@ -41,7 +41,7 @@ clones folded back (experiment)            9f80ee4          route  +6.7      0  
 release 1.2, clean clone                   4e9f6e9          route  +8.6      0         +9.6   16        0    20,843      `release_1_2.rst`_
 spare cells, scan order as in 1.2          uncommitted      route  +3.0      0         +10.2  not kept  0    21,054      `unloaded_buffers.rst`_
 spare cells, scan order drops orphans      1f2bf57          route  +8.0      0         +10.0  31        0    20,892      `unloaded_buffers.rst`_
-ECO 1 on six spares, 17 nets, M1 to M3     e07ea64          eco    +8.0      0         +10.0  n/a       0    20,892      `eco1.rst`_
+ECO 1 on seven spares, 19 nets, M1 to M3   0339f55          eco    +8.0      0         +10.0  n/a       0    20,892      `eco1.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
