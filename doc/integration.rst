@@ -33,6 +33,12 @@ release run      ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=5`` and ``ma
 
 If the layout is redone, the figures listed in the last section change with it and are refreshed from the new runs.
 
+Release 1.3 changes what the level above sees in these ways, and its figures are not in this note yet:
+
+- A write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes without wait states with ``apb_pslverr`` high and changes nothing (ECO 1, *Cubemap reprojection engine: interface*, section Access errors). In release 1.2 such a write was ignored with ``apb_pslverr`` low. A driver that writes these registers on purpose must stop, and a bus monitor at the top sees the error.
+- The base layers carry 112 clusters of spare cells below the bank rows (the specification, section Spare cells). ECO 1 rewires seven of them in M1 to M3. The outline, pins, supply pins and obstructions stay those of the base, so ``make handoff-eco`` fails unless the ECO's LEF abstract equals the base's byte for byte. Its timing models, SPEF and netlist are the ECO's own.
+- The 112 spare flip-flops are in no chain and have their clock, data, scan input and scan enable tied. The chains and their lengths stay as in the section Test.
+
 Outline and placement
 =====================
 

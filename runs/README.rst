@@ -61,3 +61,8 @@ ECO 1 on seven spares, 19 nets, M1 to M3   0339f55          eco    +8.0      0  
 Where the standard-cell area of release 1.1 goes, by unit, kind and origin: `area_account.rst`_.
 
 .. _area_account.rst: area_account.rst
+
+Review of release 1.2: the cause of the lower shift-mode output setup in `shift_setup_1_2.rst`_ and of the unloaded buffers in `unloaded_buffers.rst`_. Sign-off of the release 1.3 base and of ECO 1 before the release runs: `record_1_3.rst`_.
+
+.. _shift_setup_1_2.rst: shift_setup_1_2.rst
+.. _record_1_3.rst: record_1_3.rst
