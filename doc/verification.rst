@@ -565,4 +565,4 @@ ECO netlist, fourteen spares    main bench 14 of 14, second bench 7 of 7 (25 min
 base netlist, test patch        ``read_only`` fails
 ==============================  ==========================================================
 
-The gate-level rows are runs of ``make eco-bench-netlist`` on copies of the netlists at the time, the ECO's in its first version with fourteen spares. The six-spare version was not simulated at gate level by these targets. Sign-off's gate-level check of the ECO's configuration runs the main bench on it.
+The gate-level rows are runs of ``make eco-bench-netlist`` on copies of the netlists at the time, the ECO's in its first version with fourteen spares. The seven-spare version was not simulated by these targets. Sign-off's gate-level check of the ECO's configuration ran the main bench's twelve runs on it, and on the patched RTL's synthesis, from four start states each, and passed (record run of commit 0339f55, 24 of 24 items).

@@ -81,10 +81,10 @@ Tests
 
 - ``eco/eco1_test.patch`` adds the run ``read_only`` to the second bench. It writes the inverse of each read-only register's value, expects ``apb_pslverr`` with no wait state, reads the value back unchanged, and checks that ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq`` and the 33 frame registers did not change. The last write is made while a command is open. It fails on the unpatched RTL (13 errors, the first ``write to 0x000 answered pslverr 0 after 0 wait cycles, expected 1 after 0``) and on the base's netlist, and passes on the patched RTL and on the ECO's netlist.
 - ``eco/eco1_unit.patch`` turns the control unit test's check of no error on a write to ``ID`` around.
-- On the patched RTL all 14 runs of the main bench and all 8 of the second bench pass. On a copy of the ECO's routed netlist of the first, fourteen-spare version, the 14 and the 7 runs that it then had passed too, read_only in 10.6 s, in 25 minutes. That gate-level run was not repeated on the six-spare netlist. Sign-off's own gate simulation runs the main bench on the ECO's netlist.
+- On the patched RTL all 14 runs of the main bench and all 8 of the second bench pass. On a copy of the ECO's routed netlist of the first, fourteen-spare version, the 14 and the 7 runs that it then had passed too, read_only in 10.6 s, in 25 minutes. That run of these targets was not repeated on the seven-spare netlist. Sign-off's gate-level check of the ECO's configuration ran the main bench's twelve runs on the patched RTL's synthesis and on the ECO's routed netlist from four start states each, and passed (24 of 24 items).
 
 Not checked
 -----------
 
-- The ECO's slack is the flow's own figure. Sign-off's is in the release record.
+- The slacks above are the flow's own figures. Sign-off's whole run of the ECO (``record_1_3.rst``) passed every check, with the worst setup and hold slack of the base (+11.4 ps at SS, +9.9 ps at FF).
 - The branch landings are chosen by distance from the new pins, and moved only when the router refuses them or leaves a fault, so a branch can be longer than a join onto the net's wire would be. Branch lengths were not measured.

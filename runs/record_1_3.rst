@@ -9,8 +9,9 @@ Run                    Base (``signoff/reproject.toml``)             ECO 1 (``si
 commit                 e07ea64, ``make signoff-base``, ``-j 5``      0339f55, ``make signoff-eco``, ``-j 6``
 verdict                SIGNOFF FAIL: 26 passed, coverage and         SIGNOFF PASS: 29 passed, frozen and goals
                        mutants failed                                among them
-then                   commit 0a90e74, ``--only coverage,mutants``:  ``make handoff-eco`` (below)
-                       both passed
+then                   commit 0a90e74, ``--only coverage,mutants``:  ``make handoff`` on the ECO's layout: 56
+                       both passed                                   of 56 lines passed; its LEF equals the
+                                                                     base's byte for byte
 layout checks          skew, insertion, SLVT, area, all PASS         the same, and unloaded buffers PASS (0)
 netlist checks         EQUIVALENT, SCAN FLUSH PASS, FOUR STATE PASS  EQUIVALENT to the patched RTL, SCAN FLUSH
                                                                      PASS, FOUR STATE PASS
@@ -46,6 +47,8 @@ frozen                              n/a                n/a                0 cell
 ==================================  =================  =================  =================
 
 The 1.3 base has 49 um2 more cell area than release 1.2 although the spares add 197.6 um2: the 444 orphaned buffers and inverters (21.9 um2) are gone, and the repair of this flow took less. With the directed cases both the base and the ECO cover 1,586 of 1,586 lines and 620 of 620 branches; the release bars count the design's own bench alone, which leaves one branch of the fetch unit open. The ECO's directed cases include ``read_only``. The ECO's synthesized cells are those of the patched RTL's own synthesis, the reference of its equivalence check, and not of its layout, whose cells are the base's.
+
+The hand-off of the ECO's layout ran ``make handoff`` with the ECO's files, sign-off run and checks, since ``make handoff-eco`` stopped at its first half: the base's views checked against the base's whole run, whose verdict was FAIL, and against a GDS written again after that run. The LEF abstracts of the two layouts were compared with ``cmp`` and are equal.
 
 What is left for the release
 ----------------------------
