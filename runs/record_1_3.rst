@@ -10,14 +10,14 @@ commit                 e07ea64, ``make signoff-base``, ``-j 5``      0339f55, ``
 verdict                SIGNOFF FAIL: 26 passed, coverage and         SIGNOFF PASS: 29 passed, frozen and goals
                        mutants failed                                among them
 then                   commit 0a90e74, ``--only coverage,mutants``:  ``make handoff`` on the ECO's layout: 56
-                       both passed                                   of 56 lines passed; its LEF equals the
-                                                                     base's byte for byte
+                       both passed; commit 0339f55, the whole run    of 56 lines passed; its LEF equals the
+                       again: SIGNOFF PASS, 28 checks passed         base's byte for byte
 layout checks          skew, insertion, SLVT, area, all PASS         the same, and unloaded buffers PASS (0)
 netlist checks         EQUIVALENT, SCAN FLUSH PASS, FOUR STATE PASS  EQUIVALENT to the patched RTL, SCAN FLUSH
                                                                      PASS, FOUR STATE PASS
 =====================  ============================================  ==============================================
 
-The base run's coverage and mutant checks failed on the second bench, not on the design. Every run of it died at time 0 with ``Null pointer dereferenced`` at the line of ``commit_full`` that waited with ``@(posedge clk iff (...))`` in a forked process: the sign-off command's Verilator builds that condition into a trigger that reads the task's variables before the task runs, and the simulator behind ``make eco-bench`` does not. The wait is now a loop (commit 0a90e74), and the two checks passed on the base layout's sources: lines 100%, branches 99.8% by the design's own bench, mutants 27 of 30 and 19 of 20. The ECO's run, of a later commit, had the fix.
+The base run's coverage and mutant checks failed on the second bench, not on the design. Every run of it died at time 0 with ``Null pointer dereferenced`` at the line of ``commit_full`` that waited with ``@(posedge clk iff (...))`` in a forked process: the sign-off command's Verilator builds that condition into a trigger that reads the task's variables before the task runs, and the simulator behind ``make eco-bench`` does not. The wait is now a loop (commit 0a90e74), and the two checks passed on the base layout's sources: lines 100%, branches 99.8% by the design's own bench, mutants 27 of 30 and 19 of 20. The ECO's run, of a later commit, had the fix, and so did a second whole run of the base on commit 0339f55, which ended in SIGNOFF PASS with 28 checks passed, its layout and netlist checks passed too, and its record figures equal to the first run's.
 
 The ECO's first run, on the six-gate version, failed the electrical check on the slew of ``apb_paddr[5]`` (``runs/eco1.rst``), and its netlist check found the ECO's netlist different from the RTL because make had handed the base's RTL list to the check. Both were mended before the run above.
 
@@ -48,10 +48,10 @@ frozen                              n/a                n/a                0 cell
 
 The 1.3 base has 49 um2 more cell area than release 1.2 although the spares add 197.6 um2: the 444 orphaned buffers and inverters (21.9 um2) are gone, and the repair of this flow took less. With the directed cases both the base and the ECO cover 1,586 of 1,586 lines and 620 of 620 branches; the release bars count the design's own bench alone, which leaves one branch of the fetch unit open. The ECO's directed cases include ``read_only``. The ECO's synthesized cells are those of the patched RTL's own synthesis, the reference of its equivalence check, and not of its layout, whose cells are the base's.
 
-The hand-off of the ECO's layout ran ``make handoff`` with the ECO's files, sign-off run and checks, since ``make handoff-eco`` stopped at its first half: the base's views checked against the base's whole run, whose verdict was FAIL, and against a GDS written again after that run. The LEF abstracts of the two layouts were compared with ``cmp`` and are equal.
+The first hand-off of the ECO's layout ran ``make handoff`` with the ECO's files, sign-off run and checks, since ``make handoff-eco`` stopped at its first half: the base's views checked against the base's first whole run, whose verdict was FAIL, and against a GDS written again after that run. After the base's second whole run, ``make handoff-eco`` in that clone, with the ECO's layout and sign-off run copied in, passed both halves, 56 of 56 lines each, and found the ECO's LEF equal to the base's (exit 0).
 
 What is left for the release
 ----------------------------
 
-- ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release commit beside the locked limits, which rebuilds the flow and runs both configurations, and ``make handoff-eco`` on that clone.
+- ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release commit beside the locked limits, which rebuilds the flow and runs both configurations, and ``make handoff-eco`` on that clone. The runs above copied the flow folder of a checkout into their clones, and make rebuilt no stage.
 - ``runs/release_1_3.rst``, and the integration notes with the figures of the release layout.
