@@ -251,6 +251,12 @@ picture: doc/layout_spares.png
 doc/layout_spares.png: $(call stage_database,place) scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(FLOW_DIR)/place/$(DESIGN_TOP).def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
+# The ECO's new wiring over the cells around it, with the spares that it took in orange
+picture: doc/layout_$(ECO_STAGE).png
+doc/layout_$(ECO_STAGE).png: $(call stage_database,$(ECO_STAGE)) scripts/eco_map.py scripts/spare_map.py
+	python3 scripts/eco_map.py --def $(ECO_DIR)/$(DESIGN_TOP).def --base $(FLOW_DIR)/final/$(DESIGN_TOP).def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --nets $(ECO_DIR)/route_nets.txt --plan $(ECO_DIR)/plan.txt --scale 24 --out $@
+
 # SIMULATION AND BENCH
 include tb/bench.mk
 include tests/bench/eco_bench.mk
