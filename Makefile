@@ -14,8 +14,10 @@ include tools/tools.mk
 DESIGN_JSON ?= design.json
 json_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
 DESIGN_TOP ?= $(call json_field,top)
-RTL_FILES ?= $(call json_field,files)
-RTL_INCLUDES ?= $(call json_field,inc)
+# Plain assignments, so that a sub-make takes the list from its own DESIGN_JSON and not from
+# the list that its parent exported (the ECO's synthesis under make signoff).
+RTL_FILES = $(call json_field,files)
+RTL_INCLUDES = $(call json_field,inc)
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -309,7 +311,7 @@ signoff-base: gds
 	 exit $$status
 
 # The ECO's equivalence is judged against its patched RTL and that RTL's synthesis. The RTL
-# list goes to the checks by name, since this make exports the base's list to its children.
+# list goes to the checks by name as well.
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
 ECO_RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(ECO_JSON))
 signoff-eco: eco-gds eco-synth
