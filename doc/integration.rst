@@ -4,40 +4,44 @@ Cubemap reprojection engine: integration
 
 ``reproject`` is delivered as one flat hard macro on ASAP7, 271.62 x 218.16 um, with its own clock trees for ``clk`` and ``pclk``, its own power mesh up to M9 and 16 scan chains. The level above places it, feeds its M9 straps, routes to the pins on its south and west edges and clocks it. Ports, registers and the frame sequence are in *Cubemap reprojection engine: interface*, and the design itself in *Cubemap reprojection engine: specification*.
 
-The figures in this note are those of release 1.2 (commit 4e9f6e9). The release commit adds only the sign-off record to commit 9f80ee4, so its sources and layout are those of 9f80ee4. All figures come from one layout of commit 9f80ee4 and the runs made on it in a clean clone of that commit.
+Release 1.3 delivers ECO 1, a metal-only change on the routed database of the 1.3 base. The base keeps the floorplan, RTL and grid of release 1.2 and adds 112 clusters of spare cells and a scan order that removes the buffers it leaves without a load. ECO 1 rewires seven of the spares in M1 to M3, so that the APB refuses a write to a read-only register (section Pins), and adds, moves, resizes or removes no cell. The level above integrates ECO 1's layout, whose abstract is the base's and whose timing views are its own (section Views).
+
+The figures in this note are those of ECO 1's layout and its runs, unless a sentence gives the base's. The runs in the table are of commit 0339f55, but for the release run of the release commit e01d614. The commits between them change documents, pictures and make's handling of the RTL list, and the release run rebuilt the same two layouts byte for byte.
 
 ===============  ==========================================================================================
 Run              What it is
 ===============  ==========================================================================================
-layout           the flow of commit 9f80ee4: the RTL with the two area ECOs (the specification, section
-                 RTL freeze), scan chains re-ordered by clock leaf after the tree, the outline, bank
-                 order, channel mouths and thinned stacks of release 1.2 (run record *Area recovery
-                 after release 1.1*) and one more M7 pair over the east bank column. The flow ran in a
-                 checkout of that commit, and its flow folder was copied into the clean clone, where
-                 make found the inputs of every stage unchanged and rebuilt none of them
-layout checks    ``make layout-checks`` on its final database, run by ``make signoff``: clock, SLVT and
-                 area PASS
-netlist checks   ``make netlist-checks`` on its final netlist, run by the same: EQUIVALENT, SCAN FLUSH
-                 PASS, FOUR STATE PASS
-sign-off         ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` on the clean clone, both modes:
-                 SIGNOFF PASS, 28 checks passed
-hand-off         ``make handoff`` on the same clone, checked against that sign-off run: all 56 lines
-                 passed
-release run      ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=5`` and ``make handoff`` on another
-                 clean clone of commit 4e9f6e9, which rebuilt the flow from an empty build folder:
-                 SIGNOFF PASS, 29 checks passed, hand-off 56 lines passed. Its DEF equals that of the
-                 run above byte for byte, and so do its sign-off figures and hand-off lines, but for
-                 the branch coverage that the release bars count and the GDS's hash. The figures in
-                 this note were taken from the ``--record`` run above
+base layout      the flow of commit 0339f55: the floorplan, RTL and grid of release 1.2, the 112 spare
+                 clusters placed and fixed at the start of placement, and the scan chains re-ordered by
+                 clock leaf after the tree, with the buffers that the new order leaves without a load
+                 taken out. The flow ran in a checkout of that commit, and its flow folder was copied
+                 into a clean clone beside the locked limits, where make rebuilt no stage
+ECO 1 layout     the ECO stage on the base's final database (``make eco-layout``), in the same flow
+                 folder: seven spares rewired in M1 to M3 and 19 nets rerouted, with no cell added,
+                 moved, resized or removed
+layout checks    ``make layout-checks`` on each final database: clock, SLVT, area and unloaded buffers
+                 PASS, with no unloaded buffer or inverter on either layout
+netlist checks   ``make netlist-checks`` on each final netlist: EQUIVALENT (ECO 1's netlist against the
+                 patched RTL), SCAN FLUSH PASS, FOUR STATE PASS
+base sign-off    ``make signoff-base SIGNOFF_ARGS=--record`` on the clean clone, which also ran the
+                 base's layout and netlist checks: SIGNOFF PASS, 28 checks passed
+ECO 1 sign-off   ``make signoff-eco SIGNOFF_ARGS=--record`` on a second clone of the same commit with the
+                 same two layouts, which also ran ECO 1's layout and netlist checks: SIGNOFF PASS, 29
+                 checks passed, frozen and goals among them. Its run was copied into the first clone
+                 for the hand-off
+hand-off         ``make handoff-eco`` on the first clone: the base's views checked against the base
+                 layout and its sign-off run, then ECO 1's views against ECO 1's, 56 of 56 lines passed
+                 in each half, and the ECO's LEF equal to the base's (exit 0)
+release run      ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` and ``make handoff-eco`` on a
+                 clean clone of the release commit e01d614, which rebuilt the flow and ECO 1 from an
+                 empty build folder: SIGNOFF PASS for the base (29 checks passed) and for ECO 1 (30),
+                 layout and netlist checks passed, both hand-off halves 56 of 56 lines and the LEFs
+                 equal. Its base DEF, ECO DEF and sign-off figures equal those of the runs above, but
+                 for the branch coverage that the release bars count, and so do its hand-off lines, but
+                 for the GDS's hash. The figures in this note were taken from the runs above
 ===============  ==========================================================================================
 
 If the layout is redone, the figures listed in the last section change with it and are refreshed from the new runs.
-
-Release 1.3 changes what the level above sees in these ways, and its figures are not in this note yet:
-
-- A write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes without wait states with ``apb_pslverr`` high and changes nothing (ECO 1, *Cubemap reprojection engine: interface*, section Access errors). In release 1.2 such a write was ignored with ``apb_pslverr`` low. A driver that writes these registers on purpose must stop, and a bus monitor at the top sees the error.
-- The base layers carry 112 clusters of spare cells below the bank rows (the specification, section Spare cells). ECO 1 rewires seven of them in M1 to M3. The outline, pins, supply pins and obstructions stay those of the base, so ``make handoff-eco`` fails unless the ECO's LEF abstract equals the base's byte for byte. Its timing models, SPEF and netlist are the ECO's own.
-- The 112 spare flip-flops are in no chain and have their clock, data, scan input and scan enable tied. The chains and their lengths stay as in the section Test.
 
 Outline and placement
 =====================
@@ -50,6 +54,8 @@ The die is 271.62 x 218.16 um (59,256.6 um2), fitted to the design after the are
 
 The 20 banks fill the north 86.16 um of the core (y from 129.84 to 216.0 um) in two rows (the specification, section Floorplan). The banks that take one word of a fill beat (bank number mod 4) stand side by side where the rows allow. From west to east the north row holds banks 0, 4, 8, 1, 5, 9, 2, 6, 3 and 7, and the south row banks 12, 13, 10, 16, 17, 18, 19, 14, 11 and 15. The two banks of a pair face each other across a 20 um channel. Banks 0 and 12 start at x = 2.21 um, the pairs repeat every 53.44 um, and the rows span the core with 0.05 um free at each end.
 
+The rows below the south bank row carry 112 clusters of 17 spare cells, seven rows of 16 clusters on a 16.2 um grid, 1,904 cells and 197.6 um2 in all (the specification, section Spare cells). They are placed and fixed at the start of placement, and in the base their inputs are tied and their outputs open. ECO 1 rewires six spares of the cluster near (61, 48.6) um and the spare buffer of another cluster, at (15.6, 48.6) um. The spares change neither the outline nor the pins, supply pins and obstructions of the abstract.
+
 Routing layers
 --------------
 
@@ -57,19 +63,21 @@ Routing layers
 Layer    In the block                                     For the level above
 =======  ===============================================  ===========================================
 M1       cell pins and rails                              obstructed
-M2-M7    signals (M2-M7) and clocks (M4-M7), supply       obstructed, but for a window at each pin
-         straps on M5, M6 and M7                          on M4 and M5
+M2-M7    signals and clocks (M2-M7, but the 11 clock      obstructed, but for a window at each pin
+         nets with double spacing keep to M4-M7 away      on M4 and M5
+         from their pins), supply straps on M5, M6 and
+         M7
 M8       supply mesh only, horizontal                     free between the straps
 M9       supply mesh only, vertical, the supply pins      free between the straps
 Pad      nothing                                          free
 =======  ===============================================  ===========================================
 
-The wire lengths of the release layout, as the router reports them after its last routing step, are 134.7 mm on M2, 248.2 on M3, 190.5 on M4, 168.6 on M5, 149.5 on M6, 95.0 on M7 and none on M8 and M9. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin on the pin's own layer: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.048 um of the edge between pins, for instance ``scan_en`` on M4 between the pins of ``apb_pwdata[27]`` and ``apb_prdata[19]``, and ``axr_rdata[120]`` on M5 between those of ``axr_rdata[216]`` and ``axr_rdata[102]``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
+The wire lengths of ECO 1's layout, as the router reports them after the ECO's last routing step, are 137.5 mm on M2, 245.8 on M3, 191.4 on M4, 167.1 on M5, 145.0 on M6, 96.9 on M7 and none on M8 and M9. The ECO added 0.16 mm on M2 and 0.06 mm on M3 to the base's wire. The LEF abstract obstructs M1 to M7 over the whole die except a window at each signal pin on the pin's own layer: the pin grown by the layer's spacing (0.024 um) along the edge and behind it, 0.108 um deep. Wires of the block come within 0.048 um of the edge between pins, for instance ``scan_en`` on M4 between the pins of ``apb_pwdata[27]`` and ``apb_prdata[19]``, and ``axr_araddr[22]`` on M5 between those of ``axr_araddr[10]`` and ``axw_awaddr[14]``. The obstruction between the windows covers them, so the top must not widen the windows. The abstract has no obstruction on M8 and M9; the straps there are part of the VDD and VSS pins, and the top can route between them with the layer's spacing.
 
 Pins
 ====
 
-All 816 signal pins are on the south edge (M5, 0.024 x 0.084 um) and the west edge (M4, 0.084 x 0.024 um). The clock and the core reset enter at the south-west corner, where the clock tree's trunk starts. The pin placer interleaves the ports of one interface, so the ranges below overlap. They give the pin centres along the edge, from the south-west corner, on the release layout, and the LEF abstract has the exact place of every bit.
+All 816 signal pins are on the south edge (M5, 0.024 x 0.084 um) and the west edge (M4, 0.084 x 0.024 um). The clock and the core reset enter at the south-west corner, where the clock tree's trunk starts. The pin placer interleaves the ports of one interface, so the ranges below overlap. They give the pin centres along the edge, from the south-west corner, on ECO 1's layout, and the LEF abstract has the exact place of every bit.
 
 South edge, M5
 --------------
@@ -139,6 +147,8 @@ Port             Dir  Bits  Range, um
 
 The north and east edges have no pins.
 
+From release 1.3 the APB refuses a write to a read-only register. A write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes without wait states with ``apb_pslverr`` high and changes nothing (*Cubemap reprojection engine: interface*, section Access errors). Release 1.2 ignored such a write with ``apb_pslverr`` low. Software that writes these registers on purpose must stop, and a bus monitor at the top will see the error.
+
 Clocks
 ======
 
@@ -149,9 +159,9 @@ The insertion delay and skew of ``clk`` from the routed database are, in the lay
 ======  ===============  ==============  ==========
 Corner  Insertion delay  Earliest sink   Skew
 ======  ===============  ==============  ==========
-SS      311.6 ps         286.7 ps        24.9 ps
-TT      237.3 ps         216.4 ps        20.8 ps
-FF      198.1 ps         177.0 ps        21.2 ps
+SS      313.2 ps         287.4 ps        25.9 ps
+TT      237.0 ps         216.6 ps        20.3 ps
+FF      196.3 ps         177.7 ps        18.6 ps
 ======  ===============  ==============  ==========
 
 They are measured from the ``clk`` port driven as the SDC drives it, without OCV derates, and the sinks are the clock pins of 22,800 registers and 20 banks. The limits are 380 ps and 60 ps at every corner (the specification, section Layout limits). The timing views give the insertion from the pin itself as their clock tree paths, with no driver, at zero slew and without OCV derates. From the earliest to the latest sink, rising, they are (hand-off):
@@ -159,20 +169,20 @@ They are measured from the ``clk`` port driven as the SDC drives it, without OCV
 ======  ==============  ==============  ===========================
 Corner  ``clk``, ps     ``pclk``, ps    ``pclk`` pins at sign-off
 ======  ==============  ==============  ===========================
-SS      262.3 to 304.5  96.3 to 116.4   129.8 to 138.3 ps
-TT      200.0 to 232.8  75.2 to 91.8    95.6 to 104.0 ps
-FF      165.1 to 195.4  63.1 to 78.2    76.8 to 85.3 ps
+SS      265.6 to 309.1  95.4 to 116.6   127.9 to 136.4 ps
+TT      203.9 to 234.8  73.3 to 89.4    93.4 to 100.6 ps
+FF      167.1 to 195.8  60.4 to 74.3    73.6 to 80.6 ps
 ======  ==============  ==============  ===========================
 
-The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms. The clock tree paths of both clocks agree with it, rising and falling, to the 0.1 ps that the check prints, and those of ``pclk`` to 0.00 ps. With the SDC's 5% derates the ``pclk`` sinks spread from 91.5 to 128.1 ps at SS, 71.5 to 100.7 ps at TT and 59.9 to 85.8 ps at FF, over both edges. The ``pclk`` tree is judged there, within 2 ps.
+The hand-off check times the routed database at each corner on sign-off's parasitics in the same terms. The clock tree paths of both clocks agree with it, rising and falling, to the 0.1 ps that the check prints, and those of ``pclk`` to 0.00 ps. With the SDC's 5% derates the ``pclk`` sinks spread from 90.7 to 126.3 ps at SS, 69.6 to 97.2 ps at TT and 57.3 to 81.0 ps at FF, over both edges. The ``pclk`` tree is judged there, within 2 ps.
 
-Sign-off lists each clock pin at the mean of its early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_L`` on the port. At the reference register of the SS model that driver adds 27.6 ps to the mean arrival of ``pclk`` and 8.1 ps to that of ``clk``. The models leave the driver out, so sign-off's ``pclk`` pins lie above the views' paths, by 21.9 to 33.5 ps at SS. The hand-off check therefore judges only ``clk`` against sign-off, within 5 ps. The models' latest ``clk`` paths of 304.5, 232.8 and 195.4 ps at SS, TT and FF stand against sign-off's latest ``clk`` pins at 304.5, 232.7 and 194.4 ps. The top times the pins with its own driver and tree in its place.
+Sign-off lists each clock pin at the mean of its early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_L`` on the port. At the reference register of the SS model that driver adds 25.8 ps to the mean arrival of ``pclk`` and 8.1 ps to that of ``clk``. The models leave the driver out, so sign-off's ``pclk`` pins lie above the views' paths, by 19.8 to 32.5 ps at SS. The hand-off check therefore judges only ``clk`` against sign-off, within 5 ps. The models' latest ``clk`` paths of 309.1, 234.8 and 195.8 ps at SS, TT and FF stand against sign-off's latest ``clk`` pins at 307.4, 233.6 and 194.6 ps. The top times the pins with its own driver and tree in its place.
 
-The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 313.2 ps at SS, 238.8 ps at TT and 199.7 ps at FF, 1.6, 1.5 and 1.6 ps later than the layout checks and within the limit (hand-off).
+The layout checks extract the parasitics with the router's own rules, and the views carry sign-off's. With the SDC's driver added, the views put the latest ``clk`` sink at 317.9 ps at SS, 240.9 ps at TT and 200.2 ps at FF, 4.7, 3.9 and 3.9 ps later than the layout checks and within the limit (hand-off).
 
-The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check that mean was 291.1, 221.6 and 183.2 ps for ``clk`` at SS, TT and FF, and 132.0, 98.4 and 80.1 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
+The port budgets below count from the clock's arrival at the block's own registers, at the register nearest their mean arrival. In sign-off's slack check that mean was 293.0, 223.4 and 185.0 ps for ``clk`` at SS, TT and FF, and 130.8, 97.2 and 78.2 ps for ``pclk``, with the SDC's driver on the clock ports. The neighbours that exchange AXI, APB, ``irq`` and scan signals with the block must therefore have their registers clocked at that mean arrival: the top's tree reaches the block's ``clk`` pin earlier than the neighbours' sinks by the block's insertion delay. Any difference between the two comes out of the budgets.
 
-Sign-off's clock check holds the block's ``clk`` port registers of the ``func`` mode within 33.3 ps of the mean at every corner. The 867 ``clk`` port registers lie within 6.6 ps of it at SS, 5.8 ps at TT and 6.1 ps at FF, and the 590 ``pclk`` port registers within 6.3, 5.6 and 5.2 ps.
+Sign-off's clock check holds the block's ``clk`` port registers of the ``func`` mode within 33.3 ps of the mean at every corner. The 867 ``clk`` port registers lie within 7.7 ps of it at SS, 8.6 ps at TT and 9.2 ps at FF, and the 590 ``pclk`` port registers within 5.6, 3.8 and 4.6 ps.
 
 Port budgets
 ============
@@ -200,11 +210,11 @@ In sign-off's slack check the worst port slacks were:
 ======  ============  ===========  =============  ============
 Corner  Input setup   Input hold   Output setup   Output hold
 ======  ============  ===========  =============  ============
-SS      +11.8 ps      +35.5 ps     +121.6 ps      +105.3 ps
-FF      +164.0 ps     +12.4 ps     +222.1 ps      +49.7 ps
+SS      +11.6 ps      +35.0 ps     +139.1 ps      +112.3 ps
+FF      +156.7 ps     +14.7 ps     +235.3 ps      +59.1 ps
 ======  ============  ===========  =============  ============
 
-The worst input setup was ``axw_awready`` into the output packer's ``outstanding_q[5]`` at both corners. The worst output setup was ``axw_wdata[52]`` at SS and ``irq`` at FF. The worst input hold was ``apb_pwdata[16]`` into the APB registers' ``fp_lon_q[16]``, and the worst output hold ``scan_out[11]``, at both corners. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gave one of them, the path from ``rst_n`` to ``axw_wvalid``, as its worst output setup at SS, with +87.6 ps of slack under the reset's bound. The timing views reproduced the table to 4.0 ps at SS and 1.5 ps at FF (section Views).
+The worst input setup was ``axw_awready`` into the output packer's ``outstanding_q[4]`` at both corners. The worst output setup was ``axr_araddr[35]`` at SS and ``irq`` at FF. The worst input hold was ``apb_pwdata[1]`` into the APB registers' ``step_y_q[1]`` at SS and ``apb_pwdata[8]`` into ``start_y_q[8]`` at FF, and the worst output hold was ``scan_out[3]`` at both corners. The table leaves out the reset paths, which have a bound and no budget. Sign-off's report gave one of them, the path from ``rst_n`` to ``axw_wvalid``, as its worst output setup at every corner, with +48.7 ps of slack under the reset's bound at SS. The timing views reproduced the table to 3.9 ps at SS and 1.4 ps at FF (section Views).
 
 Resets
 ======
@@ -248,7 +258,7 @@ The VSS and VDD straps of a pair are 1.6 um apart (the flow's settings, GRID). T
 
 The bottom of the grid is thinner below the south bank row. In the band from x = 6 to 261 um and y = 93.5 to 127.5 um, below the banks' keep-out, each M5 strap joins only two rails of its net in three, and the stacks of V2 to V4 to the third rail are left out, with the pattern shifted from strap to strap. The flow takes these stacks out at the start of global routing to free M2 and M4 tracks in that band. The band holds 47 straps and 63 rails of each net, and 1,974 of its 5,922 stacks are gone. The pins and the M9 and M8 straps do not change, and neither do the M5 straps themselves, so the level above sees the same block.
 
-In sign-off's IR check the static drop was 2.05% on VSS (14.4 mV) and 1.91% on VDD (13.3 mV), against the specification's 3%, with ideal supplies at the 14 VSS and 13 VDD straps on M9. The worst point of both nets was on bank 8, at (64.01, 194.784) um on VSS and (64.01, 195.168) um on VDD, well north of the thinned band. Inside the band the worst drop was 7.8 mV on VSS and 7.0 mV on VDD. The IR and power checks take each bank at the power of its typical view on the workload test, about 4.2 mW, plus the 3 mW that the limits give a bank at full access, 7.2 mW in all. In sign-off's power check the block's power at TT on the workload test was 204.1 mW, 144.4 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
+In sign-off's IR check the static drop was 2.05% on VSS (14.4 mV) and 1.91% on VDD (13.3 mV), against the specification's 3%, with ideal supplies at the 14 VSS and 13 VDD straps on M9. The worst point of both nets was on bank 8, at (64.01, 194.784) um on VSS and (64.01, 195.168) um on VDD, well north of the thinned band. Inside the band the worst drop was 9.2 mV on VSS and 8.6 mV on VDD, both at about (226.7, 98) um. The IR and power checks take each bank at the power of its typical view on the workload test, about 4.2 mW, plus the 3 mW that the limits give a bank at full access, 7.2 mW in all. In sign-off's power check the block's power at TT on the workload test was 204.6 mW, 144.3 mW of it in the banks. The drop of the top's own grid comes on top of these figures.
 
 Test
 ====
@@ -265,25 +275,28 @@ Chain       Flip-flops   ``scan_out``
 15          898          true
 ==========  ===========  ===============
 
-The scan flip-flops have an inverting output only, and chains 0, 5 and 10 come out inverted at ``scan_out``. The tester takes each chain's polarity from this table. The six flip-flops of the reset synchronizers keep their asynchronous clear and are in no chain.
+The scan flip-flops have an inverting output only, and chains 0, 5 and 10 come out inverted at ``scan_out``. The tester takes each chain's polarity from this table. The six flip-flops of the reset synchronizers keep their asynchronous clear and are in no chain. The 112 spare flip-flops are in no chain either. Their clock, data, scan input and scan enable are tied low.
 
 Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``scan_en`` and ``test_mode`` at 1, and gives every port 2000 ps against its clock's mean arrival. Chain 15 and the APB ports are on ``pclk``, all other ports on ``clk``.
 
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. All 56 of its lines passed: the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (154.099 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes.
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. ``make handoff-eco`` runs it for the base and then for ECO 1, and fails unless the ECO's LEF abstract equals the base's byte for byte. The outline, pins, supply pins and obstructions of the ECO are the base's, so the LEF is the same file. The timing models, SPEFs and netlist are the ECO's own, and the top must take them and not the base's.
+
+Both halves passed all 56 of their lines. For ECO 1 they checked the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (152.538 pF of wire), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes.
 
 ===============================  ========================================================================
 View                             Contents
 ===============================  ========================================================================
-``reproject.gds``                the GDS of the layout, byte for byte
+``reproject.gds``                the GDS of ECO 1's layout, byte for byte
 ``reproject.lef``                abstract: size, 816 signal pins, VDD and VSS on M9 and M8, obstructions
-                                 on M1 to M7
-``reproject.v``                  the final netlist, which the equivalence check proved equal to the RTL
+                                 on M1 to M7, the same file as the base's and as release 1.2's
+``reproject.v``                  ECO 1's final netlist, which the equivalence check proved equal to the
+                                 patched RTL
 ``reproject_SS.spef``            parasitics, equal to those of the sign-off checks
-``reproject_TT.spef``            the same file as at SS and FF, since one set of extraction rules serves
-``reproject_FF.spef``            every corner
+``reproject_TT.spef``            the same parasitics as at SS and FF, since one set of extraction rules
+``reproject_FF.spef``            serves every corner. The three files differ only in their date line
 ``reproject_SS.lib``             timing model at SS, from a session with only the SS libraries
 ``reproject_TT.lib``             timing model at TT, from a session with only the TT libraries
 ``reproject_FF.lib``             timing model at FF, from a session with only the FF libraries
@@ -297,17 +310,17 @@ Each SDC is meant to be read alone, on the routed netlist with its SPEF and prop
 
 - The timing models have every port, and setup, hold and clock-to-output arcs with the SDC's OCV derates and no clock uncertainty, which the top adds itself. Their clock tree paths have no derates. Their area is the die's. They were written without the SDC's driving cells, so the top's own drivers and tree take their place.
 - Each model names, in a comment, the reference register of the budgets and its arrival from the pin, without and with the SDC's driver. Timed with those arrivals and the budgets above, the models gave the slacks of sign-off's slack check as in the table below (hand-off). Sign-off keeps only the worst path of each end, so an input is compared where sign-off recorded it, and a model may read it worse. The differences come from the router's timer, which wrote the models, against the timer of sign-off on slow slews.
-- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. The register in a model's comment is picked without the driving cells. The budgets refer to the SDC's. The SDCs name another register than sign-off's for both clocks at every corner, and for ``pclk`` the models name another than the SDCs. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at every corner.
+- The reference register in the SDCs is the one that the router's timer finds nearest the mean arrival. The register in a model's comment is picked without the driving cells. The budgets refer to the SDC's. The SDCs name another register than sign-off's for ``clk`` at every corner and for ``pclk`` at TT and FF, and the same ``pclk`` register at SS. The models name the SDCs' ``clk`` register at every corner and another ``pclk`` register. The models' mean arrivals with the SDC's driver agree with sign-off's to 0.1 ps at every corner.
 
 ======  =============================  ============================  ========================
 Corner  Outputs, model minus sign-off  Inputs, most above sign-off   Worst slack of each kind
 ======  =============================  ============================  ========================
-SS      -2.2 to +0.1 ps                +4.2 ps                       within 4.0 ps
-TT      -1.3 to +0.2 ps                +2.4 ps                       within 2.3 ps
-FF      -3.1 to +0.1 ps                +1.7 ps                       within 1.5 ps
+SS      -2.2 to +0.2 ps                +4.0 ps                       within 3.9 ps
+TT      -1.3 to +0.1 ps                +2.4 ps                       within 2.3 ps
+FF      -3.2 to +0.1 ps                +1.5 ps                       within 1.4 ps
 ======  =============================  ============================  ========================
 
-Sign-off's worst port slacks at TT, which the section Port budgets leaves out, were +113.0 ps for input setup, +21.6 ps for input hold, +188.0 ps for output setup and +68.5 ps for output hold.
+Sign-off's worst port slacks at TT, which the section Port budgets leaves out, were +107.8 ps for input setup, +24.0 ps for input hold, +205.0 ps for output setup and +79.3 ps for output hold.
 
 Estimates
 =========
@@ -333,6 +346,6 @@ The die, the core, the pin layers and edges, the grid's widths and pitches, the 
 - the worst port slacks, and the models' largest difference from them,
 - the IR drop, its worst point, the drop in the thinned band, the power of the banks and of the block (new sign-off run),
 - the chain lengths and polarities (new netlist checks),
-- the hand-off check's result.
+- the hand-off check's result, for both halves after an ECO.
 
 Each of these is taken from one run of the new layout, and the runs table at the top names it.

@@ -42,6 +42,8 @@ release 1.2, clean clone                   4e9f6e9          route  +8.6      0  
 spare cells, scan order as in 1.2          uncommitted      route  +3.0      0         +10.2  not kept  0    21,054      `unloaded_buffers.rst`_
 spare cells, scan order drops orphans      1f2bf57          route  +8.0      0         +10.0  31        0    20,892      `unloaded_buffers.rst`_
 ECO 1 on seven spares, 19 nets, M1 to M3   0339f55          eco    +8.0      0         +10.0  n/a       0    20,892      `eco1.rst`_
+release 1.3 base, clean clone              e01d614          route  +8.0      0         +10.0  31        0    20,892      `release_1_3.rst`_
+release 1.3 ECO 1, clean clone             e01d614          eco    +8.0      0         +10.0  n/a       0    20,892      `release_1_3.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst
@@ -57,6 +59,7 @@ ECO 1 on seven spares, 19 nets, M1 to M3   0339f55          eco    +8.0      0  
 .. _area_recovery.rst: area_recovery.rst
 .. _unloaded_buffers.rst: unloaded_buffers.rst
 .. _eco1.rst: eco1.rst
+.. _release_1_3.rst: release_1_3.rst
 
 Where the standard-cell area of release 1.1 goes, by unit, kind and origin: `area_account.rst`_.
 

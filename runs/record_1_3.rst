@@ -1,7 +1,7 @@
 Record runs of the release 1.3 base and ECO 1
 =============================================
 
-The base of release 1.3 is the layout of release 1.2 with the spare cells and the scan order that removes the buffers it orphans. ECO 1 is the metal-only change on it. Before the release runs, each layout had a whole sign-off run with ``--record`` in a clone beside the locked limits, into which the flow folder of a checkout of the same sources was copied (make found every stage's inputs unchanged and rebuilt none). These runs wrote the rows of ``runs/signoff.csv``. The release runs with ``--release`` from a clean clone have not been made yet.
+The base of release 1.3 is the layout of release 1.2 with the spare cells and the scan order that removes the buffers it orphans. ECO 1 is the metal-only change on it. Before the release runs, each layout had a whole sign-off run with ``--record`` in a clone beside the locked limits, into which the flow folder of a checkout of the same sources was copied (make found every stage's inputs unchanged and rebuilt none). These runs wrote the rows of ``runs/signoff.csv``. The release runs with ``--release`` from a clean clone are in ``release_1_3.rst``.
 
 =====================  ============================================  ==============================================
 Run                    Base (``signoff/reproject.toml``)             ECO 1 (``signoff/reproject_eco1.toml``)
@@ -49,9 +49,3 @@ frozen                              n/a                n/a                0 cell
 The 1.3 base has 49 um2 more cell area than release 1.2 although the spares add 197.6 um2: the 444 orphaned buffers and inverters (21.9 um2) are gone, and the repair of this flow took less. With the directed cases both the base and the ECO cover 1,586 of 1,586 lines and 620 of 620 branches; the release bars count the design's own bench alone, which leaves one branch of the fetch unit open. The ECO's directed cases include ``read_only``. The ECO's synthesized cells are those of the patched RTL's own synthesis, the reference of its equivalence check, and not of its layout, whose cells are the base's.
 
 The first hand-off of the ECO's layout ran ``make handoff`` with the ECO's files, sign-off run and checks, since ``make handoff-eco`` stopped at its first half: the base's views checked against the base's first whole run, whose verdict was FAIL, and against a GDS written again after that run. After the base's second whole run, ``make handoff-eco`` in that clone, with the ECO's layout and sign-off run copied in, passed both halves, 56 of 56 lines each, and found the ECO's LEF equal to the base's (exit 0).
-
-What is left for the release
-----------------------------
-
-- ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release commit beside the locked limits, which rebuilds the flow and runs both configurations, and ``make handoff-eco`` on that clone. The runs above copied the flow folder of a checkout into their clones, and make rebuilt no stage.
-- ``runs/release_1_3.rst``, and the integration notes with the figures of the release layout.
