@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 168000                     # twice the estimate of 84,000
+cells = 84000                      # the estimate of the requirements
 
 [limits]
 ir_drop_pct = 3.0
