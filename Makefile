@@ -15,7 +15,7 @@ DESIGN_JSON ?= design.json
 json_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
 DESIGN_TOP ?= $(call json_field,top)
 # Plain assignments, so that a sub-make takes the list from its own DESIGN_JSON and not from
-# the list that its parent exported (the ECO's synthesis under make signoff).
+# the list that its parent exported.
 RTL_FILES = $(call json_field,files)
 RTL_INCLUDES = $(call json_field,inc)
 
@@ -138,39 +138,6 @@ $(FLOW_DIR)/final/$(DESIGN_TOP).gds: $(call stage_database,final) flow/gds.py
 	python3 flow/gds.py $(FLOW_DIR)/final/$(DESIGN_TOP).def $@ > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/final/gds.log
 
-# ECO 1
-# A metal-only change on the final database: a write to a read-only register answers PSLVERR.
-# The ECO's script takes spare cells and rewires them. The nets that changed are routed in a
-# scratch session that holds every other wire, their wiring is spliced into the rewired
-# design, and that is checked, extracted and timed. The base stays as it is.
-ECO_STAGE := eco1
-ECO_SCRIPT := eco/eco1_layout.tcl
-ECO_DIR := $(FLOW_DIR)/$(ECO_STAGE)
-export ECO_DIR
-export ECO_SETTINGS := eco/settings.tcl
-ECO_FLOW_SCRIPTS := flow/eco_slack.tcl flow/eco_route.tcl flow/eco_finish.tcl scripts/eco_splice.py $(ECO_SETTINGS)
-.PHONY: eco-layout eco-gds
-eco-layout: $(call stage_database,$(ECO_STAGE))
-eco-gds: $(ECO_DIR)/$(DESIGN_TOP).gds
-
-$(ECO_DIR)/inputs.sha: $(call stage_database,final) FORCE
-	$(call stamp,$(call stage_database,final) $(ECO_SCRIPT) $(ECO_FLOW_SCRIPTS) $(LAYOUT_SCRIPTS) $(ROUTE_SCRIPTS),,$(PNR_RUN))
-
-$(call stage_database,$(ECO_STAGE)): $(ECO_DIR)/inputs.sha
-	@echo "== $(ECO_STAGE)"
-	@start=$$(date +%s); \
-	 $(PNR_RUN) -log $(ECO_DIR)/rewire_log.txt $(ECO_SCRIPT) > /dev/null; \
-	 $(PNR_RUN) -log $(ECO_DIR)/route_log.txt flow/eco_route.tcl > /dev/null; \
-	 python3 scripts/eco_splice.py --rewired $(ECO_DIR)/rewired.def --scratch $(ECO_DIR)/scratch.def \
-	   --nets $(ECO_DIR)/route_nets.txt --branches $(ECO_DIR)/branches.txt --out $(ECO_DIR)/spliced.def; \
-	 $(PNR_RUN) -log $(ECO_DIR)/log.txt flow/eco_finish.tcl > /dev/null; \
-	 cp $(FLOW_DIR)/final/scan_chains.txt $(ECO_DIR)/scan_chains.txt; \
-	 echo "$(ECO_STAGE) took $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/time.txt
-
-$(ECO_DIR)/$(DESIGN_TOP).gds: $(call stage_database,$(ECO_STAGE)) flow/gds.py
-	python3 flow/gds.py $(ECO_DIR)/$(DESIGN_TOP).def $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -5 $(ECO_DIR)/gds.log; exit 1; }
-	@tail -1 $(ECO_DIR)/gds.log
-
 # CHECKS
 # The early sign-off run reads the placed DEF, into a folder of its own.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
@@ -253,20 +220,14 @@ picture: doc/layout_spares.png
 doc/layout_spares.png: $(call stage_database,place) scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(FLOW_DIR)/place/$(DESIGN_TOP).def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
-# The ECO's new wiring over the cells around it, with the spares that it took in orange
-picture: doc/layout_$(ECO_STAGE).png
-doc/layout_$(ECO_STAGE).png: $(call stage_database,$(ECO_STAGE)) scripts/eco_map.py scripts/spare_map.py
-	python3 scripts/eco_map.py --def $(ECO_DIR)/$(DESIGN_TOP).def --base $(FLOW_DIR)/final/$(DESIGN_TOP).def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --nets $(ECO_DIR)/route_nets.txt --plan $(ECO_DIR)/plan.txt --scale 24 --out $@
-
 # SIMULATION AND BENCH
 include tb/bench.mk
 include tests/bench/eco_bench.mk
+include tests/bench/repair_bench.mk
 include tests/unit/arith/arith.mk
 include tests/unit/memsys/memsys.mk
 include tools/netlist.mk
 include tools/mutant_proof.mk
-include eco/eco.mk
 
 .PHONY: model-check unit-control unit signoff-function ci
 model-check:
@@ -285,52 +246,25 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
 # SIGN-OFF
-# A whole run of the sign-off command on the base layout and on the ECO's, each followed by
-# the project's own checks of what the command does not measure. Every part runs, and the
-# target fails if one of them failed.
+# A whole run of the sign-off command, followed by the project's own checks of what the
+# command does not measure. Every part runs, and the target fails if one of them failed.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
-SIGNOFF_ECO_CONFIG ?= signoff/$(DESIGN_TOP)_$(ECO_STAGE).toml
-SIGNOFF_ECO_DIR ?= build/signoff/$(DESIGN_TOP)-$(ECO_STAGE)
 SIGNOFF_JOBS ?= 3
 # Extra options of the sign-off command, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
-ECO_LAYOUT_CHECKS_DIR ?= build/layout_checks_$(ECO_STAGE)
-ECO_NETLIST_CHECK_DIR ?= build/netlist_checks_$(ECO_STAGE)
-.PHONY: signoff signoff-base signoff-eco
-signoff:
-	@status=0; \
-	 $(MAKE) --no-print-directory signoff-base || status=1; \
-	 $(MAKE) --no-print-directory signoff-eco || status=1; \
-	 exit $$status
-
-signoff-base: gds
+.PHONY: signoff
+signoff: gds
 	@status=0; \
 	 signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
 	 $(MAKE) --no-print-directory layout-checks || status=1; \
 	 $(MAKE) --no-print-directory netlist-checks || status=1; \
 	 exit $$status
 
-# The ECO's equivalence is judged against its patched RTL and that RTL's synthesis. The RTL
-# list goes to the checks by name as well.
-ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
-ECO_RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(ECO_JSON))
-signoff-eco: eco-gds eco-synth
-	@status=0; \
-	 signoff run $(SIGNOFF_ECO_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_DIR) || status=1; \
-	 $(MAKE) --no-print-directory layout-checks LAYOUT_DB=$(ECO_DIR)/$(DESIGN_TOP).odb \
-	   LAYOUT_CHECKS_DIR=$(ECO_LAYOUT_CHECKS_DIR) || status=1; \
-	 $(MAKE) --no-print-directory netlist-checks DESIGN_JSON=$(ECO_JSON) RTL_FILES="$(ECO_RTL_FILES)" \
-	   RTL_INCLUDES="$(ECO_RTL_INCLUDES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
-	   NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt \
-	   NETLIST_CHECK_DIR=$(ECO_NETLIST_CHECK_DIR) || status=1; \
-	 exit $$status
-
 # CONTINUOUS INTEGRATION
 # Sources first, then the flow at full size through detailed routing and fill, the early
 # sign-off run and the floorplan check on the placed design, the routed-layout gate, and
-# equivalence of the final netlist with the RTL. Then the ECO on that layout, its
-# routed-layout gate, and both benches on the ECO's patched RTL.
-ci: model-check unit signoff-function final early check-floorplan check-route equiv eco-layout check-route-eco eco-bench-rtl
+# equivalence of the final netlist with the RTL.
+ci: model-check unit signoff-function final early check-floorplan check-route equiv
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(foreach stage,$(LAYOUT_STAGES) picture early,$(FLOW_DIR)/$(stage)) $(FLOW_DIR)/check_floorplan.log

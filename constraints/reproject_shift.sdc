@@ -39,6 +39,9 @@ set_input_delay {*}$apb_clock -max 2000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+# presetn also clears the clk synchronizer of the APB reset, whose removal is timed on clk
+set_input_delay {*}$core_clock -max 2000 -add_delay [get_ports presetn]
+set_input_delay {*}$core_clock -min 0 -add_delay [get_ports presetn]
 
 # CROSSINGS
 set crossing_bound 5000

@@ -234,7 +234,7 @@ Reset          Domain    Minimum length                        Alone
 =============  ========  ====================================  ==================================================
 
 - ``rst_n`` must be asserted together with the reset of the AXI interconnect that serves the block. The block forgets its outstanding bursts at its reset, so the interconnect must drop them as well.
-- After a core reset alone, software writes ``IRQ_ENABLE`` again, since the register still reads its old value while the core's copy is cleared. A command that was open when ``rst_n`` fell is executed after the reset ends.
+- ``IRQ_ENABLE`` reads the core's enables, so after a core reset it reads zero until software writes it again. ``presetn`` leaves it. A command that was open when ``rst_n`` fell is executed after the reset ends. When both resets meet an open command, the command is dropped.
 - The minimum lengths cover the synchronizer and the three cycles that the handshake synchronizers, which have no reset, take to show the other side's state.
 
 Power

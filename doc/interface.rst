@@ -71,19 +71,19 @@ All registers are 32 bits. Unused bits read as zero and are ignored on write. Fr
 Offset  Name                Access  Bits          Function
 ======  ==================  ======  ============  =================================================
 0x000   ID                  RO      31:0          0x5250_4A01
-0x004   CTRL                WO      1:0           bit 0 COMMIT, bit 1 START; opens a command
+0x004   CTRL                WO      1:0           bit 0 COMMIT, bit 1 START; opens a command; reads as zero
 0x008   STATUS              RO      3:0           bit 0 busy, bit 1 command open, bit 2 pending set committed, bit 3 counter snapshot valid
 0x00C   IRQ_STATUS          RW1C    2:0           bit 0 frame done, bit 1 read error, bit 2 write error; a write opens a command
 0x010   IRQ_ENABLE          RW      2:0           enables for IRQ_STATUS; a write opens a command
-0x020   CNT_CYCLES          RO      31:0          cycles from frame start to frame done
+0x020   CNT_CYCLES          RO      31:0          ``clk`` cycles of the frame, as given below
 0x024   CNT_PIXELS          RO      31:0          output pixels of the frame
 0x028   CNT_STALL_MISS      RO      31:0          cycles stalled by demand misses
 0x02C   CNT_STALL_CONFLICT  RO      31:0          cycles stalled by lane conflicts
 0x030   CNT_STALL_OUTPUT    RO      31:0          cycles stalled by output back-pressure
 0x034   CNT_DEMAND_MISSES   RO      31:0          demand misses
 0x038   CNT_FETCHES         RO      31:0          tiles fetched
-0x03C   LAT_MIN             RO      7:0           least latency of a marked pair, in cycles
-0x040   LAT_MAX             RO      15:0          greatest latency of a marked pair, in cycles
+0x03C   LAT_MIN             RO      7:0           least latency of a marked pair, in cycles; saturates at 255
+0x040   LAT_MAX             RO      15:0          greatest latency of a marked pair, in cycles; saturates at 65535
 0x044   CNT_FRAMES          RO      31:0          frames completed since the core reset
 0x080   MODE                RW      0             0 ERP output, 1 EAC output
 0x084   IN_FACE_SIZE        RW      12:0          F_in, even, 56 to 4096
@@ -103,16 +103,16 @@ Offset  Name                Access  Bits          Function
 0x0BC   WIN_Y0              RW      7:0           first tile row of the window
 0x0C0   WIN_COLS            RW      7:0           window width in tiles, at least 1
 0x0C4   WIN_ROWS            RW      7:0           window height in tiles, at least 1
-0x0C8   STEP_X              RW      23:0          phase step per column
+0x0C8   STEP_X              RW      31:0          phase step per column, in 2^-32 turn
 0x0CC   START_X             RW      23:0          phase of column 0
-0x0D0   STEP_Y              RW      23:0          phase step per row
+0x0D0   STEP_Y              RW      31:0          phase step per row, in 2^-32 turn
 0x0D4   START_Y             RW      23:0          phase of row 0
 0x0D8   ROT_00 to ROT_22    RW      17:0          orientation, Q1.16 signed, row-major at 0x0D8 + 4 (3r + c)
 0x0FC   FP_LON              RW      23:0          horizontal footprint factor, unsigned Q8.16
 0x100   FP_LAT              RW      23:0          vertical footprint factor, unsigned Q8.16
 ======  ==================  ======  ============  =================================================
 
-Counters and ``LAT_MIN``/``LAT_MAX`` are counted in the core over one frame and snapshot at its end. They read as the last completed frame's values. The latency monitor marks one pixel pair at a time: when no marked pair is in flight, the next pixel pair that leaves the coordinate register is marked, and its cycles from the coordinate register to the output pixel register update the two figures. A pair that hits without a conflict gives 34. In frames limited by conflicts or fills, such as half-resolution scenes, no marked pair may pass without a stall, and ``LAT_MIN`` then reads more. ``STATUS`` bit 3 is set when a frame's counter snapshot has reached the ``pclk`` domain, and software reads the counters after it rather than on the interrupt.
+Counters and ``LAT_MIN``/``LAT_MAX`` are counted in the core over one frame and snapshot at its end. They read as the last completed frame's values. The latency monitor marks one pixel pair at a time: when no marked pair is in flight, the next pixel pair that leaves the coordinate register is marked, and its cycles from the coordinate register to the output pixel register update the two figures. A marked pair gives 34 plus each stall cycle between its leaving the coordinate register and its leaving cycle 27. In frames limited by conflicts or fills, such as half-resolution scenes, no marked pair may pass without a stall, and ``LAT_MIN`` then reads more. ``CNT_CYCLES`` counts from the cycle in which the core starts the frame through the second cycle after the frame's last write response, which is the last cycle before ``irq`` rises. A frame started from idle starts 41 cycles before its first cycle with ``axr_arvalid`` high, and a frame started by a held START starts in the fourth cycle after the previous frame's last write response. ``STATUS`` bit 3 is set by the first snapshot after ``presetn`` and stays set until the next ``presetn``, so it marks no particular frame. Each frame's snapshot replaces the counters at most four ``pclk`` cycles after its frame-done interrupt rises. A counter read issued after a ``STATUS`` read that shows busy clear returns the frame's values.
 
 Frame sequence
 --------------
@@ -122,7 +122,7 @@ Frame sequence
 3. Wait for ``irq`` with IRQ_ENABLE bit 0 set, or poll ``STATUS`` bit 0.
 4. Write 1 to ``IRQ_STATUS`` bit 0.
 
-A frame is done when every write burst of it, gradient words included, has received its response. A START while a frame runs is held and starts the next frame when the current one ends. A START with no committed configuration since the core reset is ignored. A START without a new COMMIT repeats the active configuration, which is the last one committed. ``STATUS`` bit 2 is set by a COMMIT and clears when that set is promoted at a frame start. A gradient word is one beat whose ``AWADDR`` is the word's address and whose ``WSTRB`` selects its four bytes.
+A frame is done when every write burst of it, gradient words included, has received its response. A START while a frame runs is held and starts the next frame when the current one ends, and further STARTs before then start no further frame. A START with no committed configuration since the core reset is ignored. A START without a new COMMIT repeats the active configuration, which is the last one committed. ``STATUS`` bit 2 is set by a COMMIT and clears when that set is promoted at a frame start. A gradient word is one beat whose ``AWADDR`` is the word's address and whose ``WSTRB`` selects its four bytes.
 
 Access errors
 -------------
@@ -155,10 +155,11 @@ A frame start with fills in flight              As for a retag, for every slot.
 An APB write while a command is open            A write to a frame or command register waits with ``apb_pready`` low until the command closes, then completes. Any other write completes at once.
 An APB read while a command is open             Completes at once.
 ``presetn`` during an open command              The command is cancelled if the core has not seen the request, and completes if it has.
-``rst_n`` during an open command                The core executes the command after its reset ends, also for a reset up to one ``pclk`` cycle after the close, which the repeat may then follow. A COMMIT commits the set that it first copied.
+``rst_n`` during an open command                The core executes the command after its reset ends. The close is two ``pclk`` edges before a write that waited for the command completes. A reset that falls up to one ``pclk`` cycle and two ``clk`` cycles after the close is followed by the same repeat, one that falls more than one ``pclk`` cycle and four ``clk`` cycles after it is not, and between the two either can occur. A COMMIT commits the set that it first copied.
+Both resets during an open command              The command is dropped. The resets count as together when ``presetn`` falls before the core leaves its reset, three ``clk`` edges after ``rst_n`` rises.
 Read bursts of several fetch jobs               A job keeps the read channel for both rows of a row pair (2v, 2v + 1), and for both parts of a row split at a 4 KB line, unless its slot is retagged in between, which ends the job and drops the rest. Between row pairs the next burst comes from the job whose rows the waiting pixel pair needs, else from the oldest job, the one whose slot was retagged first.
 A read response SLVERR or DECERR                The beat is written as received, the read error bit is set, the frame continues.
 A write response SLVERR or DECERR               The write error bit is set, the frame continues.
 Output back-pressure                            The pipeline stalls at the tag stage; no pixel is lost.
-Order of output writes                          Block rows are written in walk order. The order of a tile's gradient word against later block rows is free.
+Order of output writes                          Block rows are written in walk order. The order of a tile's gradient word against later block rows and against other tiles' gradient words is free.
 ==============================================  ==================================================================================

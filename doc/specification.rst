@@ -77,17 +77,19 @@ Phase
 
 ::
 
-    p_x = (c_x * STEP_X + START_X) mod 2^24
-    p_y = (c_y * STEP_Y + START_Y) mod 2^24
+    p_x = (START_X + ((c_x * STEP_X + 2^7) >> 8)) mod 2^24
+    p_y = (START_Y + ((c_y * STEP_Y + 2^7) >> 8)) mod 2^24
 
-``STEP_X``, ``START_X``, ``STEP_Y`` and ``START_Y`` are 24-bit registers that software computes. For ERP output of width W and height H:
+``STEP_X`` and ``STEP_Y`` are 32-bit registers in units of 2^-32 turn, so each step carries 8 fraction bits below the 24-bit phase. ``START_X`` and ``START_Y`` are 24-bit registers. The product is taken modulo 2^32, which is enough because only the phase modulo 2^24 is kept. Software computes the four registers. For ERP output of width W and height H:
 
-- ``STEP_X = round(2^24 / W)``, ``START_X = round(2^24 / (2W)) - 2^23`` (longitude from -180 degrees at the left edge),
-- ``STEP_Y = 2^24 - round(2^24 / (2H))``, ``START_Y = 2^22 - round(2^24 / (4H))`` (latitude from +90 degrees at the top).
+- ``STEP_X = round(2^32 / W)``, ``START_X = round(2^24 / (2W)) - 2^23`` (longitude from -180 degrees at the left edge),
+- ``STEP_Y = 2^32 - round(2^32 / (2H))``, ``START_Y = 2^22 - round(2^24 / (4H))`` (latitude from +90 degrees at the top).
 
 For EAC output of face size F_out, in both axes:
 
-- ``STEP = round(2^24 / (4 F_out))``, ``START = (round(2^24 / (8 F_out)) - 2^21) mod 2^24``.
+- ``STEP = round(2^32 / (4 F_out))``, ``START = (round(2^24 / (8 F_out)) - 2^21) mod 2^24``.
+
+The rounding of a step leaves at most 2^-9 phase units per pixel, so over the largest frame of 8192 pixels a phase lies within 1/128 of an output pixel of its exact angle.
 
 Sine and tangent tables
 -----------------------
@@ -216,9 +218,9 @@ At full resolution the quad's top-left pixel and weights are::
     x_0 = x_q >> 6      f_x = x_q & 63
     y_0 = y_q >> 6      f_y = y_q & 63
 
-At half resolution, where half-resolution pixel j is the average of full pixels 2j and 2j + 1 in each axis::
+At half resolution, where half-resolution pixel j is the average of full pixels 2j and 2j + 1 in each axis and so is centred at full-resolution position 2j + 1/2::
 
-    x_h = (x_q - 16) >> 1      x_0 = x_h >> 6      f_x = x_h & 63
+    x_h = (x_q - 32) >> 1      x_0 = x_h >> 6      f_x = x_h & 63
 
 and rows alike. The quad is pixels (x_0, y_0), (x_0 + 1, y_0), (x_0, y_0 + 1) and (x_0 + 1, y_0 + 1) of the chosen level.
 
@@ -502,15 +504,15 @@ Figure                   Sustained workload                       Half-resolutio
 scene                    rotated EAC, F_in = F_out = 2560,        EAC, F_in = 2560, F_out = 1024,
                          window 5 x 4 tiles at (9, 9), crosses     window 4 x 2 tiles at (5, 4)
                          the edge of input faces 0 and 2
-pixels per clock         1.671                                    0.195
-demand misses per block  0.013                                    1.52
+pixels per clock         1.692                                    0.196
+demand misses per block  0.009                                    1.508
 tiles fetched            265                                      1002
-read port occupancy      0.756 beats per clock                    0.772 beats per clock
-stall cycles             miss 6266, conflict 915,                 miss 128601, conflict 12814,
-                         full write buffer 603, probe slots 248   full write buffer 10231
+read port occupancy      0.765 beats per clock                    0.775 beats per clock
+stall cycles             miss 5644, conflict 930,                 miss 127541, conflict 12809,
+                         full write buffer 598, probe slots 248   full write buffer 10166
 =======================  =======================================  ================================
 
-The command was ``python3 model/perf_model.py --scene workload`` (and ``--scene half``, and ``--sweep`` for the probe distance and buffer depths).
+The command was ``python3 model/perf_model.py --scene workload`` (and ``--scene half``, and ``--sweep`` for the probe distance and buffer depths). A one-lane build reaches 0.974 pixels per clock on the sustained workload (``--lanes 1``), 58% of the two-lane figure.
 
 On the RTL the bench measures these figures (runs of the same names, commit bd7e68c):
 
@@ -523,7 +525,7 @@ Run              Scene                                                         P
 
 The bench's workload window and its measure (window pixels over the cycles from the START write to the frame-done interrupt) differ from the model's, so the two figures are close but not equal.
 
-The workload is limited by the read bandwidth. It needs about 0.45 beats per output pixel, because a rotated 64 x 64 tile touches 12 to 17 input tiles and slot capacity refetches about a fifth of them within a tile row, and misses come from prefetches that return late rather than from tiles never prefetched. The memory-system testbench measures 49,413 cycles for the same 40,960 pairs in the RTL (1.658 pixels per clock with 28 cycles of pipeline added).
+The workload is limited by the read bandwidth. It needs about 0.45 beats per output pixel, because a rotated 64 x 64 tile touches 12 to 17 input tiles and slot capacity refetches about a fifth of them within a tile row, and misses come from prefetches that return late rather than from tiles never prefetched. The memory-system testbench measures 48,817 cycles for the same 40,960 pairs in the RTL, 1.678 pixels per clock.
 
 At half resolution the engine is limited by the tile format. A block at 2.5 input pixels per output pixel touches 4 to 10 tiles, so the eight slots cannot hold two neighbouring block columns, and every tile is fetched at full resolution. The scene reads 4 beats per output pixel at 77% of the read port, about 0.2 pixels per clock. Lane conflicts, which the half banks make frequent, cost far less than the fetches here. A faster half-resolution mode would need a tile whose half-resolution copy covers a larger area, or a smaller fetch for half-resolution tiles.
 
@@ -543,14 +545,14 @@ Everything on the AXI ports and ``irq`` is timed on ``clk``. Everything on the A
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
+Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. ``presetn`` also passes a three-stage reset synchronizer of ``clk``, and while that copy is asserted the core takes the command request and the snapshot acknowledge as low, since the APB registers behind them may not yet have seen a ``pclk`` edge. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
 
-In ``shift`` mode ``test_mode`` is high, so ``rst_n`` and ``presetn`` are timed as ordinary inputs, and the asynchronous clears of the six synchronizer flip-flops get a removal check against the shift clocks. The ``func`` mode has no such check, since the release is synchronized there. The flow repairs that removal in two stages of its own, with the ``shift`` constraints, after the clock tree and on the routed database.
+In ``shift`` mode ``test_mode`` is high, so ``rst_n`` and ``presetn`` are timed as ordinary inputs, and the asynchronous clears of the nine synchronizer flip-flops get a removal check against the shift clocks. The ``func`` mode has no such check, since the release is synchronized there. The flow repairs that removal in two stages of its own, with the ``shift`` constraints, after the clock tree and on the routed database.
 
-- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations and the core's interrupt enables and status are cleared, and the tile cache is emptied. A command that is open when ``rst_n`` falls, or that closed less than one ``pclk`` cycle before, is executed when the reset ends, and a COMMIT then commits the pending set that it first copied. ``IRQ_ENABLE`` reads back its last written value until software writes it again, which it must do after a core reset. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
-- ``presetn`` resets the APB domain alone. ``apb_pready`` is low while it is asserted. The shadow registers keep their contents. An open command is cancelled if the core has not yet seen it and completes if it has. A frame in flight finishes with its committed configuration. Its minimum length is 4 ``pclk`` cycles with ``pclk`` running.
+- ``rst_n`` resets the core domain alone. The frame in progress is abandoned, every AXI valid and ready is low while it is asserted, the pending and active configurations and the core's interrupt enables and status are cleared, and the tile cache is emptied. A command that is open when ``rst_n`` falls, or that closed less than one ``pclk`` cycle before, is executed when the reset ends, and a COMMIT then commits the pending set that it first copied. ``IRQ_ENABLE`` reads the core's enables, so after a core reset it reads zero until software writes it again. ``presetn`` leaves it. A core reset within four ``pclk`` cycles of a frame's last write response may drop that frame's counter snapshot, and the counters then keep the frame before. It must be asserted together with the AXI interconnect's reset. Its minimum length is 8 ``clk`` cycles with ``clk`` running.
+- ``presetn`` resets the APB domain alone. ``apb_pready`` is low while it is asserted. The shadow registers keep their contents. An open command is cancelled if the core has not yet seen it and completes if it has. A frame in flight finishes with its committed configuration. It clears ``STATUS`` bit 3, and the counters read zero until a frame's snapshot arrives after it. Its minimum length is 4 ``pclk`` cycles with ``pclk`` running.
 
-The synchronizers that carry the handshake between the domains have no reset, so that after either reset they show the other side's true state within three cycles of their own clock. The minimum lengths cover those three cycles and the reset synchronizer.
+The synchronizers that carry the handshake between the domains have no reset, so that after either reset they show the other side's true state within three cycles of their own clock. The minimum lengths cover those three cycles and the reset synchronizer. When both resets meet an open command, the command is dropped.
 
 Configuration crossing
 ----------------------
@@ -628,7 +630,7 @@ Spares serve no function in the base: their inputs are tied and their outputs ar
 RTL freeze
 ==========
 
-The RTL is frozen. The last changes that the layout runs called for are in, each with its reason in its commit: the output packer resets the register behind ``axw_wlast`` (commit ac76787), and the tile fetch writes a job's fields whenever its stage B holds one, which takes the tag lookup's cancel off the job table's enables (commit 3e01479). Since release 1.2 ``rtl/`` is locked as well. A later change is an ECO (section ECOs).
+The RTL is frozen. The last changes that the layout runs called for are in, each with its reason in its commit: the output packer resets the register behind ``axw_wlast`` (commit ac76787), and the tile fetch writes a job's fields whenever its stage B holds one, which takes the tag lookup's cancel off the job table's enables (commit 3e01479). A change to a released layout is an ECO (section ECOs) where spare cells can make it. A change that they cannot make, such as the wider phase step, the reset synchronizer of ``presetn`` in ``clk`` and the half-resolution position of release 1.4, goes into the RTL, and the layout is built again from it with the released floorplan and limits.
 
 Two functional ECOs recover area that the area account of release 1.1 (in the run records) found. Neither changes a pixel, gradient word, AXI transfer or register value that the bench reads, nor the latency. Performance counters read the cycles that a frame takes, which moved by two cycles in one bench scene.
 
@@ -638,7 +640,7 @@ Two functional ECOs recover area that the area account of release 1.1 (in the ru
 ECOs
 ====
 
-An ECO leaves the base as it is: its RTL and scripts still rebuild the base's database, and the ECO is a script on that database. Any RTL or test change is a patch in ``eco/`` with its reason, which make applies to copies (``make eco-sources``). The patched RTL is synthesized on its own (``make eco-synth``) as the reference for equivalence, and both benches run on it (``make eco-bench-rtl``). Each ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table whose start is the base's final database, and goals of its own.
+An ECO leaves the base as it is: its RTL and scripts still rebuild the base's database, and the ECO is a script on that database. Any RTL or test change is a patch in ``eco/`` with its reason, which make applies to copies (``eco/eco.mk``, ``make eco-sources``). The patched RTL is synthesized on its own (``make eco-synth``) as the reference for equivalence, and both benches run on it (``make eco-bench-rtl``). No ECO is open on release 1.4, so the top Makefile does not include these targets. ECO 1 runs at commit e01d614. Each ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table whose start is the base's final database, and goals of its own.
 
 A metal-only ECO takes spare cells (section Spare cells) and changes no cell, place or fill.
 
@@ -649,7 +651,7 @@ A metal-only ECO takes spare cells (section Spare cells) and changes no cell, pl
 ECO 1
 -----
 
-From release 1.3 a write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes at once with ``apb_pslverr`` high and changes nothing (the interface document, section Access errors). Only the D input of the APB error register changes. Its old input, ``ready_next & ~mapped``, and the ready register's input, ``ready_next``, both carry the synchronous reset, so the new input is the old one OR the AND of ``apb_pwrite``, ``ready_next`` and a read-only decode. An address outside the map already sets the old input, so the decode only has to be right inside the map, where it is ``~i6 & ~i5 & (i4 | i3 | ~i2 & ~i0)`` for the word index ``i = apb_paddr[11:2]``. That takes six spares of one cluster (NOR2, NOR2, OR2, OA21, AND2 and AO21), in place of fourteen for the whole decode, and a spare buffer of the cluster nearest ``apb_paddr[5]``, whose one load lies at the west edge, to drive its way to the OR2 within the slew limit. The patch ``eco/eco1_rtl.patch`` writes the whole decode, and equivalence with it covers the difference.
+From release 1.3 a write to ``ID``, ``STATUS``, the counters, ``LAT_MIN`` or ``LAT_MAX`` completes at once with ``apb_pslverr`` high and changes nothing (the interface document, section Access errors). Only the D input of the APB error register changes. Its old input, ``ready_next & ~mapped``, and the ready register's input, ``ready_next``, both carry the synchronous reset, so the new input is the old one OR the AND of ``apb_pwrite``, ``ready_next`` and a read-only decode. An address outside the map already sets the old input, so the decode only has to be right inside the map, where it is ``~i6 & ~i5 & (i4 | i3 | ~i2 & ~i0)`` for the word index ``i = apb_paddr[11:2]``. That takes six spares of one cluster (NOR2, NOR2, OR2, OA21, AND2 and AO21), in place of fourteen for the whole decode, and a spare buffer of the cluster nearest ``apb_paddr[5]``, whose one load lies at the west edge, to drive its way to the OR2 within the slew limit. The patch ``eco/eco1_rtl.patch`` writes the whole decode, and equivalence with it covers the difference. From release 1.4 the RTL holds the decode, and synthesis builds it.
 
 Layout limits
 =============

@@ -2,7 +2,7 @@
 Cubemap reprojection engine: verification
 =========================================
 
-The top-level testbench drives ``reproject`` through its ports only and checks every output word against a reference written from *Cubemap reprojection engine: specification* and *Cubemap reprojection engine: interface*. It was written without reading the RTL below the top's ports. It builds once with Verilator (``--binary --timing``) and runs fourteen times, each run selected by ``+test=NAME`` and an optional ``+seed=N``. Twelve runs form the bench that ``design.json`` names, and the two directed cases of section Directed cases form a second bench in sign-off's configuration. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of 2 ms of simulated time.
+The top-level testbench drives ``reproject`` through its ports only and checks every output word against a reference written from *Cubemap reprojection engine: specification* and *Cubemap reprojection engine: interface*. It was written without reading the RTL below the top's ports. It builds once with Verilator (``--binary --timing``) and runs nineteen times, each run selected by ``+test=NAME`` and an optional ``+seed=N``. Twelve runs form the bench that ``design.json`` names, and the two directed cases of section Directed cases and the five runs of section Repair runs form a second bench in sign-off's configuration. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of 2 ms of simulated time.
 
 Testbench
 =========
@@ -276,20 +276,51 @@ and once with an orientation of yaw 25, pitch 15 and roll 30 degrees, where the 
 
 The ports show only that the last beat of the memory's only outstanding burst was taken in the cycle in which the new burst issued. A beat of an earlier burst still in the engine's skid buffer, behind a full write buffer, would leave two bursts tracked, which the ports cannot tell. The coverage data are therefore the evidence that the arm is taken.
 
+Repair runs
+===========
+
+Three faults of release 1.3 have a run each, and ``make bench-repair`` runs the five (``tests/bench/repair_bench.mk``). Each failed on the release 1.3 RTL and passes on the RTL of this release.
+
+=============== ============================================================================== ======
+Run             What it does and checks                                                        Time
+=============== ============================================================================== ======
+power_up_early  power-up from a random start state (``+verilator+rand+reset+2``, seeds 45, 8    3.1 to
+power_up_middle and 38), both resets falling at 50 ps and released at their minimum lengths,    4.1 s
+power_up_late   ``pclk``'s first edge at 9.0, 9.5 or 10.0 ns (``+pclk_edge_ns``); no AXI
+                request and no ``irq`` until software's first frame, ``STATUS`` bits 2:0 and
+                ``CNT_FRAMES`` zero after 6,000 cycles, a START alone ignored; fails unless the
+                core leaves its reset before ``pclk``'s first edge; then both resets swept
+                through 13 offsets of a COMMIT and START handshake, after each of which the
+                command must be dropped, and a frame
+half_centre     EAC, F_in = 128, F_out = 64, ``FP_LAT`` 2^17, one tile at (1, 0); pixel (64, 0)  0.7 s
+                must equal half-resolution pixel (0, 0) of input face 1, averaged from the
+                input texels, and the window the reference; fails unless that pixel is on face 1
+                at ``x_q`` = ``y_q`` = 32 at half resolution
+phase_drift     ERP 7680 x 3840 from 2560-pixel faces, the tile at column 119, row 30; the     0.7 s
+                reference must put every column and row within 1/128 pixel of its angle, and
+                the window must equal the reference; prints the worst column and row error
+=============== ============================================================================== ======
+
+On the release 1.3 RTL the power-up runs took a command from the unreset APB side: ``power_up_early`` reported read bursts while ``presetn`` was low (``arvalid 1 (0x4e0bfc4a80) ... before software started a frame`` at 36.5 ns), and the other two ``STATUS`` 0x4 with nothing written. The seeds were chosen on that RTL, where 5 of 64 seeds failed at each of the three phases. The simulator draws each flop's start value from its name, so the runs keep their start states only while the handshake registers keep their names. On this release all 192 runs of seeds 1 to 64 at the three phases pass. ``half_centre`` got ``0x1d394ebd`` for pixel (64, 0) against ``0x1e7a5706`` for the half-resolution pixel. ``phase_drift`` cannot program a 32-bit step into the 24-bit register of release 1.3 and times out. A copy of the reference with the old phase rule puts column 7679 1.64 output pixels from its longitude and fails the run, and fails the model-vector check on 1,182 of 2,380 vectors. On this release the worst errors are 0.0065 pixels in columns and 0.0033 in rows.
+
+In the sweep of both resets the earliest reset falls about 8 ``clk`` cycles after the ``CTRL`` write completes, so the core has always seen the request. The ``irq`` part of the quiet check and the ``CNT_FRAMES`` check after power-up were not seen to fail.
+
+The control unit tests hold the same power-up case at unit level (``tests/unit/control/power_up_tb.sv``, 200 power-ups with the handshake registers set at random and ``pclk`` stopped until 9 to 10 ns): the release 1.3 crossing failed 54 of them, and this release passes all. The arithmetic unit tests check every phase of ERP 7680 x 3840, 5760 x 2880, 8192 x 4096 and of an EAC face of 2560 against its exact angle, and every ``x_q`` of ``tile_tags`` at both levels for F_in of 56, 2560 and 4096 (``tests/unit/arith/tb_tile_tags.sv``). Both fail on the release 1.3 units.
+
 Results
 =======
 
-With the change to the configuration crossing for a core reset during a command, all twelve runs pass, under ``make bench`` and in sign-off's bench check.
+Eleven of the twelve runs pass, under ``make bench`` and in sign-off's bench check. ``half`` fails in the read-order check, which is locked and still places a half-resolution quad at ``(x_q - 16) >> 1``, where the specification now has ``(x_q - 32) >> 1``. Its rotated frame reports a burst that begins row 0 of tile (1, 12, 2), which no waiting pair needs by the old position. A copy of the check with the new position passes the run on the same RTL. The check stays as it is, and the run is a listed miss.
 
 ===================== ======== ===============================
 Figure                Value    Goal
 ===================== ======== ===============================
-pixels_per_cycle      1.7246   at least 1.6
+pixels_per_cycle      1.7517   at least 1.6
 latency_cycles        34       at most 38, equal in every run
-half_pixels_per_cycle 0.5132   none
+half_pixels_per_cycle 0.4995   none
 ===================== ======== ===============================
 
-The workload frame of 81,920 pixels took 47,494 cycles, of which 5,711 were stalled by misses and 313 by conflicts, with 261 tiles fetched and up to 64 read bursts outstanding. The throughput scene read 1.6567 pixels per cycle, against the specification's 1.658 for the same RTL. The ``stale`` run had 62, 10 and 29 read bursts in flight at its three frame ends. The ``presetn`` sweep covered 12 offsets of a handshake that closes within 9 ``pclk`` cycles.
+The workload frame of 81,920 pixels took 46,761 cycles, of which 4,961 were stalled by misses and 306 by conflicts, with 254 tiles fetched. The throughput scene read 1.6768 pixels per cycle in 48,847 cycles, against the memory-system testbench's 1.678 for the same RTL. The ``stale`` run had 62, 10 and 29 read bursts in flight at its three frame ends. The ``presetn`` sweep covered 12 offsets of a handshake that closes within 9 ``pclk`` cycles.
 
 Every check above was seen to fail once, except the interrupt checks of the ``axi_errors`` run, whose logic the ``registers`` run shows failing on the same faults, and the bound on ``CNT_DEMAND_MISSES`` of every frame. Protocol, order and counter faults were put into a stand-in for the engine, and faults of the bench's own inputs (a texel served wrong, vector files changed, truncated, overlong or missing, a window moved off the face edge, no error responses, a watchdog too short) into copies of the bench. Neither is kept in the repository. The read-order check failed on the copies listed in section Mutants.
 
@@ -547,22 +578,9 @@ Not covered
 Running the second testbench
 ----------------------------
 
-``make eco-bench`` builds the bench into ``ECO_BENCH_DIR`` (``build/eco_bench`` by default) and runs the seven runs, printing one line each with its verdict, time and figures. ``make eco-bench-NAME`` runs one. ``ECO_BENCH_RTL`` points the bench at other RTL files. ``ECO_READ_BURSTS`` sets the outstanding read limit that ``tracker_full`` checks, and must follow the specification if the tracker shrinks.
+``make eco-bench`` builds the bench into ``ECO_BENCH_DIR`` (``build/eco_bench`` by default) and runs the eight runs, printing one line each with its verdict, time and figures. ``make eco-bench-NAME`` runs one. ``ECO_BENCH_RTL`` points the bench at other RTL files. ``ECO_READ_BURSTS`` sets the outstanding read limit that ``tracker_full`` checks, and must follow the specification if the tracker shrinks.
 
-ECO tests
-=========
+Writes to read-only registers
+=============================
 
-The RTL and both benches of the base are locked, so an ECO's RTL change and its tests are patches in ``eco/``, which ``make eco-sources`` applies to copies of ``rtl/``, ``tests/bench/`` and the control unit tests. ``make eco-bench-rtl`` runs the main bench and the patched second bench on the patched RTL, ``make eco-unit-control`` the patched control unit tests, and ``make eco-bench-netlist NETLIST=...`` both benches on a netlist with the kit's cell models. The ECO's sign-off configuration runs the main bench on the patched RTL and on its netlists, and the patched second bench among its directed cases.
-
-ECO 1 adds one run, ``read_only``, to the second bench. After one small frame it reads each of the 12 read-only registers, writes the inverse of the value, and expects ``apb_pslverr`` high with no wait state and the value unchanged when read back. It then checks that ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq`` and the 33 frame registers did not change. The last write falls while a command is open, and the run checks that the command was open. The run takes 0.6 s on the RTL. The control unit test expected no error on a write to ``ID``, and its patch turns that check around.
-
-==============================  ==========================================================
-Sources                         Result
-==============================  ==========================================================
-patched RTL                     main bench 14 of 14, second bench 8 of 8
-unpatched RTL, test patch only  ``read_only`` fails with 13 errors, the rest pass
-ECO netlist, fourteen spares    main bench 14 of 14, second bench 7 of 7 (25 minutes)
-base netlist, test patch        ``read_only`` fails
-==============================  ==========================================================
-
-The gate-level rows are runs of ``make eco-bench-netlist`` on copies of the netlists at the time, the ECO's in its first version with fourteen spares. The seven-spare version was not simulated by these targets. Sign-off's gate-level check of the ECO's configuration ran the main bench's twelve runs on it, and on the patched RTL's synthesis, from four start states each, and passed (record run of commit 0339f55, 24 of 24 items).
+The second bench's run ``read_only`` reads each of the 12 read-only registers after one small frame, writes the inverse of the value, and expects ``apb_pslverr`` high with no wait state and the value unchanged when read back. It then checks that ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq`` and the 33 frame registers did not change. The last write falls while a command is open, and the run checks that the command was open. The run takes 0.6 s. The control unit test expects the error on a write to ``ID``.

@@ -88,7 +88,7 @@ set cut_pitch_m8_m9 0.114
 # SCAN
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 # The reset synchronizers keep their asynchronous clear, which no scan flop has.
-set unscannable_flop_limit 6
+set unscannable_flop_limit 9
 
 # GLOBAL PLACEMENT
 set placement_density 0.70

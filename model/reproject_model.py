@@ -4,6 +4,8 @@ import sys
 
 PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
+STEP_BITS = 32
+STEP_MASK = (1 << STEP_BITS) - 1
 UNIT = 1 << 16
 
 
@@ -90,7 +92,9 @@ def rounded_ratio(numerator, denominator):
 # PHASE, SINE, COSINE AND TANGENT
 
 def phase(coordinate, step, start):
-    return (coordinate * step + start) & PHASE_MASK
+    """Phase of a coordinate; the step carries 8 fraction bits below the phase."""
+    product = (coordinate * step) & STEP_MASK
+    return (start + ((product + (1 << 7)) >> 8)) & PHASE_MASK
 
 
 def sine(p):
@@ -230,8 +234,8 @@ def level_select(out_eac, fp_lon, fp_lat, cos_lat):
 def sample_position(x_q, y_q, level):
     """(x_0, y_0, f_x, f_y) at the chosen level."""
     if level:
-        x_q = (x_q - 16) >> 1
-        y_q = (y_q - 16) >> 1
+        x_q = (x_q - 32) >> 1
+        y_q = (y_q - 32) >> 1
     return x_q >> 6, y_q >> 6, x_q & 63, y_q & 63
 
 
@@ -363,9 +367,9 @@ def erp_registers(tiles_x, tiles_y, in_face_size, rot=IDENTITY):
         'win_y0': 0,
         'win_cols': tiles_x,
         'win_rows': tiles_y,
-        'step_x': rounded_ratio(1 << 24, width) & PHASE_MASK,
+        'step_x': rounded_ratio(1 << 32, width) & STEP_MASK,
         'start_x': (rounded_ratio(1 << 24, 2 * width) - (1 << 23)) & PHASE_MASK,
-        'step_y': ((1 << 24) - rounded_ratio(1 << 24, 2 * height)) & PHASE_MASK,
+        'step_y': ((1 << 32) - rounded_ratio(1 << 32, 2 * height)) & STEP_MASK,
         'start_y': ((1 << 22) - rounded_ratio(1 << 24, 4 * height)) & PHASE_MASK,
         'rot': tuple(rot),
         'fp_lon': rounded_ratio(UNIT * 4 * in_face_size, width),
@@ -376,7 +380,7 @@ def erp_registers(tiles_x, tiles_y, in_face_size, rot=IDENTITY):
 def eac_registers(face_tiles, in_face_size, rot=IDENTITY):
     """Frame registers for EAC output of the whole frame, as software computes them."""
     face_size = 64 * face_tiles
-    step = rounded_ratio(1 << 24, 4 * face_size)
+    step = rounded_ratio(1 << 32, 4 * face_size)
     start = (rounded_ratio(1 << 24, 8 * face_size) - (1 << 21)) & PHASE_MASK
     return {
         'out_eac': 1,
@@ -541,6 +545,28 @@ def selftest():
     _check(results, 'tangent range', all(abs(tangent(p)) <= 65536 for p in probes))
     _check(results, 'tangent at one eighth', tangent(1 << 21) == 65536 and tangent((-(1 << 21)) & PHASE_MASK) == -65536)
 
+    # phase against the exact angle of each pixel centre
+    for name, regs in (('ERP 7680 x 3840', erp_registers(120, 60, 2560)),
+                       ('ERP 5760 x 2880', erp_registers(90, 45, 2560)),
+                       ('ERP 8192 x 4096', erp_registers(128, 64, 2560)),
+                       ('EAC F_out 2560', eac_registers(40, 2560))):
+        if regs['out_eac']:
+            size = 64 * regs['out_face_tiles']
+            axes = (('x', size, lambda c: (c + 0.5) / (4 * size) - 0.125, 4 * size),
+                    ('y', size, lambda c: (c + 0.5) / (4 * size) - 0.125, 4 * size))
+        else:
+            width = 64 * regs['out_tiles_x']
+            height = 64 * regs['out_tiles_y']
+            axes = (('x', width, lambda c: (c + 0.5) / width - 0.5, width),
+                    ('y', height, lambda c: 0.25 - (c + 0.5) / (2 * height), 2 * height))
+        worst = 0.0
+        turn = 1 << PHASE_BITS
+        for axis, count, angle, pixels_per_turn in axes:
+            for c in range(count):
+                miss = (phase(c, regs['step_' + axis], regs['start_' + axis]) - angle(c) * turn) % turn
+                worst = max(worst, min(miss, turn - miss) * pixels_per_turn / turn)
+        _check(results, 'phase within 1/128 pixel, %s' % name, worst <= 1 / 128, 'worst %.4f pixel' % worst)
+
     # reciprocal
     worst = 0.0
     for m in range(1 << 19, 1 << 20, 7):
@@ -580,6 +606,17 @@ def selftest():
                 if not (28 * i - 2 <= low_column and high_column <= min(28 * i + 29, size + 1)):
                     faults.append((level, x_0))
         _check(results, 'quad inside the tile at F_in %d' % size, not faults, str(faults[:4]))
+
+    # a half-resolution pixel centre samples that pixel alone
+    regs = eac_registers(1, 128)
+    regs.update(win_x0=1, win_y0=0, win_cols=1, win_rows=1)
+    trace = ray(regs, *output_coordinates(regs, 64, 0))
+    level = level_select(regs['out_eac'], regs['fp_lon'], regs['fp_lat'], trace['cos_lat'])
+    position = sample_position(trace['x_q'], trace['y_q'], level)
+    found = (trace['face'], trace['x_q'], trace['y_q'], level, position)
+    _check(results, 'half-resolution centre', found == (1, 32, 32, 1, (0, 0, 0, 0)), str(found))
+    centres = [sample_position(128 * j + 32, 128 * j + 32, 1) for j in range(-1, 64)]
+    _check(results, 'half-resolution centres', centres == [(j, j, 0, 0) for j in range(-1, 64)])
 
     # banks of a quad
     clashes = []

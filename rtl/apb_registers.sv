@@ -47,6 +47,7 @@ module apb_registers
   logic        frame_register;
   logic        command_register;
   logic        mapped;
+  logic        read_only;
   logic        write_waits;
   logic        ready_next;
   logic [31:0] read_value;
@@ -64,6 +65,7 @@ module apb_registers
   assign frame_register   = (index >= 10'(FRAME_FIRST)) & (index < 10'(FRAME_FIRST + FRAME_REGS));
   assign command_register = (index == 10'h001) | (index == 10'h003) | (index == 10'h004);
   assign mapped           = (index <= 10'h004) | ((index >= 10'h008) & (index <= 10'h011)) | frame_register;
+  assign read_only        = (index == 10'h000) | (index == 10'h002) | ((index >= 10'h008) & (index <= 10'h011));
 
   // Writes to frame and command registers wait while a command is open, so that the
   // shadow set and the command data never change under the core's copy.
@@ -84,7 +86,7 @@ module apb_registers
       error_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      error_q <= ready_next & ~mapped;
+      error_q <= ready_next & (~mapped | (apb_pwrite & read_only));
     end
   end
 
@@ -142,9 +144,9 @@ module apb_registers
   logic [7:0]  win_y0_q;
   logic [7:0]  win_cols_q;
   logic [7:0]  win_rows_q;
-  logic [PHASE_W-1:0] step_x_q;
+  logic [STEP_W-1:0]  step_x_q;
   logic [PHASE_W-1:0] start_x_q;
-  logic [PHASE_W-1:0] step_y_q;
+  logic [STEP_W-1:0]  step_y_q;
   logic [PHASE_W-1:0] start_y_q;
   logic [ROT_W-1:0] rot_q [9];
   logic [23:0] fp_lon_q;
@@ -168,9 +170,9 @@ module apb_registers
   always_ff @(posedge frame_clk[15]) win_y0_q <= apb_pwdata[7:0];
   always_ff @(posedge frame_clk[16]) win_cols_q <= apb_pwdata[7:0];
   always_ff @(posedge frame_clk[17]) win_rows_q <= apb_pwdata[7:0];
-  always_ff @(posedge frame_clk[18]) step_x_q <= apb_pwdata[23:0];
+  always_ff @(posedge frame_clk[18]) step_x_q <= apb_pwdata;
   always_ff @(posedge frame_clk[19]) start_x_q <= apb_pwdata[23:0];
-  always_ff @(posedge frame_clk[20]) step_y_q <= apb_pwdata[23:0];
+  always_ff @(posedge frame_clk[20]) step_y_q <= apb_pwdata;
   always_ff @(posedge frame_clk[21]) start_y_q <= apb_pwdata[23:0];
   for (genvar element = 0; element < 9; element++) begin : gen_rot
     logic [ROT_W-1:0] element_q;
@@ -255,9 +257,9 @@ module apb_registers
       10'h02F: read_value[7:0] = win_y0_q;
       10'h030: read_value[7:0] = win_cols_q;
       10'h031: read_value[7:0] = win_rows_q;
-      10'h032: read_value[23:0] = step_x_q;
+      10'h032: read_value = step_x_q;
       10'h033: read_value[23:0] = start_x_q;
-      10'h034: read_value[23:0] = step_y_q;
+      10'h034: read_value = step_y_q;
       10'h035: read_value[23:0] = start_y_q;
       10'h036: read_value[ROT_W-1:0] = rot_q[0];
       10'h037: read_value[ROT_W-1:0] = rot_q[1];

@@ -17,6 +17,7 @@ module config_crossing
   // CORE SIDE
   input  logic       clk,
   input  logic       rst,
+  input  logic       core_prst,       // presetn through a reset synchronizer of clk
   input  logic       frame_done,
   input  logic       read_error,
   input  logic       write_error,
@@ -54,6 +55,8 @@ module config_crossing
   logic       core_control_clk;
   logic       core_command_clk;
   logic       request_sync;
+  logic       apb_reset_q;
+  logic       request_seen;
   logic       reset_delay_q;
   logic       reset_late_q;
   logic       new_command;
@@ -168,11 +171,21 @@ module config_crossing
     .data_out (request_sync)
   );
 
+  // The core takes the request as low while the APB domain is in reset, because
+  // request_q and the command data keep their power-up values until the first pclk
+  // edge. The reset is registered first since it asserts asynchronously, and an answer
+  // that raced it could be taken by some of the flip-flops below and not by others.
+  always_ff @(posedge core_control_clk) begin
+    apb_reset_q <= core_prst;
+  end
+
+  assign request_seen = request_sync & ~apb_reset_q;
+
   // A new command is taken with its data. A command repeated after a core reset uses
   // the core's copy, and a COMMIT keeps the pending set that it copied first, because
   // the shadow set may have changed since the command closed.
-  assign new_command    = request_sync & ~acknowledge_q & ~replay_q;
-  assign repeat_command = request_sync & fresh_q & (acknowledge_q | replay_q);
+  assign new_command    = request_seen & ~acknowledge_q & ~replay_q;
+  assign repeat_command = request_seen & fresh_q & (acknowledge_q | replay_q);
   assign answer         = (new_command | repeat_command) & ~answer_q & ~rst;
 
   clock_gate u_core_command_gate (
@@ -200,7 +213,7 @@ module config_crossing
       answer_q      <= 1'b0;
       take_q        <= 1'b0;
       execute_q     <= 1'b0;
-      acknowledge_q <= acknowledge_q & (request_sync | ~reset_late_q);
+      acknowledge_q <= acknowledge_q & (request_seen | ~reset_late_q);
       fresh_q       <= 1'b1;
     end else begin
       answer_q  <= answer;
@@ -211,19 +224,22 @@ module config_crossing
       end
       if (take_q) begin
         acknowledge_q <= 1'b1;
-      end else if (~request_sync) begin
+      end else if (~request_seen) begin
         acknowledge_q <= 1'b0;
       end
     end
   end
 
-  // held_q has no reset, so that it survives a core reset. It clears once the core
-  // sees the request fall with no reset since its last answer.
+  // held_q has no core reset, so that it survives one. It clears once the core sees
+  // the request fall with no reset since its last answer, and in an APB reset, which
+  // drops the command that a repeat would execute.
   always_ff @(posedge core_control_clk) begin
-    if (~rst) begin
+    if (apb_reset_q) begin
+      held_q <= 1'b0;
+    end else if (~rst) begin
       if (take_q) begin
         held_q <= 1'b1;
-      end else if (~request_sync & ~fresh_q) begin
+      end else if (~request_seen & ~fresh_q) begin
         held_q <= 1'b0;
       end
     end

@@ -10,9 +10,9 @@ module ray_generator
 
   // FRAME CONFIGURATION
   input  logic                     out_eac,
-  input  logic [PHASE_W-1:0]       step_x,
+  input  logic [STEP_W-1:0]        step_x,
   input  logic [PHASE_W-1:0]       start_x,
-  input  logic [PHASE_W-1:0]       step_y,
+  input  logic [STEP_W-1:0]        step_y,
   input  logic [PHASE_W-1:0]       start_y,
   input  logic [8:0][ROT_W-1:0]    rot,
 
@@ -52,28 +52,41 @@ module ray_generator
   end
 
   // STAGE 1: PHASE PRODUCTS
-  logic [PHASE_W-1:0] phase_x_low_1;
-  logic [PHASE_W-8:0] phase_x_high_1;  // weight 2^7
-  logic [PHASE_W-1:0] phase_y_low_1;
-  logic [PHASE_W-8:0] phase_y_high_1;  // weight 2^7
-  logic [2:0]         face_1;
+  // Products are kept from bit 7 up. Nothing else in the sum has bits below 7, so the low
+  // product's bits 6:0 never carry and are dropped.
+  logic [STEP_W-1:0] product_x_low;
+  logic [STEP_W-1:0] product_y_low;
+  logic [STEP_W-1:7] phase_x_low_1;
+  logic [STEP_W-1:7] phase_x_high_1;  // weight 2^7
+  logic [STEP_W-1:7] phase_y_low_1;
+  logic [STEP_W-1:7] phase_y_high_1;  // weight 2^7
+  logic [2:0]        face_1;
+
+  assign product_x_low = in_cx[6:0] * step_x;
+  assign product_y_low = in_cy[6:0] * step_y;
 
   always_ff @(posedge stage_clk[1]) begin
-    phase_x_low_1 <= in_cx[6:0] * step_x;
-    phase_x_high_1 <= in_cx[12:7] * step_x[PHASE_W-8:0];
-    phase_y_low_1 <= in_cy[6:0] * step_y;
-    phase_y_high_1 <= in_cy[12:7] * step_y[PHASE_W-8:0];
+    phase_x_low_1 <= product_x_low[STEP_W-1:7];
+    phase_x_high_1 <= in_cx[12:7] * step_x[STEP_W-8:0];
+    phase_y_low_1 <= product_y_low[STEP_W-1:7];
+    phase_y_high_1 <= in_cy[12:7] * step_y[STEP_W-8:0];
     face_1 <= in_face;
   end
 
   // STAGE 2: PHASE SUM
+  // Bits 31:7 of c * STEP + START * 2^8 + 2^7, whose bits 31:8 are the rounded phase.
+  logic [STEP_W-1:7]  phase_x_sum;
+  logic [STEP_W-1:7]  phase_y_sum;
   logic [PHASE_W-1:0] phase_x_2;
   logic [PHASE_W-1:0] phase_y_2;
   logic [2:0]         face_2;
 
+  assign phase_x_sum = phase_x_low_1 + phase_x_high_1 + {start_x, 1'b1};
+  assign phase_y_sum = phase_y_low_1 + phase_y_high_1 + {start_y, 1'b1};
+
   always_ff @(posedge stage_clk[2]) begin
-    phase_x_2 <= phase_x_low_1 + {phase_x_high_1, 7'd0} + start_x;
-    phase_y_2 <= phase_y_low_1 + {phase_y_high_1, 7'd0} + start_y;
+    phase_x_2 <= phase_x_sum[STEP_W-1:8];
+    phase_y_2 <= phase_y_sum[STEP_W-1:8];
     face_2 <= face_1;
   end
 

@@ -73,12 +73,17 @@ module reproject #(
   // Both resets assert at once and release through three flip-flops of their own clock.
   // The reset synchronizers' clocks pass gates that are always on, like every other
   // register group, so that all branches of each clock tree have the same depth.
+  // presetn also has a synchronizer of clk, so that the core's side of each crossing
+  // knows when the APB registers have not yet been reset.
   logic core_reset_clk;
   logic apb_reset_clk;
+  logic core_apb_reset_clk;
   logic core_reset_n;
   logic apb_reset_n;
+  logic core_apb_reset_n;
   logic rst;
   logic prst;
+  logic core_prst;
 
   clock_gate u_core_reset_gate (
     .clk         (clk),
@@ -108,8 +113,23 @@ module reproject #(
     .reset_n     (apb_reset_n)
   );
 
-  assign rst  = ~core_reset_n;
-  assign prst = ~apb_reset_n;
+  clock_gate u_core_apb_reset_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (core_apb_reset_clk)
+  );
+
+  reset_synchronizer u_core_apb_reset (
+    .clk         (core_apb_reset_clk),
+    .raw_reset_n (presetn),
+    .test_mode   (test_mode),
+    .reset_n     (core_apb_reset_n)
+  );
+
+  assign rst       = ~core_reset_n;
+  assign prst      = ~apb_reset_n;
+  assign core_prst = ~core_apb_reset_n;
 
   // APB REGISTERS AND CROSSINGS
   frame_cfg_t       shadow_cfg;
@@ -185,6 +205,7 @@ module reproject #(
     .open_value        (open_value),
     .clk               (clk),
     .rst               (rst),
+    .core_prst         (core_prst),
     .frame_done        (frame_done),
     .read_error        (ev_read_error),
     .write_error       (ev_write_error),
@@ -203,6 +224,7 @@ module reproject #(
   status_crossing u_status_crossing (
     .clk                   (clk),
     .rst                   (rst),
+    .core_prst             (core_prst),
     .scan_en               (scan_en),
     .busy                  (busy),
     .pending_committed     (pending_committed),
@@ -230,16 +252,16 @@ module reproject #(
   // beside its lane.
   logic                     lane0_clone_clk;
   logic [8:0][ROT_W-1:0]    rot_lane0_q;
-  logic [PHASE_W-1:0]       step_x_lane0_q;
+  logic [STEP_W-1:0]        step_x_lane0_q;
   logic [PHASE_W-1:0]       start_x_lane0_q;
-  logic [PHASE_W-1:0]       step_y_lane0_q;
+  logic [STEP_W-1:0]        step_y_lane0_q;
   logic [PHASE_W-1:0]       start_y_lane0_q;
   logic                     out_eac_lane0_q;
   logic [12:0]              in_face_size_lane0_q;
   logic [8:0][ROT_W-1:0]    rot_lane1_q;
-  logic [PHASE_W-1:0]       step_x_lane1_q;
+  logic [STEP_W-1:0]        step_x_lane1_q;
   logic [PHASE_W-1:0]       start_x_lane1_q;
-  logic [PHASE_W-1:0]       step_y_lane1_q;
+  logic [STEP_W-1:0]        step_y_lane1_q;
   logic [PHASE_W-1:0]       start_y_lane1_q;
   logic                     out_eac_lane1_q;
   logic [12:0]              in_face_size_lane1_q;

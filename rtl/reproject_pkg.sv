@@ -2,6 +2,7 @@
 package reproject_pkg;
 
   localparam int PHASE_W = 24;   // phase, fraction of a turn
+  localparam int STEP_W  = 32;   // phase step, 8 bits below the phase
   localparam int COORD_W = 13;   // output frame or face coordinate
   localparam int UNIT_W  = 18;   // Q1.16 unit values (sine, tangent, direction)
   localparam int DIR_W   = 20;   // rotated direction component
@@ -28,9 +29,9 @@ package reproject_pkg;
     logic [7:0]            win_y0;
     logic [7:0]            win_cols;
     logic [7:0]            win_rows;
-    logic [PHASE_W-1:0]    step_x;
+    logic [STEP_W-1:0]     step_x;
     logic [PHASE_W-1:0]    start_x;
-    logic [PHASE_W-1:0]    step_y;
+    logic [STEP_W-1:0]     step_y;
     logic [PHASE_W-1:0]    start_y;
     logic [8:0][ROT_W-1:0] rot;             // row-major, rot[3*r+c]
     logic [23:0]           fp_lon;

@@ -3,6 +3,7 @@ module status_crossing (
   // CORE SIDE
   input  logic             clk,
   input  logic             rst,
+  input  logic             core_prst,           // presetn through a reset synchronizer of clk
   input  logic             scan_en,
   input  logic             busy,
   input  logic             pending_committed,
@@ -37,6 +38,8 @@ module status_crossing (
   logic             snapshot_acknowledge_q;
   logic             request_sync;
   logic             acknowledge_sync;
+  logic             apb_reset_q;
+  logic             acknowledge_seen;
   logic             capture;
   logic             load;
   logic [7:0][31:0] counters_q;
@@ -88,7 +91,15 @@ module status_crossing (
     .data_out (acknowledge_sync)
   );
 
-  assign capture = frame_end_q & ~snapshot_request_q & ~acknowledge_sync;
+  // The core takes the acknowledge as low while the APB domain is in reset, because
+  // snapshot_acknowledge_q keeps its power-up value until the first pclk edge. The
+  // reset is registered first since it asserts asynchronously.
+  always_ff @(posedge core_control_clk) begin
+    apb_reset_q <= core_prst;
+  end
+
+  assign acknowledge_seen = acknowledge_sync & ~apb_reset_q;
+  assign capture          = frame_end_q & ~snapshot_request_q & ~acknowledge_seen;
 
   always_ff @(posedge core_control_clk) begin
     if (rst) begin
@@ -98,7 +109,7 @@ module status_crossing (
       frame_end_q <= frame_done;
       if (capture) begin
         snapshot_request_q <= 1'b1;
-      end else if (acknowledge_sync) begin
+      end else if (acknowledge_seen) begin
         snapshot_request_q <= 1'b0;
       end
     end

@@ -152,8 +152,8 @@ module tile_tags
   logic [LANES-1:0][5:0]   fy;
 
   // With the half-resolution shift folded in, each level needs one addition: n = (x_q + 128) >> 6
-  // at full resolution, and n = 2 ((x_q + 112) >> 7) at half, whose weight is bits 6:1 of the
-  // same sum because 112 and -16 agree modulo 128.
+  // at full resolution, and n = 2 ((x_q + 96) >> 7) at half, whose weight is bits 6:1 of the
+  // same sum because 96 and -32 agree modulo 128.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_position
     logic [POS_W-1:0] x_full;
     logic [POS_W-1:0] y_full;
@@ -163,8 +163,8 @@ module tile_tags
     assign half[lane] = in_level[lane] & ~in_tag.probe;
     assign x_full     = in_x_q[lane] + 20'd128;
     assign y_full     = in_y_q[lane] + 20'd128;
-    assign x_half     = in_x_q[lane] + 20'd112;
-    assign y_half     = in_y_q[lane] + 20'd112;
+    assign x_half     = in_x_q[lane] + 20'd96;
+    assign y_half     = in_y_q[lane] + 20'd96;
     assign nx[lane]   = half[lane] ? {x_half[18:7], 1'b0} : x_full[18:6];
     assign ny[lane]   = half[lane] ? {y_half[18:7], 1'b0} : y_full[18:6];
     assign fx[lane]   = half[lane] ? x_half[6:1] : in_x_q[lane][5:0];

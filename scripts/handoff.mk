@@ -53,17 +53,3 @@ handoff:
 # The check alone, on views already written
 handoff-check:
 	@python3 scripts/handoff_check.py $(HANDOFF_CHECK_ARGS) | tee $(HANDOFF_DIR)/check.txt
-
-# The same views of the ECO's layout. The ECO changes metal inside the block alone, so its LEF
-# abstract must equal the base layout's byte for byte; the base's views are written first.
-ECO_HANDOFF_DIR ?= build/handoff_$(ECO_STAGE)
-.PHONY: handoff-eco
-handoff-eco:
-	@$(MAKE) --no-print-directory handoff
-	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DEF=$(ECO_DIR)/$(DESIGN_TOP).def \
-	  HANDOFF_GDS=$(ECO_DIR)/$(DESIGN_TOP).gds HANDOFF_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v \
-	  LAYOUT_DB=$(ECO_DIR)/$(DESIGN_TOP).odb HANDOFF_SIGNOFF=$(SIGNOFF_ECO_DIR) \
-	  NETLIST_CHECK_DIR=$(ECO_NETLIST_CHECK_DIR) LAYOUT_CHECKS_DIR=$(ECO_LAYOUT_CHECKS_DIR)
-	@cmp $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).lef \
-	  && echo "handoff-eco: the ECO's LEF equals the base's" \
-	  || { echo "handoff-eco: the ECO's LEF differs from the base's"; exit 1; }

@@ -83,7 +83,14 @@ modes = ["func"]
 reason = "APB reset, asserted asynchronously and released through three flip-flops of pclk"
 
 [[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_core_apb_reset.release_q"]
+modes = ["func"]
+reason = "APB reset in the clk domain, asserted asynchronously and released through three flip-flops of clk; while it is asserted the core takes the command request and the snapshot acknowledge as low"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "the assertion passes the reset synchronizer's asynchronous clear to the registers that take the synchronized reset; it lasts at least 8 clk or 4 pclk cycles, so a register that samples it a cycle late is still reset, and the release is synchronous"
+reason = "the assertion passes the reset synchronizer's asynchronous clear to the registers that take the synchronized reset, and to u_config_crossing.apb_reset_q and u_status_crossing.apb_reset_q, which sample the clk copy of the APB reset; it lasts at least 8 clk or 4 pclk cycles, so a register that samples it a cycle late is still reset, and the release is synchronous"

@@ -144,6 +144,13 @@ package reproject_ref_pkg;
     return (ps >= 0) ? m : -m;
   endfunction
 
+  // Phase of coordinate c. The step carries 8 fraction bits below the phase's own.
+  function automatic longint coordinate_phase(longint start, longint step, longint c);
+    longint product;
+    product = (field(c, 12, 0) * field(step, 31, 0)) & 64'hFFFF_FFFF;
+    return (field(start, 23, 0) + ((product + 128) >>> 8)) & (PHASE_MOD - 1);
+  endfunction
+
   // FACE AXES
   // N, U and V of each face, as x, y and z.
   localparam int FACE_AXES[6][3][3] = '{
@@ -189,8 +196,8 @@ package reproject_ref_pkg;
     longint axis, face, big_m, s, t, n, m, i, f, r, t_s, t_t, a_s, a_t, f_in;
 
     // ray generator
-    p_x = (field(c_x, 12, 0) * field(cfg.step_x, 23, 0) + field(cfg.start_x, 23, 0)) & (PHASE_MOD - 1);
-    p_y = (field(c_y, 12, 0) * field(cfg.step_y, 23, 0) + field(cfg.start_y, 23, 0)) & (PHASE_MOD - 1);
+    p_x = coordinate_phase(cfg.start_x, cfg.step_x, c_x);
+    p_y = coordinate_phase(cfg.start_y, cfg.step_y, c_y);
     if (!cfg.eac) begin
       result.cos_lat = cosine(p_y);
       d[0] = (result.cos_lat * sine(p_x) + 32768) >>> 16;
@@ -337,8 +344,8 @@ package reproject_ref_pkg;
       p01 = texel(seed, lane.face, x_0, y_0 + 1);
       p11 = texel(seed, lane.face, x_0 + 1, y_0 + 1);
     end else begin
-      x_h = (lane.x_q - 16) >>> 1;
-      y_h = (lane.y_q - 16) >>> 1;
+      x_h = (lane.x_q - 32) >>> 1;
+      y_h = (lane.y_q - 32) >>> 1;
       x_0 = x_h >>> 6;
       y_0 = y_h >>> 6;
       f_x = x_h & 63;

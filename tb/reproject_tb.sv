@@ -53,6 +53,7 @@ module reproject_tb;
   // CLOCKS
   realtime clk_period;
   realtime pclk_period;
+  realtime pclk_first_edge;
   logic    clk;
   logic    pclk;
   logic    rst_n;
@@ -238,8 +239,6 @@ module reproject_tb;
   initial begin
     clk = 1'b0;
     pclk = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
     clk_cycles = 0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -317,7 +316,7 @@ module reproject_tb;
     cfg.win_y0 = win_y0;
     cfg.win_cols = win_cols;
     cfg.win_rows = win_rows;
-    cfg.step_x = round_divide(64'sd1 << 24, 4 * f_out);
+    cfg.step_x = round_divide(64'sd1 << 32, 4 * f_out);
     cfg.start_x = (round_divide(64'sd1 << 24, 8 * f_out) - (64'sd1 << 21)) & 24'hFFFFFF;
     cfg.step_y = cfg.step_x;
     cfg.start_y = cfg.start_x;
@@ -343,9 +342,9 @@ module reproject_tb;
     cfg.win_y0 = win_y0;
     cfg.win_cols = win_cols;
     cfg.win_rows = win_rows;
-    cfg.step_x = round_divide(64'sd1 << 24, width);
+    cfg.step_x = round_divide(64'sd1 << 32, width);
     cfg.start_x = (round_divide(64'sd1 << 24, 2 * width) - (64'sd1 << 23)) & 24'hFFFFFF;
-    cfg.step_y = ((64'sd1 << 24) - round_divide(64'sd1 << 24, 2 * height)) & 24'hFFFFFF;
+    cfg.step_y = ((64'sd1 << 32) - round_divide(64'sd1 << 32, 2 * height)) & 32'hFFFF_FFFF;
     cfg.start_y = ((64'sd1 << 22) - round_divide(64'sd1 << 24, 4 * height)) & 24'hFFFFFF;
     set_orientation(cfg, yaw, pitch, roll);
     cfg.fp_lon = round_divide((4 * f_in) << 16, width);
@@ -380,9 +379,9 @@ module reproject_tb;
     list.push_back('{WIN_Y0, 32'(cfg.win_y0), 32'hFF});
     list.push_back('{WIN_COLS, 32'(cfg.win_cols), 32'hFF});
     list.push_back('{WIN_ROWS, 32'(cfg.win_rows), 32'hFF});
-    list.push_back('{STEP_X, 32'(cfg.step_x), 32'hFF_FFFF});
+    list.push_back('{STEP_X, 32'(cfg.step_x), 32'hFFFF_FFFF});
     list.push_back('{START_X, 32'(cfg.start_x), 32'hFF_FFFF});
-    list.push_back('{STEP_Y, 32'(cfg.step_y), 32'hFF_FFFF});
+    list.push_back('{STEP_Y, 32'(cfg.step_y), 32'hFFFF_FFFF});
     list.push_back('{START_Y, 32'(cfg.start_y), 32'hFF_FFFF});
     for (int k = 0; k < 9; k++)
       list.push_back('{ROT_00 + 12'(4 * k), 32'(cfg.rot[k]), 32'h3_FFFF});
@@ -798,6 +797,74 @@ module reproject_tb;
       $display("FIGURE latency_cycles %0d", last_lat_min[7:0]);
   endtask
 
+  // PHASE DRIFT
+  // Steps of a 7680 x 3840 ERP frame are not whole phase units. The reference must put every
+  // column and row within 1/128 of an output pixel of its exact angle, and the engine must
+  // match the reference in the last tile column, the furthest from the phase of column 0.
+  localparam real PHASE_TOLERANCE = 1.0 / 128.0;  // output pixels
+
+  // Distance of a phase from an exact angle in phase units, in pixels of the given size.
+  function automatic real phase_error(longint phase, real exact, real pixel_units);
+    real difference;
+    difference = real'(phase) - exact;
+    while (difference > 8388608.0)
+      difference -= 16777216.0;
+    while (difference < -8388608.0)
+      difference += 16777216.0;
+    return ((difference < 0.0) ? -difference : difference) / pixel_units;
+  endfunction
+
+  task automatic run_phase_drift();
+    frame_config_t cfg;
+    longint cycles, width, height, worst_column, worst_row;
+    real column_units, row_units, error, column_worst, row_worst;
+    cfg = erp_frame(2560, 120, 60, 0.0, 0.0, 0.0, 119, 30, 1, 1);
+    width = 64 * cfg.out_tiles_x;
+    height = 64 * cfg.out_tiles_y;
+    column_units = 16777216.0 / real'(width);
+    row_units = 8388608.0 / real'(height);
+
+    // longitude from -180 degrees at the left edge, latitude from +90 at the top
+    column_worst = 0.0;
+    worst_column = 0;
+    for (longint x = 0; x < width; x++) begin
+      error = phase_error(coordinate_phase(cfg.start_x, cfg.step_x, x), (real'(x) + 0.5) * column_units - 8388608.0,
+                          column_units);
+      if (error >= column_worst) begin
+        column_worst = error;
+        worst_column = x;
+      end
+    end
+    row_worst = 0.0;
+    worst_row = 0;
+    for (longint y = 0; y < height; y++) begin
+      error = phase_error(coordinate_phase(cfg.start_y, cfg.step_y, y), 4194304.0 - (real'(y) + 0.5) * row_units,
+                          row_units);
+      if (error >= row_worst) begin
+        row_worst = error;
+        worst_row = y;
+      end
+    end
+    bench_note($sformatf("phase_drift: column %0d at phase %0d, exactly %0.2f; row %0d at phase %0d, exactly %0.2f",
+                         width - 1, coordinate_phase(cfg.start_x, cfg.step_x, width - 1),
+                         (real'(width) - 0.5) * column_units - 8388608.0, height - 1,
+                         coordinate_phase(cfg.start_y, cfg.step_y, height - 1),
+                         4194304.0 - (real'(height) - 0.5) * row_units + 16777216.0));
+    bench_note($sformatf("phase_drift: furthest from its angle column %0d by %0.5f pixels, row %0d by %0.5f pixels",
+                         worst_column, column_worst, worst_row, row_worst));
+    if (column_worst > PHASE_TOLERANCE)
+      bench_error($sformatf("phase_drift: column %0d lies %0.4f output pixels from its longitude, more than 1/128",
+                            worst_column, column_worst));
+    if (row_worst > PHASE_TOLERANCE)
+      bench_error($sformatf("phase_drift: row %0d lies %0.4f output pixels from its latitude, more than 1/128",
+                            worst_row, row_worst));
+    $display("FIGURE column_phase_error %0.5f", column_worst);
+    $display("FIGURE row_phase_error %0.5f", row_worst);
+
+    prepare(cfg);
+    run_frame(cfg, "phase_drift", cycles);
+  endtask
+
   // HALF RESOLUTION
   // Both frames take half resolution everywhere, the first axis-aligned and the second
   // rotated. Lanes whose quads fall in two tiles conflict (one pair in seven even when
@@ -853,6 +920,57 @@ module reproject_tb;
     if (fetches < HALF_FETCHES_MIN || fetches > HALF_FETCHES_MAX)
       bench_error($sformatf("half aligned: CNT_FETCHES reads %0d, outside %0d to %0d", fetches, HALF_FETCHES_MIN,
                             HALF_FETCHES_MAX));
+  endtask
+
+  // HALF-RESOLUTION SAMPLE CENTRE
+  // Output pixel (64, 0), the first of output face 1, lies at x_q = y_q = 32 on input face
+  // 1, the centre of half-resolution pixel (0, 0), so it must be that pixel itself. The
+  // expected value is averaged here from the texels, apart from the reference.
+  task automatic run_half_centre();
+    frame_config_t cfg;
+    lane_result_t lane;
+    bit half, found, done;
+    logic [31:0] texels[4], expected, got;
+    cfg = eac_frame(128, 1, 0.0, 0.0, 0.0, 1, 0, 1, 1);
+    prepare(cfg);
+    void'(output_pixel(cfg, texture_seed, 64, 0, lane, half));
+    if (lane.face != 1 || lane.x_q != 32 || lane.y_q != 32 || !half)
+      bench_error($sformatf("half_centre: pixel (64, 0) samples face %0d x_q %0d y_q %0d at %s resolution, the run needs face 1 at 32, 32 at half",
+                            lane.face, lane.x_q, lane.y_q, half ? "half" : "full"));
+    for (int k = 0; k < 4; k++)
+      texels[k] = texel(texture_seed, 1, k % 2, k / 2);
+    expected = '0;
+    for (int index = 0; index < 3; index++)
+      expected[10 * index +: 10] = 10'((component(texels[0], index) + component(texels[1], index)
+                                        + component(texels[2], index) + component(texels[3], index) + 2) >>> 2);
+
+    // The pixel is judged before the window, whose errors would hide this one.
+    write_config(cfg);
+    memory.clear_requests();
+    start();
+    read_order_frame = 1'b1;
+    wait_frame(start_cycle, 400000, done);
+    if (!done)
+      return;
+    found = 1'b0;
+    foreach (writes.received[b])
+      if (writes.received[b].length == 2 && longint'(writes.received[b].address) == row_address(cfg, 64, 0)) begin
+        got = writes.received[b].data[0][31:0];
+        found = 1'b1;
+      end
+    if (!found)
+      bench_error("half_centre: pixel (64, 0) was never written");
+    else if (got != expected)
+      bench_error($sformatf("half_centre: pixel (64, 0) is 0x%08h, half-resolution pixel (0, 0) of input face 1 is 0x%08h",
+                            got, expected));
+    else
+      bench_note($sformatf("half_centre: pixel (64, 0) is half-resolution pixel (0, 0) of input face 1, 0x%08h", got));
+
+    check_frame(cfg, "half_centre");
+    check_counters(cfg, "half_centre", irq_rise_cycle - start_cycle, 1'b0);
+    if (stats_valid && last_stats.full_pixels != 0)
+      bench_error($sformatf("half_centre: %0d pixels at full resolution", last_stats.full_pixels));
+    command(IRQ_STATUS, 32'h7);
   endtask
 
   // AXI ERRORS AND BACK-PRESSURE
@@ -1237,6 +1355,129 @@ module reproject_tb;
     end
   endtask
 
+  // POWER-UP
+  // Every flip-flop starts at a random value (+verilator+rand+reset+2), both resets fall
+  // together at 50 ps and rise at their minimum lengths, and pclk's first rising edge
+  // (+pclk_edge_ns) comes after the core has left its reset. Runs whose names begin with
+  // power_up differ only in their plusargs.
+  localparam longint POWER_QUIET_CYCLES = 6000;
+
+  bit     power_quiet;     // no AXI request and no irq allowed
+  longint power_faults;
+
+  initial begin
+    power_quiet = 1'b0;
+    power_faults = 0;
+  end
+
+  function automatic bit power_up_run();
+    return test_name.substr(0, 7) == "power_up";
+  endfunction
+
+  // Sampled a quarter period after each edge, as the core reset monitor does, because the
+  // first edge after the resets fall still shows the outputs' power-up values.
+  always @(posedge clk) begin
+    if (power_quiet) begin
+      #(clk_period / 4);
+      if (power_quiet && (axr_arvalid || axw_awvalid || axw_wvalid || irq)) begin
+        if (power_faults == 0)
+          bench_error($sformatf("arvalid %0d (0x%010h) awvalid %0d (0x%010h) wvalid %0d irq %0d before software started a frame",
+                                axr_arvalid, axr_araddr, axw_awvalid, axw_awaddr, axw_wvalid, irq));
+        power_faults++;
+      end
+    end
+  end
+
+  task automatic run_power_up();
+    frame_config_t cfg;
+    longint cycles;
+    logic [31:0] status;
+    realtime core_released, apb_released;
+    int start_seed;
+    cfg = eac_frame(192, 2, 25.0, 15.0, 30.0, 1, 1, 1, 1);
+    memory.set_cubemap(cfg, texture_seed);
+    #50ps;
+    power_quiet = 1'b1;
+    fork
+      reset_both(8, 4);
+      begin
+        @(posedge rst_n);
+        core_released = $realtime;
+        @(posedge presetn);
+        apb_released = $realtime;
+      end
+    join
+    if (!$value$plusargs("verilator+seed+%d", start_seed))
+      start_seed = 0;
+    bench_note($sformatf("power_up: start state %0d, rst_n rose at %0.3f ns, presetn at %0.3f ns, the first pclk edge came at %0.3f ns",
+                         start_seed, core_released, apb_released, pclk_first_edge));
+
+    // The core's reset synchronizer takes three clk edges after rst_n rises.
+    if (pclk_first_edge <= core_released + 3 * clk_period)
+      bench_error($sformatf("power_up: pclk rose at %0.3f ns, before the core left its reset, the run checks nothing",
+                            pclk_first_edge));
+
+    // nothing written yet, then a START alone
+    repeat (POWER_QUIET_CYCLES) @(posedge clk);
+    apb.read(STATUS, status);
+    if (status[2:0] != 0)
+      bench_error($sformatf("power_up: STATUS 0x%0h with nothing written, busy, open and committed must be clear", status));
+    apb.expect_read(CNT_FRAMES, 32'h0, '1, "power_up, CNT_FRAMES with nothing written");
+    apb.write(CTRL, CTRL_START);
+    expect_quiet("power_up, START with no commit since the reset", 1000);
+    apb.read(STATUS, status);
+    if (status[0])
+      bench_error($sformatf("power_up: STATUS 0x%0h after a START with no commit, busy must be clear", status));
+    power_quiet = 1'b0;
+    bench_note($sformatf("power_up: %0d clk edges with an AXI request or irq before the first frame", power_faults));
+
+    // the first frame that software starts
+    command(IRQ_ENABLE, 32'h7);
+    run_frame(cfg, "power_up frame", cycles);
+    sweep_both_resets(cfg);
+  endtask
+
+  // Both resets fall together at their minimum lengths at every tenth clk cycle of a COMMIT
+  // and START handshake. The command is dropped: after the resets nothing is committed or
+  // running, a START alone starts nothing, and a frame register write completes. A frame
+  // follows the sweep.
+  task automatic sweep_both_resets(frame_config_t cfg);
+    realtime opened, handshake;
+    longint cycles, offsets;
+    logic [31:0] status;
+    string label;
+    apb.write(CTRL, CTRL_COMMIT);
+    opened = apb.last_done;
+    apb.write(WIN_X0, 32'(cfg.win_x0));
+    handshake = apb.last_done - opened;
+    offsets = 0;
+    for (longint offset = 0; offset * clk_period < handshake; offset += 10) begin
+      label = $sformatf("power_up, both resets %0d cycles into a COMMIT and START", offset);
+      apb.write(CTRL, CTRL_COMMIT | CTRL_START);
+      opened = apb.last_done;
+      while ($realtime < opened + offset * clk_period)
+        @(posedge clk);
+      @(negedge clk);
+      reset_both(8, 4);
+      offsets++;
+      writes.received.delete();
+      apb.read(STATUS, status, 1'b1);
+      if (status[2:0] != 0)
+        bench_error($sformatf("%s: STATUS 0x%0h after both resets, busy, open and committed must be clear", label, status));
+      expect_quiet(label, 1000);
+      apb.write(CTRL, CTRL_START);
+      expect_quiet({label, ", then a START alone"}, 1000);
+      apb.write(WIN_X0, 32'(cfg.win_x0));
+      apb.expect_read(WIN_X0, 32'(cfg.win_x0), '1, {label, ", a frame register written after the resets"});
+    end
+    bench_note($sformatf("power_up: both resets swept through %0d offsets of a %0d-cycle COMMIT and START handshake",
+                         offsets, longint'(handshake / clk_period)));
+    $display("FIGURE both_reset_offsets %0d", offsets);
+
+    command(IRQ_ENABLE, 32'h7);
+    run_frame(cfg, "power_up, frame after the sweep", cycles);
+  endtask
+
   // STALE BURSTS
   // Long and varying read latency, more tiles per encoder tile than slots, and frames that
   // follow each other through a held START with a new configuration each.
@@ -1562,9 +1803,9 @@ module reproject_tb;
       f_in = face_size_near(64 * tiles_x);
       cfg = eac_frame(f_in, tiles_x, yaw, pitch, roll, random_below(random_state, 3 * tiles_x),
                       random_below(random_state, 2 * tiles_x), 1, 1);
-      cfg.step_x = (cfg.step_x + random_below(random_state, 64)) & 24'hFF_FFFF;
+      cfg.step_x = (cfg.step_x + random_below(random_state, 16384)) & 32'hFFFF_FFFF;
       cfg.start_x = (cfg.start_x + random_below(random_state, 4096)) & 24'hFF_FFFF;
-      cfg.step_y = (cfg.step_y + random_below(random_state, 64)) & 24'hFF_FFFF;
+      cfg.step_y = (cfg.step_y + random_below(random_state, 16384)) & 32'hFFFF_FFFF;
       cfg.start_y = (cfg.start_y + random_below(random_state, 4096)) & 24'hFF_FFFF;
     end else begin
       tiles_x = 2 + random_below(random_state, 23);
@@ -1572,7 +1813,7 @@ module reproject_tb;
       f_in = face_size_near(16 * tiles_x);
       cfg = erp_frame(f_in, tiles_x, tiles_y, yaw, pitch, roll, random_below(random_state, tiles_x),
                       random_below(random_state, tiles_y), 1, 1);
-      cfg.step_x = (cfg.step_x + random_below(random_state, 4096)) & 24'hFF_FFFF;
+      cfg.step_x = (cfg.step_x + random_below(random_state, 1 << 20)) & 32'hFFFF_FFFF;
       cfg.start_x = random_below(random_state, 1 << 24);
       cfg.start_y = (cfg.start_y + random_below(random_state, 65536)) & 24'hFF_FFFF;
       cfg.fp_lon = random_below(random_state, 1 << 24);
@@ -1590,9 +1831,11 @@ module reproject_tb;
 
   // MAIN
   initial begin
-    realtime period_ns;
+    realtime period_ns, pclk_edge_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("pclk_edge_ns=%f", pclk_edge_ns))
+      pclk_edge_ns = 5.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1600,6 +1843,11 @@ module reproject_tb;
     run_name = test_name;
     clk_period = period_ns * 1.0ns;
     pclk_period = 10.0ns;
+    pclk_first_edge = pclk_edge_ns * 1.0ns;
+
+    // Both resets are asserted from time zero, except at power-up, where they fall at 50 ps.
+    rst_n = power_up_run();
+    presetn = power_up_run();
     random_state = 64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'd7;
     texture_seed = 32'h1234_5678 ^ 32'(seed);
     memory.random_state = random_state ^ 64'h1111;
@@ -1608,7 +1856,15 @@ module reproject_tb;
 
     fork
       forever #(clk_period / 2) clk = ~clk;
-      forever #(pclk_period / 2) pclk = ~pclk;
+      begin
+        #(pclk_first_edge);
+        forever begin
+          pclk = 1'b1;
+          #(pclk_period / 2);
+          pclk = 1'b0;
+          #(pclk_period / 2);
+        end
+      end
     join_none
 
     vectors.check_model("tests/cases/model_vectors.hex");
@@ -1623,8 +1879,11 @@ module reproject_tb;
       end
     join_none
 
-    bench_note($sformatf("clk period %0.4f ns, pclk period %0.1f ns, seed %0d", clk_period, pclk_period, seed));
-    case (test_name)
+    bench_note($sformatf("clk period %0.4f ns, pclk period %0.1f ns, first pclk edge at %0.3f ns, seed %0d",
+                         clk_period, pclk_period, pclk_first_edge, seed));
+    if (power_up_run())
+      run_power_up();
+    else case (test_name)
       "workload":   run_workload();
       "erp_edges":  run_erp_edges();
       "eac_corner": run_eac_corner();
@@ -1639,6 +1898,8 @@ module reproject_tb;
       "registers":  run_registers();
       "split_row":  run_split_row();
       "tracker_head": run_tracker_head();
+      "half_centre": run_half_centre();
+      "phase_drift": run_phase_drift();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();

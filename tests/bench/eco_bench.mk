@@ -17,6 +17,7 @@ ECO_BENCH_SOURCES := $(BENCH_PACKAGES) $(ECO_BENCH_RTL) $(BENCH_MODELS) $(ECO_BE
 ECO_BENCH_RUNS := rot_erp rot_eac rot_chain tracker_full skid_full write_full commit_full
 ECO_BENCH_ARGS_rot_chain := +seed=2
 ECO_BENCH_ARGS_tracker_full := +read_burst_limit=$(ECO_READ_BURSTS)
+ECO_BENCH_RUNS += read_only
 
 .PHONY: eco-bench eco-bench-build $(addprefix eco-bench-,$(ECO_BENCH_RUNS))
 

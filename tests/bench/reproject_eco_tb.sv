@@ -348,7 +348,7 @@ module reproject_eco_tb;
     cfg.win_y0 = win_y0;
     cfg.win_cols = win_cols;
     cfg.win_rows = win_rows;
-    cfg.step_x = round_divide(64'sd1 << 24, 4 * f_out);
+    cfg.step_x = round_divide(64'sd1 << 32, 4 * f_out);
     cfg.start_x = (round_divide(64'sd1 << 24, 8 * f_out) - (64'sd1 << 21)) & 24'hFF_FFFF;
     cfg.step_y = cfg.step_x;
     cfg.start_y = cfg.start_x;
@@ -371,9 +371,9 @@ module reproject_eco_tb;
     cfg.win_y0 = win_y0;
     cfg.win_cols = win_cols;
     cfg.win_rows = win_rows;
-    cfg.step_x = round_divide(64'sd1 << 24, width);
+    cfg.step_x = round_divide(64'sd1 << 32, width);
     cfg.start_x = (round_divide(64'sd1 << 24, 2 * width) - (64'sd1 << 23)) & 24'hFF_FFFF;
-    cfg.step_y = ((64'sd1 << 24) - round_divide(64'sd1 << 24, 2 * height)) & 24'hFF_FFFF;
+    cfg.step_y = ((64'sd1 << 32) - round_divide(64'sd1 << 32, 2 * height)) & 32'hFFFF_FFFF;
     cfg.start_y = ((64'sd1 << 22) - round_divide(64'sd1 << 24, 4 * height)) & 24'hFF_FFFF;
     orient(cfg, '{ONE, 0, 0, 0, ONE, 0, 0, 0, ONE});
     cfg.fp_lon = round_divide((4 * f_in) << 16, width);
@@ -495,6 +495,60 @@ module reproject_eco_tb;
     command(IRQ_ENABLE, 32'h7);
   endtask
 
+  // READ-ONLY REGISTERS
+  // A frame first fills the counters, LAT_MIN, LAT_MAX and STATUS. The core is idle during
+  // the writes, so that each register holds still between the reads around its write.
+  task automatic run_read_only();
+    frame_config_t cfg;
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] value, data;
+
+    cfg = eac_config(64, 1, 0, 0, 1, 1);
+    orient(cfg, SCENE_ROTATION);
+    prepare(cfg);
+    run_frame(cfg, "read_only frame", 1'b0);
+    addresses = '{ID, STATUS};
+    for (logic [11:0] address = CNT_CYCLES; address <= CNT_FRAMES; address += 4)
+      addresses.push_back(address);
+
+    // each register written with its own value inverted
+    foreach (addresses[k]) begin
+      apb.read(addresses[k], value);
+      values.push_back(value);
+      apb.access(1'b1, addresses[k], ~value, data);
+      if (!apb.last_slverr || apb.last_wait != 0)
+        bench_error($sformatf("read_only: write to 0x%03h answered pslverr %0d after %0d wait cycles, expected 1 after 0",
+                              addresses[k], apb.last_slverr, apb.last_wait));
+      apb.expect_read(addresses[k], value, '1, "read-only register after a write");
+    end
+
+    bench_note($sformatf("read_only: STATUS 0x%0h, CNT_CYCLES %0d, CNT_PIXELS %0d, LAT_MIN %0d, LAT_MAX %0d, CNT_FRAMES %0d",
+                         values[1], values[2], values[3], values[9], values[10], values[11]));
+
+    // nothing else moved
+    foreach (addresses[k])
+      apb.expect_read(addresses[k], values[k], '1, "read-only register after every write");
+    apb.expect_read(IRQ_STATUS, 32'h0, '1, "after the read-only writes");
+    apb.expect_read(IRQ_ENABLE, 32'h7, '1, "after the read-only writes");
+    for (int k = 0; k < FRAME_WORDS; k++)
+      apb.expect_read(MODE + 12'(4 * k), frame_word(shadow, k), '1, "frame register after the read-only writes");
+    if (irq)
+      bench_error("read_only: irq high after the read-only writes");
+
+    // A frame register write that waits shows the command still open after the write to CNT_CYCLES.
+    apb.write(CTRL, CTRL_COMMIT);
+    apb.access(1'b1, CNT_CYCLES, '1, data);
+    if (!apb.last_slverr || apb.last_wait != 0)
+      bench_error($sformatf("read_only: write to 0x%03h with a command open answered pslverr %0d after %0d wait cycles",
+                            CNT_CYCLES, apb.last_slverr, apb.last_wait));
+    apb.write(MODE, frame_word(shadow, 0));
+    if (apb.last_wait == 0)
+      bench_error("read_only: the command had closed before the write to CNT_CYCLES, which the run needs open");
+    apb.expect_read(CNT_CYCLES, values[2], '1, "CNT_CYCLES after a write with a command open");
+    $display("FIGURE read_only_registers %0d", addresses.size());
+  endtask
+
   // RAY RANGES
   // e_r of one output pixel, as the specification's ray generator and orientation form it.
   function automatic void rotated_ray(frame_config_t cfg, longint frame_x, longint frame_y, output longint e[3]);
@@ -509,8 +563,8 @@ module reproject_eco_tb;
       c_x = frame_x;
       c_y = frame_y;
     end
-    p_x = (field(c_x, 12, 0) * field(cfg.step_x, 23, 0) + field(cfg.start_x, 23, 0)) & (PHASE_MOD - 1);
-    p_y = (field(c_y, 12, 0) * field(cfg.step_y, 23, 0) + field(cfg.start_y, 23, 0)) & (PHASE_MOD - 1);
+    p_x = coordinate_phase(cfg.start_x, cfg.step_x, c_x);
+    p_y = coordinate_phase(cfg.start_y, cfg.step_y, c_y);
     if (cfg.eac) begin
       for (int k = 0; k < 3; k++)
         d[k] = 65536 * face_axis(face_out, 0, k) + tangent(p_x) * face_axis(face_out, 1, k)
@@ -922,7 +976,7 @@ module reproject_eco_tb;
     cfg.in_plane_stride = 225280;
     cfg.step_x = 0;
     cfg.start_x = 0;
-    cfg.step_y = 7193;
+    cfg.step_y = 7193 * 256;
     cfg.start_y = 1258242;
     cfg.fp_lat = 0;
     orient(cfg, '{-59546, 59546, 0, 16443, -16443, -65536, -65536, 65536, 0});
@@ -1018,6 +1072,7 @@ module reproject_eco_tb;
 
     bench_note($sformatf("clk period %0.4f ns, seed %0d, read burst limit %0d", clk_period, seed, limit));
     case (test_name)
+      "read_only":    run_read_only();
       "rot_erp":      run_orientations(1'b0);
       "rot_eac":      run_orientations(1'b1);
       "rot_chain":    run_chain();

@@ -60,7 +60,7 @@ module probe_slot_frame_check
   config_crossing u_config_crossing (
     .pclk(pclk), .prst(prst), .scan_en(1'b0), .command_write(command_write), .command_select(command_select),
     .command_value(command_value), .shadow_cfg(shadow_cfg), .command_open(), .open_select(), .open_value(),
-    .clk(clk), .rst(rst), .frame_done(frame_done), .read_error(read_error), .write_error(write_error),
+    .clk(clk), .rst(rst), .core_prst(prst), .frame_done(frame_done), .read_error(read_error), .write_error(write_error),
     .pending_cfg(pending_cfg), .active_cfg(active_cfg), .promote(promote), .frame_start(frame_start),
     .running(), .busy(), .pending_committed(), .irq_status(), .irq_enable(), .irq());
 

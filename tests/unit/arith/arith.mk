@@ -1,7 +1,7 @@
 ARITH_MK := $(lastword $(MAKEFILE_LIST))
 ARITH_BUILD ?= build/arith
 ARITH_CLOCK_GATE ?= rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv
-ARITH_UNITS := ray_generator face_projector footprint bilinear_filter
+ARITH_UNITS := ray_generator face_projector footprint bilinear_filter tile_tags
 ARITH_PLUSARGS ?=
 
 ARITH_RTL := rtl/reproject_pkg.sv rtl/angle_tables_pkg.sv $(ARITH_CLOCK_GATE) \

@@ -1,4 +1,4 @@
-// Ray generator against the reference model's vectors, with random stalls.
+// Ray generator against the reference model's vectors with random stalls, and its phases against exact angles.
 module tb_ray_generator;
   import reproject_pkg::*;
 
@@ -14,9 +14,9 @@ module tb_ray_generator;
 
   // FRAME CONFIGURATION AND COORDINATE
   logic                     out_eac = 1'b0;
-  logic [PHASE_W-1:0]       step_x = '0;
+  logic [STEP_W-1:0]        step_x = '0;
   logic [PHASE_W-1:0]       start_x = '0;
-  logic [PHASE_W-1:0]       step_y = '0;
+  logic [STEP_W-1:0]        step_y = '0;
   logic [PHASE_W-1:0]       start_y = '0;
   logic [8:0][ROT_W-1:0]    rot = '0;
   logic [2:0]               in_face = '0;
@@ -93,9 +93,9 @@ module tb_ray_generator;
 
   task automatic load_configuration(int index);
     out_eac = 1'(field(index, 0));
-    step_x = PHASE_W'(field(index, 4));
+    step_x = STEP_W'(field(index, 4));
     start_x = PHASE_W'(field(index, 5));
-    step_y = PHASE_W'(field(index, 6));
+    step_y = STEP_W'(field(index, 6));
     start_y = PHASE_W'(field(index, 7));
     for (int k = 0; k < 9; k++) begin
       rot[k] = ROT_W'(field(index, 8 + k));
@@ -125,6 +125,99 @@ module tb_ray_generator;
     if (errors <= 10) begin
       $display("mismatch %s vector %0d: got %08x expected %08x", what, index, got, want);
     end
+  endtask
+
+  // PHASE AGAINST THE EXACT ANGLE
+  // Every column and row of a frame, with the registers that software computes, must give a
+  // phase within 1/128 of an output pixel of the angle of its pixel centre.
+  localparam real TURN = 16777216.0;
+
+  int phase_errors;
+
+  function automatic longint round_ratio(longint numerator, longint denominator);
+    return (2 * numerator + denominator) / (2 * denominator);
+  endfunction
+
+  function automatic real phase_miss(logic [PHASE_W-1:0] phase, real angle);
+    real miss;
+    miss = real'(phase) - angle * TURN;
+    miss = miss - TURN * $floor(miss / TURN + 0.5);
+    return (miss < 0.0) ? -miss : miss;
+  endfunction
+
+  // first angle and angle per pixel in turns, for each axis
+  task automatic phase_sweep(string name, int columns, int rows, real first_x, real pixel_x,
+                             real first_y, real pixel_y);
+    int  count;
+    int  sent[$];
+    real worst_x;
+    real worst_y;
+    int  errors_before;
+
+    count = (columns > rows) ? columns : rows;
+    worst_x = 0.0;
+    worst_y = 0.0;
+    errors_before = phase_errors;
+    stall = 1'b0;
+    for (int c = 0; c < count + 2; c++) begin
+      @(negedge clk);
+      if (sent.size() > 0 && sent[0] == c - 2) begin
+        int  done;
+        real miss;
+
+        done = sent.pop_front();
+        if (done < columns) begin
+          miss = phase_miss(u_dut.phase_x_2, first_x + done * pixel_x) / (pixel_x * TURN);
+          worst_x = (miss > worst_x) ? miss : worst_x;
+          if (miss > 1.0 / 128.0) begin
+            phase_errors++;
+            if (phase_errors - errors_before <= 3) begin
+              $display("mismatch phase %s column %0d: %0d is %.4f pixel off", name, done, u_dut.phase_x_2, miss);
+            end
+          end
+        end
+        if (done < rows) begin
+          miss = phase_miss(u_dut.phase_y_2, first_y + done * pixel_y) / ((pixel_y < 0.0 ? -pixel_y : pixel_y) * TURN);
+          worst_y = (miss > worst_y) ? miss : worst_y;
+          if (miss > 1.0 / 128.0) begin
+            phase_errors++;
+            if (phase_errors - errors_before <= 3) begin
+              $display("mismatch phase %s row %0d: %0d is %.4f pixel off", name, done, u_dut.phase_y_2, miss);
+            end
+          end
+        end
+      end
+      if (c < count) begin
+        in_cx = COORD_W'(c);
+        in_cy = COORD_W'(c);
+        sent.push_back(c);
+      end
+    end
+    if (sent.size() != 0) begin
+      phase_errors++;
+      $display("mismatch phase %s: %0d coordinates not checked", name, sent.size());
+    end
+    $display("phase %s: worst %.5f pixel in columns, %.5f in rows", name, worst_x, worst_y);
+  endtask
+
+  task automatic erp_phases(longint width, longint height);
+    out_eac = 1'b0;
+    step_x = STEP_W'(round_ratio(64'd1 << 32, width));
+    start_x = PHASE_W'(round_ratio(64'd1 << 24, 2 * width) - (64'd1 << 23));
+    step_y = STEP_W'((64'd1 << 32) - round_ratio(64'd1 << 32, 2 * height));
+    start_y = PHASE_W'((64'd1 << 22) - round_ratio(64'd1 << 24, 4 * height));
+    phase_sweep($sformatf("ERP %0d x %0d", width, height), int'(width), int'(height),
+                0.5 / width - 0.5, 1.0 / width, 0.25 - 0.25 / height, -0.5 / height);
+  endtask
+
+  task automatic eac_phases(longint face_size);
+    out_eac = 1'b1;
+    step_x = STEP_W'(round_ratio(64'd1 << 32, 4 * face_size));
+    start_x = PHASE_W'(round_ratio(64'd1 << 24, 8 * face_size) - (64'd1 << 21));
+    step_y = step_x;
+    start_y = start_x;
+    phase_sweep($sformatf("EAC F_out %0d", face_size), int'(face_size), int'(face_size),
+                0.125 / face_size - 0.125, 0.25 / face_size, 0.125 / face_size - 0.125, 0.25 / face_size);
   endtask
 
   initial begin
@@ -217,11 +310,18 @@ module tb_ray_generator;
       stall = stalled;
     end
 
-    if (errors != 0 || checked_cos != count) begin
-      $display("FAIL ray_generator: %0d mismatches, %0d of %0d vectors checked", errors, checked_dir, count);
+    phase_errors = 0;
+    erp_phases(7680, 3840);
+    erp_phases(5760, 2880);
+    erp_phases(8192, 4096);
+    eac_phases(2560);
+
+    if (errors != 0 || checked_cos != count || phase_errors != 0) begin
+      $display("FAIL ray_generator: %0d mismatches, %0d of %0d vectors checked, %0d phases off", errors, checked_dir, count,
+               phase_errors);
       $fatal(1, "FAIL ray_generator");
     end
-    $display("PASS ray_generator: %0d vectors", count);
+    $display("PASS ray_generator: %0d vectors, phases of four frames", count);
     $finish;
   end
 

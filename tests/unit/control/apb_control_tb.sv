@@ -14,12 +14,15 @@ module apb_control_tb;
   localparam real         CLK_HALF           = 0.3333;
   localparam real         PCLK_HALF          = 5.0;
 
-  // Bits of each frame register, MODE to FP_LAT.
+  // Bits of each frame register, MODE to FP_LAT. The step registers are as wide as the
+  // package's step fields.
+  frame_cfg_t             step_probe;
+  localparam logic [31:0] STEP_MASK = 32'((64'd1 << $bits(step_probe.step_x)) - 64'd1);
   localparam logic [31:0] FRAME_MASK [FRAME_REGS] = '{
     32'h0000_0001, 32'h0000_1FFF, 32'hFFFF_FFE0, 32'h0000_00FF, 32'h00FF_FFE0, 32'hFFFF_FFE0,
     32'hFFFF_FFC0, 32'h0000_00FF, 32'h00FF_FFC0, 32'hFFFF_FFFC, 32'h0000_00FF, 32'h0000_00FF,
     32'h0000_00FF, 32'h0000_007F, 32'h0000_00FF, 32'h0000_00FF, 32'h0000_00FF, 32'h0000_00FF,
-    32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF,
+    STEP_MASK, 32'h00FF_FFFF, STEP_MASK, 32'h00FF_FFFF,
     32'h0003_FFFF, 32'h0003_FFFF, 32'h0003_FFFF, 32'h0003_FFFF, 32'h0003_FFFF, 32'h0003_FFFF,
     32'h0003_FFFF, 32'h0003_FFFF, 32'h0003_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF
   };
@@ -42,8 +45,10 @@ module apb_control_tb;
   // CONTROL PATH, WIRED AS IN THE TOP LEVEL
   logic             core_reset_n;
   logic             apb_reset_n;
+  logic             core_apb_reset_n;
   logic             rst;
   logic             prst;
+  logic             core_prst;
   logic [11:0]      paddr = '0;
   logic             psel = 1'b0;
   logic             penable = 1'b0;
@@ -98,8 +103,16 @@ module apb_control_tb;
     .reset_n     (apb_reset_n)
   );
 
-  assign rst  = ~core_reset_n;
-  assign prst = ~apb_reset_n;
+  reset_synchronizer u_core_apb_reset (
+    .clk         (clk),
+    .raw_reset_n (presetn),
+    .test_mode   (1'b0),
+    .reset_n     (core_apb_reset_n)
+  );
+
+  assign rst       = ~core_reset_n;
+  assign prst      = ~apb_reset_n;
+  assign core_prst = ~core_apb_reset_n;
 
   apb_registers u_apb_registers (
     .pclk              (pclk),
@@ -143,6 +156,7 @@ module apb_control_tb;
     .open_value        (open_value),
     .clk               (clk),
     .rst               (rst),
+    .core_prst         (core_prst),
     .frame_done        (frame_done),
     .read_error        (read_error),
     .write_error       (write_error),
@@ -161,6 +175,7 @@ module apb_control_tb;
   status_crossing u_status_crossing (
     .clk                   (clk),
     .rst                   (rst),
+    .core_prst             (core_prst),
     .scan_en               (1'b0),
     .busy                  (busy),
     .pending_committed     (pending_committed),
@@ -277,9 +292,9 @@ module apb_control_tb;
     cfg.win_y0          = values[15][7:0];
     cfg.win_cols        = values[16][7:0];
     cfg.win_rows        = values[17][7:0];
-    cfg.step_x          = values[18][23:0];
+    cfg.step_x          = $bits(cfg.step_x)'(values[18]);
     cfg.start_x         = values[19][23:0];
-    cfg.step_y          = values[20][23:0];
+    cfg.step_y          = $bits(cfg.step_y)'(values[20]);
     cfg.start_y         = values[21][23:0];
     for (int element = 0; element < 9; element++) begin
       cfg.rot[element] = values[22+element][17:0];
@@ -301,8 +316,10 @@ module apb_control_tb;
   int      frame_starts = 0;
   realtime acknowledge_fall = 0.0;
 
+  // A COMMIT counts at a clk edge where the core is out of reset, since the frame
+  // registers take the reset at the same edge otherwise.
   always @(posedge clk) begin
-    if (u_config_crossing.commit) commits++;
+    if (u_config_crossing.commit && !rst) commits++;
     if (frame_start) frame_starts++;
   end
 
@@ -315,6 +332,35 @@ module apb_control_tb;
     frame_done <= 1'b0;
   endtask
 
+  // BOTH RESETS
+  // The kinds: together at their minimum lengths, rst_n four clk cycles ahead, presetn a
+  // pclk edge ahead, presetn ending first, and together during an IRQ_ENABLE write.
+  localparam string RESET_ORDERS [5] = '{"together", "rst_n first", "presetn first", "presetn ends first",
+                                         "together, IRQ_ENABLE"};
+
+  task automatic both_resets(int kind);
+    fork
+      begin
+        if (kind == 2) begin
+          @(posedge pclk);
+        end
+        rst_n <= 1'b0;
+        repeat (kind == 3 ? 80 : 8) @(posedge clk);
+        #0.1;
+        rst_n <= 1'b1;
+      end
+      begin
+        if (kind == 1) begin
+          repeat (4) @(posedge clk);
+        end
+        presetn <= 1'b0;
+        repeat (4) @(posedge pclk);
+        #0.1;
+        presetn <= 1'b1;
+      end
+    join
+  endtask
+
   // SEQUENCE
   logic [31:0] data;
   logic        error;
@@ -324,6 +370,8 @@ module apb_control_tb;
   int          completed = 0;
   int          reexecuted = 0;
   int          cleared = 0;
+  int          met_before_execution = 0;
+  int          met_after_execution = 0;
 
   initial begin
     repeat (4) @(posedge pclk);
@@ -349,7 +397,7 @@ module apb_control_tb;
       check(error, $sformatf("no pslverr on a write to %h", address));
     end
     apb_transfer(1'b1, ID_ADDRESS, 32'h0, data, error);
-    check(!error, "pslverr on a write to ID");
+    check(error, "no pslverr on a write to ID");
     read_expect(ID_ADDRESS, 32'h5250_4A01, "ID after a write");
 
     // FRAME REGISTERS READ BACK
@@ -510,22 +558,57 @@ module apb_control_tb;
     end
     check(reexecuted > 0, "no rst_n offset fell inside a command");
 
-    // BOTH RESETS TOGETHER DURING A COMMIT, THEN A NEW COMMIT
-    for (int offset = 0; offset < 100; offset += 3) begin
-      write_frame_set();
-      apb_write(CTRL_ADDRESS, 32'd1);
-      repeat (offset) @(posedge clk);
-      rst_n <= 1'b0;
-      presetn <= 1'b0;
-      repeat (4) @(posedge pclk);
-      rst_n <= 1'b1;
-      presetn <= 1'b1;
-      wait_command_closed();
-      write_frame_set();
-      apb_write(CTRL_ADDRESS, 32'd1);
-      wait_command_closed();
-      check(pending_cfg === frame_set(frame_values), $sformatf("both resets at %0d: next COMMIT failed", offset));
+    // BOTH RESETS DURING A COMMAND, THEN A NEW COMMIT
+    // Swept in core clock steps from the start of the write. Wherever the two resets meet,
+    // the core executes nothing after both are asserted, and what it executed before is
+    // cleared by its reset, so the command is dropped.
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int offset = 0; offset < 160; offset += 4) begin
+        int      commits_before;
+        int      commits_met;
+        logic    irq_command;
+        string   label;
+        irq_command = kind == 4;
+        label = $sformatf("both resets (%s) at %0d", RESET_ORDERS[kind], offset);
+        write_frame_set();
+        commits_before = commits;
+        fork
+          begin
+            if (irq_command) begin
+              apb_transfer(1'b1, IRQ_ENABLE_ADDRESS, 32'h7, data, error);
+            end else begin
+              apb_transfer(1'b1, CTRL_ADDRESS, 32'd1, data, error);
+            end
+          end
+          begin
+            repeat (offset) @(posedge clk);
+            #0.1;
+            both_resets(kind);
+          end
+          begin
+            wait (!rst_n && !presetn);
+            commits_met = commits;
+          end
+        join
+        wait (rst_n && presetn);
+        repeat (6) @(posedge pclk);
+        if (commits_met > commits_before) begin
+          met_after_execution++;
+        end else begin
+          met_before_execution++;
+        end
+        check(commits == commits_met, $sformatf("%s: the core executed the command after the resets met", label));
+        check(pending_cfg === '0 && !pending_committed, $sformatf("%s: pending set not clear", label));
+        check(irq_enable === 3'b000, $sformatf("%s: interrupt enables 0x%0h", label, irq_enable));
+        read_expect(STATUS_ADDRESS, 32'd0, $sformatf("%s: STATUS", label));
+        write_frame_set();
+        apb_write(CTRL_ADDRESS, 32'd1);
+        wait_command_closed();
+        check(pending_cfg === frame_set(frame_values), $sformatf("%s: next COMMIT failed", label));
+      end
     end
+    check(met_after_execution > 0, "no reset pair met a command that the core had executed");
+    check(met_before_execution > 0, "no reset pair met a command before the core executed it");
 
     // FRAME IN FLIGHT OVER PRESETN
     apb_write(CTRL_ADDRESS, 32'd3);
@@ -540,8 +623,8 @@ module apb_control_tb;
     repeat (60) @(posedge pclk);
     read_expect(STATUS_ADDRESS, 32'h8, "STATUS after the frame that ran over presetn");
 
-    $display("apb_control_tb: %0d checks; presetn sweep %0d cancelled, %0d completed; rst_n sweep %0d executed after the reset, %0d cleared",
-             checks, cancelled, completed, reexecuted, cleared);
+    $display("apb_control_tb: %0d checks; presetn sweep %0d cancelled, %0d completed; rst_n sweep %0d executed after the reset, %0d cleared; both resets %0d before and %0d after the core executed the command",
+             checks, cancelled, completed, reexecuted, cleared, met_before_execution, met_after_execution);
     if (errors == 0) begin
       $display("apb_control_tb: 1 passed, 0 failed");
     end else begin

@@ -26,8 +26,10 @@ module config_crossing_tb;
 
   logic core_reset_n;
   logic apb_reset_n;
+  logic core_apb_reset_n;
   logic rst;
   logic prst;
+  logic core_prst;
 
   reset_synchronizer u_core_reset (
     .clk         (clk),
@@ -43,8 +45,16 @@ module config_crossing_tb;
     .reset_n     (apb_reset_n)
   );
 
-  assign rst  = ~core_reset_n;
-  assign prst = ~apb_reset_n;
+  reset_synchronizer u_core_apb_reset (
+    .clk         (clk),
+    .raw_reset_n (presetn),
+    .test_mode   (1'b0),
+    .reset_n     (core_apb_reset_n)
+  );
+
+  assign rst       = ~core_reset_n;
+  assign prst      = ~apb_reset_n;
+  assign core_prst = ~core_apb_reset_n;
 
   // DEVICE UNDER TEST
   logic       command_write = 1'b0;
@@ -78,6 +88,7 @@ module config_crossing_tb;
     .open_value        (open_value),
     .clk               (clk),
     .rst               (rst),
+    .core_prst         (core_prst),
     .frame_done        (1'b0),
     .read_error        (1'b0),
     .write_error       (1'b0),

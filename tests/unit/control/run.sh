@@ -38,6 +38,7 @@ config_crossing=${CONFIG_CROSSING:-rtl/config_crossing.sv}
 run_test apb_control apb_control_tb "" rtl/apb_registers.sv "$config_crossing" rtl/status_crossing.sv \
   tests/unit/control/apb_control_tb.sv
 run_test config_crossing config_crossing_tb "" "$config_crossing" tests/unit/control/config_crossing_tb.sv
+run_test power_up power_up_tb "" "$config_crossing" rtl/status_crossing.sv tests/unit/control/power_up_tb.sv
 run_test latency_monitor latency_monitor_tb "" rtl/latency_monitor.sv tests/unit/control/latency_monitor_tb.sv
 run_test output_packer_lanes2 output_packer_tb "-GLANES=2" rtl/output_packer.sv tests/unit/control/output_packer_tb.sv
 run_test output_packer_lanes1 output_packer_tb "-GLANES=1" rtl/output_packer.sv tests/unit/control/output_packer_tb.sv

@@ -152,8 +152,8 @@ def plane_config(size, base=IN_BASE, latency=200, gap=0):
 def pair_at(face, x, y, level=0, fraction=(17, 45), tag=None):
     """Stage-23 lane whose quad starts at full-resolution pixel (x, y)."""
     if level:
-        x_q = ((64 * x + fraction[0]) << 1) + 16
-        y_q = ((64 * y + fraction[1]) << 1) + 16
+        x_q = ((64 * x + fraction[0]) << 1) + 32
+        y_q = ((64 * y + fraction[1]) << 1) + 32
     else:
         x_q = 64 * x + fraction[0]
         y_q = 64 * y + fraction[1]
