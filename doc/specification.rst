@@ -545,7 +545,7 @@ Everything on the AXI ports and ``irq`` is timed on ``clk``. Everything on the A
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. ``presetn`` also passes a three-stage reset synchronizer of ``clk``, and while that copy is asserted the core takes the command request and the snapshot acknowledge as low, since the APB registers behind them may not yet have seen a ``pclk`` edge. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses both synchronizers.
+Both resets are asserted asynchronously and released through a three-stage reset synchronizer in their own domain. ``presetn`` also passes a three-stage reset synchronizer of ``clk``, and while that copy is asserted the core takes the command request and the snapshot acknowledge as low, since the APB registers behind them may not yet have seen a ``pclk`` edge. All other flip-flops take the synchronized reset synchronously, so that they map to scan cells. ``test_mode`` bypasses all three synchronizers.
 
 In ``shift`` mode ``test_mode`` is high, so ``rst_n`` and ``presetn`` are timed as ordinary inputs, and the asynchronous clears of the nine synchronizer flip-flops get a removal check against the shift clocks. The ``func`` mode has no such check, since the release is synchronized there. The flow repairs that removal in two stages of its own, with the ``shift`` constraints, after the clock tree and on the routed database.
 

@@ -327,6 +327,8 @@ Every check above was seen to fail once, except the interrupt checks of the ``ax
 Mutants
 =======
 
+On the RTL of release 1.4 the mutant check cannot run, because the run ``half`` fails on the unmutated RTL in the locked read-order check (section Results). The figures below are of earlier RTL.
+
 We ran sign-off's mutant check on the working tree after commit dc6880f, with the bench as this note describes it (``signoff run signoff/reproject.toml --only design,bench,coverage,mutants -j 2``, all four passing). It caught 27 of the 30 mutants drawn over all modules, where 26 are needed, and 19 of the 20 in control logic, where 14 are needed. The whole sign-off run at RTL freeze, with the bench before the read-order check, had caught 26 and 19 of the same draw. The runs that catch the survivors of earlier mutant runs are these:
 
 ==================================================== ========== ============================================================
@@ -389,7 +391,7 @@ The read-order check was seen to fail once on each of its parts, on copies kept 
 Coverage
 ========
 
-Line and branch coverage come from the coverage check of the sign-off command. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and the two directed cases, and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded. We ran it on the working tree after commit 7db73b9 with the directed cases (``signoff run signoff/reproject.toml --only design,bench,coverage -j 3``, all three passing). In a run with ``--release`` only the twelve runs count, which give the figures of the run of section Mutants.
+On the RTL of release 1.4 the coverage check cannot run, for the same reason as the mutant check, so the figures below are of earlier RTL. Line and branch coverage come from the coverage check of the sign-off command. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and the two directed cases, and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded. We ran it on the working tree after commit 7db73b9 with the directed cases (``signoff run signoff/reproject.toml --only design,bench,coverage -j 3``, all three passing). In a run with ``--release`` only the twelve runs count, which give the figures of the run of section Mutants.
 
 ========= ============== ======== ================ =====
 Measure   Covered        Share    Twelve runs      Bar
