@@ -281,25 +281,22 @@ Repair runs
 
 Three faults of release 1.3 have a run each, and ``make bench-repair`` runs the five (``tests/bench/repair_bench.mk``). Each failed on the release 1.3 RTL and passes on the RTL of this release.
 
-=============== ============================================================================== ======
-Run             What it does and checks                                                        Time
-=============== ============================================================================== ======
-power_up_early  power-up from a random start state (``+verilator+rand+reset+2``, seeds 45, 8    3.1 to
-power_up_middle and 38), both resets falling at 50 ps and released at their minimum lengths,    4.1 s
-power_up_late   ``pclk``'s first edge at 9.0, 9.5 or 10.0 ns (``+pclk_edge_ns``); no AXI
-                request and no ``irq`` until software's first frame, ``STATUS`` bits 2:0 and
-                ``CNT_FRAMES`` zero after 6,000 cycles, a START alone ignored; fails unless the
-                core leaves its reset before ``pclk``'s first edge; then both resets swept
-                through 13 offsets of a COMMIT and START handshake, after each of which the
-                command must be dropped, and a frame
-half_centre     EAC, F_in = 128, F_out = 64, ``FP_LAT`` 2^17, one tile at (1, 0); pixel (64, 0)  0.7 s
-                must equal half-resolution pixel (0, 0) of input face 1, averaged from the
-                input texels, and the window the reference; fails unless that pixel is on face 1
-                at ``x_q`` = ``y_q`` = 32 at half resolution
-phase_drift     ERP 7680 x 3840 from 2560-pixel faces, the tile at column 119, row 30; the     0.7 s
-                reference must put every column and row within 1/128 pixel of its angle, and
-                the window must equal the reference; prints the worst column and row error
-=============== ============================================================================== ======
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72 10
+
+   * - Run
+     - What it does and checks
+     - Time
+   * - ``power_up_early``, ``power_up_middle``, ``power_up_late``
+     - power-up from a random start state (``+verilator+rand+reset+2``, seeds 45, 8 and 38), both resets falling at 50 ps and released at their minimum lengths, ``pclk``'s first edge at 9.0, 9.5 or 10.0 ns (``+pclk_edge_ns``); no AXI request and no ``irq`` until software's first frame, ``STATUS`` bits 2:0 and ``CNT_FRAMES`` zero after 6,000 cycles, a START alone ignored; fails unless the core leaves its reset before ``pclk``'s first edge; then both resets swept through 13 offsets of a COMMIT and START handshake, after each of which the command must be dropped, and a frame
+     - 3.1 to 4.1 s
+   * - ``half_centre``
+     - EAC, F_in = 128, F_out = 64, ``FP_LAT`` 2^17, one tile at (1, 0); pixel (64, 0) must equal half-resolution pixel (0, 0) of input face 1, averaged from the input texels, and the window the reference; fails unless that pixel is on face 1 at ``x_q`` = ``y_q`` = 32 at half resolution
+     - 0.7 s
+   * - ``phase_drift``
+     - ERP 7680 x 3840 from 2560-pixel faces, the tile at column 119, row 30; the reference must put every column and row within 1/128 pixel of its angle, and the window must equal the reference; prints the worst column and row error
+     - 0.7 s
 
 On the release 1.3 RTL the power-up runs took a command from the unreset APB side: ``power_up_early`` reported read bursts while ``presetn`` was low (``arvalid 1 (0x4e0bfc4a80) ... before software started a frame`` at 36.5 ns), and the other two ``STATUS`` 0x4 with nothing written. The seeds were chosen on that RTL, where 5 of 64 seeds failed at each of the three phases. The simulator draws each flop's start value from its name, so the runs keep their start states only while the handshake registers keep their names. On this release all 192 runs of seeds 1 to 64 at the three phases pass. ``half_centre`` got ``0x1d394ebd`` for pixel (64, 0) against ``0x1e7a5706`` for the half-resolution pixel. ``phase_drift`` cannot program a 32-bit step into the 24-bit register of release 1.3 and times out. A copy of the reference with the old phase rule puts column 7679 1.64 output pixels from its longitude and fails the run, and fails the model-vector check on 1,182 of 2,380 vectors. On this release the worst errors are 0.0065 pixels in columns and 0.0033 in rows.
 
