@@ -189,8 +189,8 @@ package frame_check_pkg;
       j = (y_0 + 2) / 28;
       last_row = y_0 + 1;
     end else begin
-      x_0 = ((lane.x_q - 16) >>> 1) >>> 6;
-      y_0 = ((lane.y_q - 16) >>> 1) >>> 6;
+      x_0 = ((lane.x_q - 32) >>> 1) >>> 6;
+      y_0 = ((lane.y_q - 32) >>> 1) >>> 6;
       i = (x_0 + 1) / 14;
       j = (y_0 + 1) / 14;
       last_row = 2 * y_0 + 3;
