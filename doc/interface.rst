@@ -112,7 +112,7 @@ Offset  Name                Access  Bits          Function
 0x100   FP_LAT              RW      23:0          vertical footprint factor, unsigned Q8.16
 ======  ==================  ======  ============  =================================================
 
-Counters and ``LAT_MIN``/``LAT_MAX`` are counted in the core over one frame and snapshot at its end. They read as the last completed frame's values. The latency monitor marks one pixel pair at a time: when no marked pair is in flight, the next pixel pair that leaves the coordinate register is marked, and its cycles from the coordinate register to the output pixel register update the two figures. A marked pair gives 34 plus each stall cycle between its leaving the coordinate register and its leaving cycle 27. In frames limited by conflicts or fills, such as half-resolution scenes, no marked pair may pass without a stall, and ``LAT_MIN`` then reads more. ``CNT_CYCLES`` counts from the cycle in which the core starts the frame through the second cycle after the frame's last write response, which is the last cycle before ``irq`` rises. A frame started from idle starts 41 cycles before its first cycle with ``axr_arvalid`` high, and a frame started by a held START starts in the fourth cycle after the previous frame's last write response. ``STATUS`` bit 3 is set by the first snapshot after ``presetn`` and stays set until the next ``presetn``, so it marks no particular frame. Each frame's snapshot replaces the counters at most four ``pclk`` cycles after its frame-done interrupt rises. A counter read issued after a ``STATUS`` read that shows busy clear returns the frame's values.
+Counters and ``LAT_MIN``/``LAT_MAX`` are counted in the core over one frame and snapshot at its end. They read as the last completed frame's values. The latency monitor marks one pixel pair at a time: when no marked pair is in flight, the next pixel pair that leaves the coordinate register is marked, and its cycles from the coordinate register to the output pixel register update the two figures. A marked pair gives 34 plus each stall cycle between its leaving the coordinate register and its leaving cycle 27. In frames limited by conflicts or fills, such as half-resolution scenes, no marked pair may pass without a stall, and ``LAT_MIN`` then reads more. ``CNT_CYCLES`` counts from the cycle in which the core starts the frame through the second cycle after the frame's last write response (the ``clk`` cycle in which ``axw_bvalid`` and ``axw_bready`` are both high). ``irq`` rises two cycles later: with the frame-done interrupt enabled it is first high in the fourth cycle after that response. A frame started from idle starts 41 cycles (43 in a one-lane build) before its first cycle with ``axr_arvalid`` high, and a frame started by a held START starts in the fourth cycle after the previous frame's last write response. ``STATUS`` bit 3 is set by the first snapshot after ``presetn`` and stays set until the next ``presetn``, so it marks no particular frame. Each frame's snapshot replaces the counters at most four ``pclk`` cycles after its frame-done interrupt rises. A counter read issued after a ``STATUS`` read that shows busy clear returns the frame's values.
 
 Frame sequence
 --------------
