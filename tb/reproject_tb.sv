@@ -409,6 +409,11 @@ module reproject_tb;
   // RESETS
   // Both resets fall together and each rises after its own count of rising clock edges,
   // released between edges.
+  // The task notes each release itself, and no process waits on a reset's edge: a wait
+  // that begins in the instant a reset falls can hide that fall from the asynchronous
+  // clears of the reset synchronizers in some builds of the simulator.
+  realtime rst_n_rose;
+  realtime presetn_rose;
   task automatic reset_both(int clk_edges, int pclk_edges);
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -417,11 +422,13 @@ module reproject_tb;
         repeat (clk_edges) @(posedge clk);
         #(clk_period / 2);
         rst_n = 1'b1;
+        rst_n_rose = $realtime;
       end
       begin
         repeat (pclk_edges) @(posedge pclk);
         #(pclk_period / 2);
         presetn = 1'b1;
+        presetn_rose = $realtime;
       end
     join
     frames_since_reset = 0;
@@ -1398,15 +1405,9 @@ module reproject_tb;
     memory.set_cubemap(cfg, texture_seed);
     #50ps;
     power_quiet = 1'b1;
-    fork
-      reset_both(8, 4);
-      begin
-        @(posedge rst_n);
-        core_released = $realtime;
-        @(posedge presetn);
-        apb_released = $realtime;
-      end
-    join
+    reset_both(8, 4);
+    core_released = rst_n_rose;
+    apb_released = presetn_rose;
     if (!$value$plusargs("verilator+seed+%d", start_seed))
       start_seed = 0;
     bench_note($sformatf("power_up: start state %0d, rst_n rose at %0.3f ns, presetn at %0.3f ns, the first pclk edge came at %0.3f ns",
