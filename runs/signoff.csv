@@ -1,4 +1,5 @@
 name,figure,value
+reproject,bench_half_pixels_per_cycle,0.4995
 reproject,bench_latency_cycles,34
 reproject,bench_pixels_per_cycle,1.7517
 reproject,bench_scene_pixels_per_cycle,1.6768
