@@ -300,14 +300,14 @@ Three faults of release 1.3 have a run each, and ``make bench-repair`` runs the 
 
 On the release 1.3 RTL the power-up runs took a command from the unreset APB side: ``power_up_early`` reported read bursts while ``presetn`` was low (``arvalid 1 (0x4e0bfc4a80) ... before software started a frame`` at 36.5 ns), and the other two ``STATUS`` 0x4 with nothing written. The seeds were chosen on that RTL, where 5 of 64 seeds failed at each of the three phases. The simulator draws each flop's start value from its name, so the runs keep their start states only while the handshake registers keep their names. On this release all 192 runs of seeds 1 to 64 at the three phases pass. ``half_centre`` got ``0x1d394ebd`` for pixel (64, 0) against ``0x1e7a5706`` for the half-resolution pixel. ``phase_drift`` cannot program a 32-bit step into the 24-bit register of release 1.3 and times out. A copy of the reference with the old phase rule puts column 7679 1.64 output pixels from its longitude and fails the run, and fails the model-vector check on 1,182 of 2,380 vectors. On this release the worst errors are 0.0065 pixels in columns and 0.0033 in rows.
 
-In the sweep of both resets the earliest reset falls about 8 ``clk`` cycles after the ``CTRL`` write completes, so the core has always seen the request. The ``irq`` part of the quiet check and the ``CNT_FRAMES`` check after power-up were not seen to fail.
+In the sweep of both resets the earliest reset falls about 8 ``clk`` cycles after the ``CTRL`` write completes, so the core has always seen the request. The ``irq`` part of the quiet check failed once, in sign-off's coverage build of ``power_up_early``, while the bench still waited for the resets' rising edges in a process forked in the instant they fell: there the simulator did not pass the first fall of ``rst_n`` to the synchronizers' asynchronous clears, the core kept its power-up state over the first ``clk`` edge, and the check reported ``irq 1 before software started a frame`` at 0.5 ns. ``reset_both`` now notes the releases itself and nothing waits on a reset's edge. The ``CNT_FRAMES`` check after power-up was not seen to fail.
 
 The control unit tests hold the same power-up case at unit level (``tests/unit/control/power_up_tb.sv``, 200 power-ups with the handshake registers set at random and ``pclk`` stopped until 9 to 10 ns): the release 1.3 crossing failed 54 of them, and this release passes all. The arithmetic unit tests check every phase of ERP 7680 x 3840, 5760 x 2880, 8192 x 4096 and of an EAC face of 2560 against its exact angle, and every ``x_q`` of ``tile_tags`` at both levels for F_in of 56, 2560 and 4096 (``tests/unit/arith/tb_tile_tags.sv``). Both fail on the release 1.3 units.
 
 Results
 =======
 
-Eleven of the twelve runs pass, under ``make bench`` and in sign-off's bench check. ``half`` fails in the read-order check, which is locked and still places a half-resolution quad at ``(x_q - 16) >> 1``, where the specification now has ``(x_q - 32) >> 1``. Its rotated frame reports a burst that begins row 0 of tile (1, 12, 2), which no waiting pair needs by the old position. A copy of the check with the new position passes the run on the same RTL. The check stays as it is, and the run is a listed miss.
+All twelve runs pass, under ``make bench`` and in sign-off's bench check, with the read-order check placing a half-resolution quad at ``(x_q - 32) >> 1`` as the specification does (section Sample position).
 
 ===================== ======== ===============================
 Figure                Value    Goal
@@ -324,9 +324,7 @@ Every check above was seen to fail once, except the interrupt checks of the ``ax
 Mutants
 =======
 
-On the RTL of release 1.4 the mutant check cannot run, because the run ``half`` fails on the unmutated RTL in the locked read-order check (section Results). The figures below are of earlier RTL.
-
-We ran sign-off's mutant check on the working tree after commit dc6880f, with the bench as this note describes it (``signoff run signoff/reproject.toml --only design,bench,coverage,mutants -j 2``, all four passing). It caught 27 of the 30 mutants drawn over all modules, where 26 are needed, and 19 of the 20 in control logic, where 14 are needed. The whole sign-off run at RTL freeze, with the bench before the read-order check, had caught 26 and 19 of the same draw. The runs that catch the survivors of earlier mutant runs are these:
+On the RTL of release 1.4 the mutant check of the whole sign-off run (``make signoff`` with ``--record`` on commit a6ab475) caught 27 of the 30 mutants drawn over all modules, where 26 are needed, and 19 of the 20 in control logic, where 14 are needed, one more of those proved equivalent. The twelve runs alone, which is what binds at a release, catch as many. The four survivors are those of earlier releases, at the same lines (below). The check caught 27 and 19 on release 1.0's RTL as well, and the whole sign-off run at RTL freeze, with the bench before the read-order check, 26 and 19 of the same draw. The runs that catch the survivors of earlier mutant runs are these:
 
 ==================================================== ========== ============================================================
 Mutant                                               Run        Check that fails
@@ -388,31 +386,31 @@ The read-order check was seen to fail once on each of its parts, on copies kept 
 Coverage
 ========
 
-On the RTL of release 1.4 the coverage check cannot run, for the same reason as the mutant check, so the figures below are of earlier RTL. Line and branch coverage come from the coverage check of the sign-off command. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench and the two directed cases, and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded. We ran it on the working tree after commit 7db73b9 with the directed cases (``signoff run signoff/reproject.toml --only design,bench,coverage -j 3``, all three passing). In a run with ``--release`` only the twelve runs count, which give the figures of the run of section Mutants.
+Line and branch coverage come from the coverage check of the sign-off command. It builds the RTL with Verilator's line coverage, runs the twelve runs of the bench, the two directed cases, the five repair runs and the second bench, and counts each module once, however many instances it has. Every run must pass for coverage to be measured, and lines and branches must each reach 90%. No code is excluded. The figures are those of the whole sign-off run on the RTL of release 1.4 (commit a6ab475). In a run with ``--release`` only the twelve runs count.
 
 ========= ============== ======== ================ =====
 Measure   Covered        Share    Twelve runs      Bar
 ========= ============== ======== ================ =====
-Lines     1,577 of 1,577 100 %    1,577 of 1,577   90 %
-Branches  610 of 610     100 %    609 of 610       90 %
+Lines     1,592 of 1,592 100 %    100 %            90 %
+Branches  621 of 621     100 %    99.8 %           90 %
 ========= ============== ======== ================ =====
 
 Eight points in constant functions, or in code that parameters switch off, are not counted. The ``test_mode`` arm of the reset synchronizer's output is now taken in the ``reset_apb`` run, whose first access after ``presetn`` in test mode must wait no longer than any other (3 waits without test mode, none with it).
 
-The branch that the twelve runs leave open is in the fetch unit, where a new burst becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 527). The ``tracker_head`` run takes it (section Directed cases). The drawn frames of the ``registers`` run had not, with a read latency of 1 to 8 cycles, nor of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst issued two cycles after the last beat at the closest.
+The branch that the twelve runs leave open is in the fetch unit (on release 1.4, by the twelve runs' coverage files of the sign-off run merged: nine branch points unreached in ``rtl/``, eight of them in constant functions or in code that ``LANES`` switches off), where a new burst becomes the head of the burst tracker in the cycle in which the only tracked burst ends (``rtl/tile_fetch.sv``, line 527). The ``tracker_head`` run takes it (section Directed cases). The drawn frames of the ``registers`` run had not, with a read latency of 1 to 8 cycles, nor of 1 to 40 cycles with ``rvalid`` gaps, on a copy of the RTL that reports the case. With the longer latency the tracker drained to one burst 19 times, and the next burst issued two cycles after the last beat at the closest.
 
 The check still takes one case the wrong way. Tile column i + 1 starts its rows at beat floor(3.5 (i + 1)), inside the last beat of column i's row, so where a 4 KB line falls on that beat column i's row splits at the very address where column i + 1's row begins. If a retag cuts column i's job between the two parts, and column i + 1's job later reads that row, the check takes the new row for a late second part and fails. Random scenes found this twice while we searched for a scene that fills the row-commit queue (the search bench was not kept). An audit of every split row in traces of the fetch unit from four such scenes found the RTL right: 10,292 of 10,302 split rows kept together and 10 cut by a retag, each cut followed by nothing more of that job. No run of either bench reaches the case. A mend that takes such a burst as a row start when it has the row length of column i + 1 passes both benches and still fails the ``split_row`` run on a copy that ignores the split flag, but the check lies in the locked bench and stays as it is.
 
 Gate-level runs
 ===============
 
-The whole sign-off run at RTL freeze, on the routed layout of commit ef7c145, ran the bench in its gate-level check. All twelve runs passed on the synthesized netlist and on the final netlist, each from four start states (three random, seed1 to seed3, and all ones), 96 runs in 7,215 s. That bench had no read-order check. The whole sign-off run of release 1.0 (commit c109dce, run record *Release 1.0*) ran the bench with it in the same way: 24 of 24 items passed in 6,084 s. Its mutant check caught 27 of 30 and 19 of 20, and its coverage check reached 1,577 of 1,577 lines and 609 of 610 branches.
+The whole sign-off run at RTL freeze, on the routed layout of commit ef7c145, ran the bench in its gate-level check. All twelve runs passed on the synthesized netlist and on the final netlist, each from four start states (three random, seed1 to seed3, and all ones), 96 runs in 7,215 s. That bench had no read-order check. The whole sign-off run of release 1.0 (commit c109dce, run record *Release 1.0*) ran the bench with it in the same way: 24 of 24 items passed in 6,084 s. Its mutant check caught 27 of 30 and 19 of 20, and its coverage check reached 1,577 of 1,577 lines and 609 of 610 branches. On release 1.4 the whole sign-off run (commit a6ab475) ran the twelve runs on both netlists from the same four start states: 24 of 24 items passed in 3,662 s.
 
 Not run
 =======
 
 - A one-lane build is not run, because the bench instantiates the default of two lanes.
-- Sign-off's mutant check has not been run with the directed cases, so the figures of section Mutants are of the twelve runs.
+- The gate-level check runs the twelve runs alone; the directed runs, the repair runs and the second bench run on the RTL alone.
 
 Running
 =======
