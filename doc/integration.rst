@@ -6,9 +6,9 @@ Cubemap reprojection engine: integration
 
 Release 1.4 is a new layout, not an ECO. Its RTL repairs three faults of release 1.3 (a command taken at power-up from the unreset APB side, half-resolution samples a quarter of a full-resolution pixel off, and a 24-bit phase step that drifted across a frame) and holds ECO 1's change, which release 1.3 wired on spare cells. The flow ran again from that RTL with the floorplan scripts, outline, pin placement scripts and power grid of release 1.3. The banks, edges and grid are where they were, but the pins moved along their edges and every view is new, so the level above takes the whole set again. Section Changes from release 1.3 lists what software and the top see.
 
-Release 1.4 is not signed off. The whole sign-off run ends SIGNOFF OPEN, with 24 checks passed and the bench, coverage, mutant and gate-level checks open, for one reason. The locked bench's read-order check still places a half-resolution quad at ``(x_q - 16) >> 1``, where the repaired RTL reads ``(x_q - 32) >> 1``, so the bench run ``half`` fails in that check on the RTL and on both netlists. Coverage and mutants cannot run while a bench run fails. Every other bench run passes on the RTL and on both netlists, and timing, IR drop, DRC, LVS and equivalence pass.
+Release 1.4 is commit 2d5bbc8, signed off. The whole sign-off run ends SIGNOFF PASS with 28 checks passed, the bench on the RTL and on both netlists, coverage, mutants, timing, IR drop, DRC, LVS and equivalence among them. A clean clone of commit 2d5bbc8 rebuilt the layout byte for byte from an empty build folder and passed the whole sign-off run with the release bars (SIGNOFF PASS, 29 checks), and the hand-off check on it passed all 56 lines.
 
-The figures in this note are those of one layout and the runs on it. The flow and the sign-off run, with its layout and netlist checks, were made at commit fdc044f, whose layout inputs are those of the release 1.4 RTL (commit 66dbada), and the hand-off on the same build. Commit 59a021a adds only the sign-off run's figures to the sign-off record.
+The figures in this note are those of one layout and the runs on it. The flow was made at commit fdc044f, whose layout inputs are those of the release 1.4 RTL (commit 66dbada). The sign-off run, with its layout and netlist checks, was made on that layout at commit a6ab475, whose bench holds the locked read-order check, and the hand-off on the same build. Commit 2d5bbc8 adds the sign-off run's figures to the sign-off record.
 
 ===============  ==========================================================================================
 Run              What it is
@@ -16,16 +16,15 @@ Run              What it is
 layout           the flow of commit fdc044f from the release 1.4 RTL, with the floorplan, outline, pin
                  placement scripts, power grid and 112 spare clusters of release 1.3, and the scan
                  chains re-ordered by clock leaf after the tree. Detailed routing left no violation
-sign-off         ``make signoff SIGNOFF_ARGS=--record``, both modes at SS, TT and FF: SIGNOFF OPEN,
-                 24 checks passed, and bench, coverage, mutants and gate-level simulation open, all on
-                 the bench run ``half``
+sign-off         ``make signoff SIGNOFF_ARGS=--record``, both modes at SS, TT and FF: SIGNOFF PASS,
+                 28 checks passed
 layout checks    ``make layout-checks`` on the final database: clock at SS, TT and FF, SLVT, area and
                  unloaded buffers PASS, with no unloaded buffer or inverter. The SDCs set no clock
                  transition limit, so no clock pin slew was checked
 netlist checks   ``make netlist-checks`` on the final netlist: EQUIVALENT, SCAN FLUSH PASS, FOUR STATE
                  PASS
-hand-off         ``make handoff`` on the same layout, checked against that sign-off run: 55 of 56 lines
-                 passed. The line that failed asks for a sign-off verdict of PASS and found OPEN
+hand-off         ``make handoff`` on the same layout, checked against that sign-off run: all 56 lines
+                 passed
 ===============  ==========================================================================================
 
 If the layout is redone, the figures listed in the last section change with it and are refreshed from the new runs.
@@ -278,7 +277,7 @@ Shift runs at 200 MHz: the ``shift`` mode SDC gives both clocks 5 ns, holds ``sc
 Views
 =====
 
-``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On release 1.4, 55 of its 56 lines passed. The line that failed asks for a sign-off verdict of PASS, and the sign-off run's verdict is OPEN. The lines that passed checked the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (168.576 pF of wire on 144,099 nets), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes.
+``make handoff`` writes the views of a layout into a folder of its own and checks them against that layout and its sign-off run. On release 1.4 all 56 lines passed. They check the sign-off verdict, the LEF against the DEF, the netlist against the netlist checks, the three SPEFs against sign-off's parasitics (168.576 pF of wire on 144,099 nets), every port's setup and hold slack in the SS, TT and FF models against sign-off's, within 5 ps where a model reads better and 10 ps where an output reads worse, each model's clock tree paths against the routed database (section Clocks), and the SDCs of both modes.
 
 ===============================  ========================================================================
 View                             Contents

@@ -45,7 +45,8 @@ ECO 1 on seven spares, 19 nets, M1 to M3   0339f55          eco    +8.0      0  
 release 1.3 base, clean clone              e01d614          route  +8.0      0         +10.0  31        0    20,892      `release_1_3.rst`_
 release 1.3 ECO 1, clean clone             e01d614          eco    +8.0      0         +10.0  n/a       0    20,892      `release_1_3.rst`_
 release 1.4, three RTL faults repaired     66dbada          route  +1.0      0         +9.8   15        0    21,379      `release_1_4.rst`_
-release 1.4, clean clone                   59a021a          route  +1.0      0         +9.8   15        0    21,379      `release_1_4.rst`_
+release 1.4, clean clone, old read order   59a021a          route  +1.0      0         +9.8   15        0    21,379      `release_1_4.rst`_
+release 1.4, clean clone                   2d5bbc8          route  +1.0      0         +9.8   15        0    21,379      `release_1_4.rst`_
 =========================================  ===============  =====  ========  ========  =====  ========  ===  ==========  =======================
 
 .. _place_first_full.rst: place_first_full.rst

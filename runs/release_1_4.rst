@@ -25,14 +25,7 @@ The three faults
 
 Each new test failed on the release 1.3 RTL and passes on this one (``doc/verification.rst``, section Repair runs). The model vectors were regenerated from the repaired model, and the model check passes.
 
-The locked bench's read-order check still places a half-resolution quad at ``(x_q - 16) >> 1``. On the repaired RTL the run ``half`` therefore fails there:
-
-.. code-block:: text
-
-   ERROR half 45175.113 ns: half rotated: read burst 0x10001234c0 at 21344.000 ns begins row 0 of tile (1, 12, 2),
-   which no waiting pair needs, while the older job of tile (1, 13, 3) is active and issues its row 27 at 21470.
-
-A copy of the check with ``(x_q - 32)`` passes the run on the same RTL. The check is locked, so the run stays in as a listed miss (``signoff/pending``). Sign-off's coverage and mutant checks need every bench run to pass on the unmutated RTL, and its gate-level check runs the same bench, so those three cannot give a verdict either.
+The locked bench's read-order check places a half-resolution quad at ``(x_q - 32) >> 1``, as the specification does (section Sample position). The first sign-off run of this layout was made before the check took that position, and stopped there (section First sign-off run).
 
 Layout
 ------
@@ -61,27 +54,29 @@ The tree stage's miss came from the ``rst_n`` path-delay group: the synchronous 
 Sign-off of the layout
 ----------------------
 
-``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` on commit fdc044f (the layout's inputs are those of 66dbada) took 4,167 s for the sign-off run. Its figures are the rows of ``runs/signoff.csv`` (commit 59a021a).
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` on commit a6ab475 (the layout's inputs are those of 66dbada; the commits after it change the locked bench file, the pending list, the power-up runs of the bench and the interface document) took 71 minutes for the sign-off run. Its figures are the rows of ``runs/signoff.csv`` (commit 2d5bbc8).
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed        PASS  slack        45 of 45 items passed
-   PASS  size         2 of 2 items passed          PASS  corners      11 of 11 items passed
-   PASS  placement    4 of 4 items passed          PASS  rtl          7 of 7 items passed
-   PASS  structure    7 of 7 items passed          PASS  power        4 of 4 items passed
-   PASS  grid         7 of 7 items passed          PASS  ir           2 of 2 items passed
-   PASS  equiv        6 of 6 items passed          PASS  exceptions   3 of 3 items passed
-   PASS  crossings    10 of 10 items passed        PASS  clocks       16 of 16 items passed
-   PASS  macros       7 of 7 items passed          PASS  constrained  19 of 19 items passed
-   PASS  lvs          7 of 7 items passed          PASS  sdc          21 of 21 items passed
-   PASS  electrical   13 of 13 items passed        PASS  routing      6 of 6 items passed
-   PASS  parasitics   3 of 3 items passed          PASS  drc          3 of 3 items passed
-   OPEN  coverage     1 of 2 items passed          OPEN  bench        15 of 16 items passed
-   OPEN  mutants      0 of 1 items passed          OPEN  gatesim      22 of 24 items passed
-   SIGNOFF OPEN reproject (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
-   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  lock         3 of 3 items passed          PASS  slack        45 of 45 items passed
+   PASS  design       14 of 14 items passed        PASS  corners      11 of 11 items passed
+   PASS  size         2 of 2 items passed          PASS  rtl          7 of 7 items passed
+   PASS  placement    4 of 4 items passed          PASS  power        4 of 4 items passed
+   PASS  structure    7 of 7 items passed          PASS  ir           2 of 2 items passed
+   PASS  grid         7 of 7 items passed          PASS  exceptions   3 of 3 items passed
+   PASS  equiv        6 of 6 items passed          PASS  clocks       16 of 16 items passed
+   PASS  crossings    10 of 10 items passed        PASS  constrained  19 of 19 items passed
+   PASS  macros       7 of 7 items passed          PASS  sdc          21 of 21 items passed
+   PASS  lvs          7 of 7 items passed          PASS  routing      6 of 6 items passed
+   PASS  electrical   13 of 13 items passed        PASS  drc          3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed          PASS  goals        4 of 4 items passed
+   PASS  bench        16 of 16 items passed        PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed        PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS reproject: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every open item is the bench run ``half`` in the locked read-order check: the bench's ``run/test=half``, the gate-level check's ``synth/test=half`` and ``final/test=half`` from all four start states, and the coverage and mutant checks, which stop when a run fails on the unmutated RTL. The other 22 gate-level items passed, so every other run of the bench passes on the synthesized and on the final netlist from four start states. The size check counted 112,847 cells without buffers and ties against its bar of 126,000 (84,000 planned). The crossing check found the new synchronizer by the configuration's ``[[crossing]]`` row. ``make layout-checks`` passed (clock skew and insertion at SS 21.7 / 306.1 ps, TT 17.2 / 232.3 ps, FF 17.3 / 192.9 ps, SLVT 10.4%, utilization 62.0% at its limit of 62.0%, 0 unloaded buffers), and ``make netlist-checks`` gave EQUIVALENT, SCAN FLUSH PASS and FOUR STATE PASS. ``make handoff`` wrote the views and its check passed 55 of its 56 lines. The 56th asks for a sign-off verdict of PASS, and fails on OPEN.
+The bench check passed its twelve runs. The gate-level check ran the same twelve on the synthesized and on the final netlist, each from four start states (seed1 to seed3 and all ones). The coverage check, with the directed cases, the repair runs and the second bench beside the twelve, reached 1,592 of 1,592 lines and 621 of 621 branches, and the twelve alone, which is what binds at a release, all lines and 99.8% of branches. The mutant check caught 27 of the 30 mutants drawn over all modules (26 needed) and 19 of the 20 in control logic (14 needed), the same with the twelve runs alone. Its four survivors are those of earlier releases, at the same lines, each with its proof (``doc/verification.rst``, section Mutants); ``make mutant-proof`` and ``make mutant-proof-probe-slot`` passed on this RTL. The size check counted 112,847 cells without buffers and ties against its bar of 126,000 (84,000 planned). ``make layout-checks`` passed (clock skew and insertion at SS 21.7 / 306.1 ps, TT 17.2 / 232.3 ps, FF 17.3 / 192.9 ps, SLVT 10.4%, utilization 62.0% at its limit of 62.0%, 0 unloaded buffers), and ``make netlist-checks`` gave EQUIVALENT, SCAN FLUSH PASS and FOUR STATE PASS. ``make handoff`` on the same build passed all 56 of its lines in 291 s.
+
+An earlier start of this run, on commit a2b0c98, was stopped once a run of the coverage and mutant checks alone beside it (``signoff run ... --only coverage,mutants``) had failed both on ``power_up_early``: in the coverage build, and in the RTL as the mutant flow reads it, the run reported ``irq 1 before software started a frame`` at 0.5 ns. The bench waited for the resets' rising edges in a process forked in the instant they fell, and in those builds the simulator then did not pass the first fall of ``rst_n`` (at 50 ps) to the synchronizers' asynchronous clears, so the core kept its random power-up state over the first ``clk`` edge. The bench's own build (``make bench-repair``) had passed the run, and 24 seeds of it. Commit a6ab475 lets ``reset_both`` note the releases itself; in a scratch copy of the coverage build the fall is then seen at 0.050 ns, the synchronizer clears at once and the run passes.
 
 Figures that moved
 ------------------
@@ -104,7 +99,7 @@ Placed cells                        133,436                     136,214
 Wire                                983.7 mm                    993.0 mm
 Vias                                1,387,426                   1,346,752
 Workload, pixels per clock          1.7246                      1.7517
-Half scene, pixels per clock        0.5132                      0.4995 (the run fails)
+Half scene, pixels per clock        0.5132                      0.4995
 ==================================  ==========================  ==========================
 
 The worst ``func`` setup path at SS runs in the face projector, from ``reciprocal_16`` to ``across_high_17`` of lane 1, and not through the phase stages. The worst hold paths are scan links, as before. The shift-mode setup figure is a path from ``presetn`` to ``apb_prdata[3]`` timed from ``clk``: the shift constraints give ``presetn`` an input delay on ``clk`` as well, so that the removal of the new synchronizer of ``clk`` is checked, and the crossing bound from ``clk`` to ``pclk`` ignores the latency of the ``pclk`` tree. The workload and the throughput scene read more pixels per clock because their sample positions moved with the exact steps, and so did their tile fetches.
@@ -112,30 +107,43 @@ The worst ``func`` setup path at SS runs in the face projector, from ``reciproca
 Release run
 -----------
 
-We cloned commit 59a021a into an empty folder beside the locked limits and ran, on 6 threads:
+A clean clone of commit 2d5bbc8, in an empty folder beside the locked limits with an empty build folder, ran on 6 threads:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8   # 7,369 s: synthesis, the flow to GDS, the whole sign-off run with the release bars, layout and netlist checks
-   make handoff                                         # 292 s: the hand-off views and their check
+   make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8   # 7,139 s: synthesis, the flow to GDS, the whole sign-off run with the release bars, layout and netlist checks
+   make handoff                                         # 248 s: the hand-off views and their check
 
-The flow gave the record run's synthesized netlist, final DEF and final netlist byte for byte, and every figure of the sign-off report equals the record run's but the simulator's time. With the release bars the pending list does not count, so the four open checks fail:
+The flow gave the record run's synthesized netlist, final DEF and final netlist byte for byte, and every figure of the sign-off report equals the record run's but the simulator's time. With the release bars, coverage and mutants count the twelve runs alone:
 
 .. code-block:: text
 
-   FAIL  bench        15 of 16 items passed, 285 s
-   ERROR coverage     1 of 2 items passed, 249 s
-   ERROR mutants      0 of 1 items passed, 296 s
-   FAIL  gatesim      22 of 24 items passed, 3806 s
-   PASS  record       19 of 19 items passed, 0 s
-   SIGNOFF FAIL reproject (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim;
-   not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  bench        16 of 16 items passed, 234 s
+   PASS  coverage     3 of 3 items passed, 333 s     lines 1,592 of 1,592, branches 620 of 621 (not rtl/tile_fetch.sv:527)
+   PASS  gatesim      24 of 24 items passed, 3670 s
+   PASS  mutants      2 of 2 items passed, 4054 s    27 of 30 caught, and 19 of 20 in control logic
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS reproject: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make signoff`` exited with 2 on that verdict. Its layout and netlist checks passed as in the record run. ``make handoff`` passed 55 of its 56 lines and failed the one that asks for a sign-off verdict of PASS, and its LEF abstract equals the record run's byte for byte. Release 1.4 is therefore not signed off. Every failing item is the bench run ``half`` in the locked read-order check, and the check must take the new half-resolution position before a release run can pass.
+The layout checks and the netlist checks passed as in the record run (EQUIVALENT, SCAN FLUSH PASS, FOUR STATE PASS). ``make handoff`` passed all 56 of its lines, and its LEF abstract equals the record run's byte for byte. Release 1.4 is commit 2d5bbc8.
+
+A CI dry run of the same commit (``.ci/run`` with ``CI=true`` and an empty home, in a clean clone, while the release run loaded the machine) passed in 4,124 s. The commits after 2d5bbc8 change documents and run records alone.
+
+First sign-off run
+------------------
+
+The first sign-off run of this layout, on commit fdc044f with the same layout (figures committed as 59a021a), ended in SIGNOFF OPEN: 24 checks passed, and the bench, coverage, mutant and gate-level checks were open on one run. The locked read-order check then placed a half-resolution quad at ``(x_q - 16) >> 1``, so on the repaired RTL the run ``half`` failed there, on the RTL and on both netlists:
+
+.. code-block:: text
+
+   ERROR half 45175.113 ns: half rotated: read burst 0x10001234c0 at 21344.000 ns begins row 0 of tile (1, 12, 2),
+   which no waiting pair needs, while the older job of tile (1, 13, 3) is active and issues its row 27 at 21470.
+
+The coverage and mutant checks stop when a run fails on the unmutated RTL, so they gave no figure. A clean clone of 59a021a ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` in 7,369 s: it rebuilt the synthesized netlist, final DEF and final netlist byte for byte, and ended in SIGNOFF FAIL with 25 checks passed (record 19 of 19) and the same four failed. ``make handoff`` on it passed 55 of its 56 lines, the 56th asking for a verdict of PASS. The lock now holds the check with ``(x_q - 32)``, and commit 9e29fbd copied it into ``tb/``.
 
 Not run or not checked
 ----------------------
 
-- Coverage and mutants on this RTL (above). The mutant proofs (``make mutant-proof``, ``make mutant-proof-probe-slot``) and the clone record were not run on this release.
-- The power-up runs' sweep of both resets never resets before the core has seen the request, and the ``irq`` part of their quiet check was not seen to fail.
-- A CI dry run of commit fdc044f (``.ci/run`` with ``CI=true`` and an empty home, 4,046 s while the record run loaded the machine) passed. Later commits change the sign-off record, documents and pictures.
+- The clone record was not run on this release.
+- In the power-up runs' sweep of both resets the core has always seen the request.
+- A one-lane build is not run by either bench.
